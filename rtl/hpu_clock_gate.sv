@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module hpu_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_mode,
+    output logic gated_clk
+);
+
+    // Hold the gate open in test so that scan shift reaches every flop
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK (clk),
+        .ENA (enable),
+        .SE  (test_mode),
+        .GCLK(gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,21 @@
+// SRAM wrapper, 256 words of 34 bits
+
+module hpu_sram_256x34 (
+    input  logic         clk,
+    input  logic         enable,
+    input  logic         write,
+    input  logic [7:0]   address,
+    input  logic [33:0] write_data,
+    output logic [33:0] read_data
+);
+
+    fakeram7_256x34 u_macro (
+        .clk    (clk),
+        .ce_in  (enable),
+        .we_in  (write),
+        .addr_in(address),
+        .wd_in  (write_data),
+        .rd_out (read_data)
+    );
+
+endmodule

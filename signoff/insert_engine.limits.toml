@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 37000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_256x34 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
