@@ -127,7 +127,9 @@ module lane_output (
                          || retire_status == STATUS_INSERTED
                          || retire_status == STATUS_DELETED);
     assign needs_release = retire_opcode == OPCODE_DELETE && retire_status == STATUS_MISS;
-    assign output_ready  = retire_handoff ? hand_credits_q : rsp_credits_q != 3'd0;
+    // Hold a hand-off until every earlier answer has left the response arbiter. The engine can answer BUSY at once,
+    // and its answer must not overtake an older GET of the same key still queued there.
+    assign output_ready  = retire_handoff ? hand_credits_q && rsp_credits_q == RSP_CREDITS : rsp_credits_q != 3'd0;
 
     // Send the slot write of the oldest entry and answer it once the arbiter has granted it. Later answers wait
     // behind it, so only the oldest entry ever has a write outstanding and no DELETE miss release meets a grant.
