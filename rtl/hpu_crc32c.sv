@@ -26,6 +26,44 @@ module hpu_crc32c (
         return state;
     endfunction
 
+    // Find which data bits reach each CRC bit
+    function automatic logic [32*64-1:0] data_matrix();
+        logic [32*64-1:0] taps;
+        logic [31:0]      unit;
+        for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            unit = crc64(64'd1 << bit_index, 32'd0);
+            for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+                taps[64*crc_bit + bit_index] = unit[crc_bit];
+            end
+        end
+        return taps;
+    endfunction
+
+    // Find which seed bits reach each CRC bit
+    function automatic logic [32*32-1:0] seed_matrix();
+        logic [32*32-1:0] taps;
+        logic [31:0]      unit;
+        for (int bit_index = 0; bit_index < 32; bit_index++) begin
+            unit = crc64(64'd0, 32'd1 << bit_index);
+            for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+                taps[32*crc_bit + bit_index] = unit[crc_bit];
+            end
+        end
+        return taps;
+    endfunction
+
+    localparam logic [32*64-1:0] DATA_TAPS = data_matrix();
+    localparam logic [32*32-1:0] SEED_TAPS = seed_matrix();
+
+    // Reduce each CRC bit to one balanced parity tree. The serial form above maps to a chain some 30 gates deep.
+    function automatic logic [31:0] crc_parallel(input logic [63:0] data, input logic [31:0] seed);
+        logic [31:0] result;
+        for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+            result[crc_bit] = ^(data & DATA_TAPS[64*crc_bit +: 64]) ^ ^(seed & SEED_TAPS[32*crc_bit +: 32]);
+        end
+        return result;
+    endfunction
+
     // Apply the PRESENT S-box to every nibble
     function automatic logic [63:0] substitute(input logic [63:0] data);
         logic [63:0] result;
@@ -60,10 +98,10 @@ module hpu_crc32c (
     logic [23:0] index_a;
     logic [23:0] index_b;
 
-    assign crc_a = crc64(key, seed_a);
+    assign crc_a = crc_parallel(key, seed_a);
 
     // CRC is affine, so both indices of one CRC would differ by a constant for every key
-    assign crc_b = crc64(substitute(key), seed_b);
+    assign crc_b = crc_parallel(substitute(key), seed_b);
 
     assign mask    = 24'hFFFFFF >> (5'd24 - table_bits);
     assign index_a = crc_a[23:0] & mask;
