@@ -1,0 +1,94 @@
+// Spine pipeline registers of one lane
+
+module hpu_lane_spine #(
+    parameter bit FAR = 1'b0
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
+
+    input  logic         disp_in_valid,
+    input  logic [203:0] disp_in_data,
+    output logic         disp_valid,
+    output logic [203:0] disp_data,
+    input  logic         disp_credit_in,
+    output logic         disp_credit,
+
+    input  logic         rsp_in_valid,
+    input  logic [88:0]  rsp_in_data,
+    output logic         rsp_valid,
+    output logic [88:0]  rsp_data,
+    input  logic         rsp_credit_in,
+    output logic         rsp_credit,
+
+    input  logic [1:0]   release_in_valid,
+    input  logic [1:0][5:0] release_in_lock_a,
+    input  logic [1:0][5:0] release_in_lock_b,
+    output logic [1:0]   release_valid,
+    output logic [1:0][5:0] release_lock_a,
+    output logic [1:0][5:0] release_lock_b
+);
+
+    // Register dispatch and result on every lane, so every lane sees the same latency
+    logic disp_clock;
+    logic rsp_clock;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            disp_valid <= 1'b0;
+            rsp_valid  <= 1'b0;
+        end else begin
+            disp_valid <= disp_in_valid;
+            rsp_valid  <= rsp_in_valid;
+        end
+    end
+
+    hpu_clock_gate u_disp_gate (
+        .clk      (clk),
+        .enable   (disp_in_valid),
+        .test_mode(test_mode),
+        .gated_clk(disp_clock)
+    );
+
+    always_ff @(posedge disp_clock) begin
+        disp_data <= disp_in_data;
+    end
+
+    hpu_clock_gate u_rsp_gate (
+        .clk      (clk),
+        .enable   (rsp_in_valid),
+        .test_mode(test_mode),
+        .gated_clk(rsp_clock)
+    );
+
+    always_ff @(posedge rsp_clock) begin
+        rsp_data <= rsp_in_data;
+    end
+
+    // Register credits and releases only on the far lanes, where the wire exceeds one cycle's reach
+    if (FAR) begin : gen_far
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                disp_credit   <= 1'b0;
+                rsp_credit    <= 1'b0;
+                release_valid <= '0;
+            end else begin
+                disp_credit   <= disp_credit_in;
+                rsp_credit    <= rsp_credit_in;
+                release_valid <= release_in_valid;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            release_lock_a <= release_in_lock_a;
+            release_lock_b <= release_in_lock_b;
+        end
+    end else begin : gen_near
+        assign disp_credit    = disp_credit_in;
+        assign rsp_credit     = rsp_credit_in;
+        assign release_valid  = release_in_valid;
+        assign release_lock_a = release_in_lock_a;
+        assign release_lock_b = release_in_lock_b;
+    end
+
+endmodule
