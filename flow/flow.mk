@@ -1,0 +1,184 @@
+# Physical design flow
+
+FLOW_MK     := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(dir $(FLOW_MK))..)
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_LEVELS  = probe_lane insert_engine achillea_hpu
+FLOW_STAGES  = synth floorplan macros pins taps pdn scan place
+
+# Level targets such as probe_lane-place
+FLOW_TARGETS = $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(level)-$(stage)))
+
+.PHONY: $(FLOW_TARGETS) flow-check-bad
+$(FLOW_TARGETS):
+	$(MAKE) -f $(FLOW_MK) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+# Show that the floorplan check and the stage checks reject a bad lane, each for the faults planted for it
+FLOORPLAN_FAULTS = utilization keep-out "macro orientation" "pin side" chains
+flow-check-bad:
+	@echo "== check_floorplan on tests/cases/check_floorplan_bad, which must fail"
+	@cd $(PROJECT_DIR) && mkdir -p build/flow && PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash tests/cases/check_floorplan_bad/run.tcl \
+	        > build/flow/check_floorplan_bad.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|ok) " build/flow/check_floorplan_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "flow-check-bad: FAIL, the bad lane passed"; exit 1; fi; \
+	    for fault in $(FLOORPLAN_FAULTS); do \
+	        grep -q "^FAIL $$fault" build/flow/check_floorplan_bad.log || { echo "flow-check-bad: FAIL, no $$fault finding"; exit 1; }; \
+	    done
+	@echo "== stage checks on tests/cases/stage_checks_bad, each of which must stop"
+	@cd $(PROJECT_DIR) && PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash tests/cases/stage_checks_bad/run.tcl \
+	        > build/flow/stage_checks_bad.log 2>&1 || { tail -5 build/flow/stage_checks_bad.log; exit 1; }; \
+	    grep -E "^(FAIL|ok) " build/flow/stage_checks_bad.log
+	@echo "flow-check-bad: PASS, every planted fault was found"
+
+ifneq ($(LEVEL),)
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_MODEL    = NLDM
+include $(PROJECT_DIR)/flow/$(LEVEL)/config.mk
+include $(PLATFORM_DIR)/config.mk
+
+BUILD_DIR    = $(PROJECT_DIR)/build/flow/$(LEVEL)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export FLOW_SCRIPTS PROJECT_DIR
+export QT_QPA_PLATFORM ?= offscreen
+
+# Cell restrictions
+# DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN. Placement may size scan flops.
+SYNTH_DONT_USE   = $(DONT_USE_CELLS) DFFHQx4_ASAP7_75t_*
+export PNR_DONT_USE = $(filter-out SDF*,$(SYNTH_DONT_USE))
+
+# Liberty for the stages after synthesis
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export FLOW_SDC ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+export SCAN_CHAINS ?= 2
+
+# Stage order and scripts
+PREVIOUS_floorplan = synth
+PREVIOUS_macros    = floorplan
+PREVIOUS_pins      = macros
+PREVIOUS_taps      = pins
+PREVIOUS_pdn       = taps
+PREVIOUS_scan      = pdn
+PREVIOUS_place     = scan
+floorplan_SCRIPT   = floorplan.tcl
+macros_SCRIPT      = macro_place.tcl
+pins_SCRIPT        = pins.tcl
+taps_SCRIPT        = tapcell.tcl
+pdn_SCRIPT         = pdn.tcl
+scan_SCRIPT        = scan_swap.tcl
+place_SCRIPT       = global_place.tcl
+
+# Stage keys
+# Each stage's output sits in a folder named after a hash of its inputs' content and settings, chained through the
+# stage before, so a stage is redone when what it reads changes and never for a newer date alone.
+TOOL_VERSIONS := $(shell openroad -version 2>&1 | head -1) $(shell yosys -V)
+stage_key = $(shell { printf '%s\n' '$(1)'; cat $(2); } | sha1sum | cut -c1-16)
+setting_values = $(foreach name,$(1),$(name)=$($(name)))
+
+COMMON_SETTINGS = DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES PNR_DONT_USE NUM_CORES \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+COMMON_FILES    = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl
+
+synth_SETTINGS     = DESIGN_NAME VERILOG_FILES ASAP7_USE_VT CORNER ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS ABC_AREA \
+                     SYNTH_ARGS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_BLACKBOXES ADDITIONAL_LIBS SYNTH_DONT_USE
+synth_FILES        = $(VERILOG_FILES) $(SYNTH_CANONICALIZE_TCL) $(SDC_FILE)
+floorplan_SETTINGS = $(COMMON_SETTINGS) DIE_HEIGHT DIE_WIDTH CORE_MARGIN CORE_UTILIZATION
+floorplan_FILES    = $(COMMON_FILES) $(FLOW_SCRIPTS)/floorplan.tcl
+macros_SETTINGS    = $(COMMON_SETTINGS) MACRO_KEEPOUT STAGING_CHANNEL STAGING_ROW_GAP STAGING_SOUTH CONTEXT_GAP \
+                     STACK_GAP
+macros_FILES       = $(COMMON_FILES) $(FLOW_SCRIPTS)/macro_place.tcl
+pins_SETTINGS      = $(COMMON_SETTINGS) PIN_LAYERS MEMORY_PIN_SPAN
+pins_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/pins.tcl
+taps_SETTINGS      = $(COMMON_SETTINGS) TAP_CELL_NAME MACRO_KEEPOUT TAP_DISTANCE
+taps_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/tapcell.tcl
+pdn_SETTINGS       = $(COMMON_SETTINGS) PDN_STRAP_PITCH MACRO_KEEPOUT
+pdn_FILES          = $(COMMON_FILES) $(FLOW_SCRIPTS)/pdn.tcl
+scan_SETTINGS      = $(COMMON_SETTINGS)
+scan_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/scan_swap.tcl
+place_SETTINGS     = $(COMMON_SETTINGS) PLACE_DENSITY SCAN_CHAINS FLOW_SDC
+place_FILES        = $(COMMON_FILES) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+                     $(FLOW_SCRIPTS)/report_place.tcl $(FLOW_SCRIPTS)/save_image.tcl \
+                     $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+                     $(wildcard $(PROJECT_DIR)/constraints/$(DESIGN_NAME)*.sdc $(PROJECT_DIR)/constraints/hpu_partition.sdc)
+
+KEY_synth := $(call stage_key,$(TOOL_VERSIONS) $(call setting_values,$(synth_SETTINGS)),$(synth_FILES))
+$(foreach stage,floorplan macros pins taps pdn scan place,\
+  $(eval KEY_$(stage) := $(call stage_key,$(KEY_$(PREVIOUS_$(stage))) $(call setting_values,$($(stage)_SETTINGS)),$($(stage)_FILES))))
+
+stage_dir = $(BUILD_DIR)/$(1)-$(KEY_$(1))
+SYNTH_NETLIST = $(call stage_dir,synth)/synth.v
+export SYNTH_NETLIST
+export SCAN_EXCLUDE = $(call stage_dir,synth)/scan_exclude.txt
+
+.PHONY: $(FLOW_STAGES)
+
+# Synthesis through ORFS
+# ORFS reads the level's config.mk itself, in a clean environment so that the lists exported here are not
+# appended twice.
+ORFS_WORK = $(call stage_dir,synth)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
+$(SYNTH_NETLIST):
+	@echo "== $(LEVEL): synthesis, key $(KEY_synth)"
+	mkdir -p $(@D)
+	env -i HOME=$(HOME) PATH=$(PATH) PYTHON_EXE=$(PYTHON_EXE) FLOW_HOME=$(FLOW_HOME) \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(LEVEL)/config.mk \
+	    WORK_HOME=$(ORFS_WORK) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	    $(if $(filter command line,$(origin VERILOG_FILES)),VERILOG_FILES='$(VERILOG_FILES)') \
+	    $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/scan_exclude.txt $(SCAN_EXCLUDE)
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/base/synth_stat.txt $(@D)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	mv $@.tmp $@
+
+# Stable names for the sign-off configuration: build/LEVEL/synth.v and build/LEVEL/place.odb
+synth: $(SYNTH_NETLIST)
+	ln -sfn synth-$(KEY_synth) $(BUILD_DIR)/synth
+	mkdir -p $(PROJECT_DIR)/build/$(LEVEL)
+	ln -sfn ../flow/$(LEVEL)/synth-$(KEY_synth)/synth.v $(PROJECT_DIR)/build/$(LEVEL)/synth.v
+
+# Slack reports in each mode, one session each because OpenSTA cannot drop constraints once read
+define place_REPORT
+for mode in func shift; do \
+	    echo "== $(LEVEL): $$$$mode slack"; \
+	    cd $$(@D) && REPORT_MODE=$$$$mode STAGE_INPUT=$$(@D)/place.tmp.odb STAGE_DIR=$$(@D) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(FLOW_SCRIPTS)/report_place.tcl \
+	    > report_$$$$mode.log 2>&1 || { tail -30 report_$$$$mode.log; exit 1; }; \
+	    cat reports/$$$${mode}_slack.txt; \
+	done
+endef
+
+# OpenROAD stages
+# Each reads the stage before and writes its database under a temporary name, so a failed run leaves no output.
+stage_input = $(if $(filter synth,$(PREVIOUS_$(1))),$(SYNTH_NETLIST),$(call stage_dir,$(PREVIOUS_$(1)))/$(PREVIOUS_$(1)).odb)
+
+define openroad_stage
+$(call stage_dir,$(1))/$(1).odb: | $(call stage_input,$(1))
+	@echo "== $(LEVEL): $(1), key $(KEY_$(1))"
+	mkdir -p $$(@D)
+	cd $$(@D) && STAGE_INPUT=$(call stage_input,$(1)) STAGE_OUTPUT=$$(@D)/$(1).tmp.odb \
+	    STAGE_DIR=$$(@D) bash -o pipefail -c \
+	    'openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(FLOW_SCRIPTS)/$($(1)_SCRIPT) 2>&1 | tee $(1).log'
+	$($(1)_REPORT)
+	mv $$(@D)/$(1).tmp.odb $$@
+
+$(1): synth $(call stage_dir,$(1))/$(1).odb
+	ln -sfn $(1)-$(KEY_$(1)) $(BUILD_DIR)/$(1)
+	$(if $(filter place,$(1)),mkdir -p $(PROJECT_DIR)/build/$(LEVEL) && ln -sfn ../flow/$(LEVEL)/place-$(KEY_place)/place.odb $(PROJECT_DIR)/build/$(LEVEL)/place.odb)
+endef
+$(foreach stage,floorplan macros pins taps pdn scan place,$(eval $(call openroad_stage,$(stage))))
+
+.PHONY: open
+# Open a stage's database with the flow's settings, for example STAGE=place SCRIPT=my.tcl
+STAGE ?= place
+open:
+	cd $(BUILD_DIR) && STAGE_INPUT=$(call stage_dir,$(STAGE))/$(STAGE).odb STAGE_DIR=$(call stage_dir,$(STAGE)) \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) $(if $(SCRIPT),-exit $(abspath $(SCRIPT)),$(FLOW_SCRIPTS)/load.tcl)
+
+.PHONY: check-floorplan
+check-floorplan: place
+	CHECK_DB=$(BUILD_DIR)/place/place.odb openroad -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+endif

@@ -1,0 +1,51 @@
+# Insertion engine
+
+export DESIGN_NAME = insert_engine
+export PLATFORM    = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+# Synthesis
+# The common primitives are all listed, and the front end keeps only those that the partition instantiates.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/insert_engine.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/engine_*.sv)) \
+                       $(addprefix $(PROJECT_DIR)/rtl/,hpu_clock_gate.sv hpu_sync.sv hpu_fifo.sv hpu_crc32c.sv) \
+                       $(PROJECT_DIR)/rtl/hpu_sram_256x128.sv \
+                       $(PROJECT_DIR)/rtl/hpu_sram_256x34.sv
+export SDC_FILE               = $(PROJECT_DIR)/constraints/insert_engine_func.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_scan_exclude.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT
+export ADDER_MAP_FILE         =
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                                $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                                $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Floorplan
+# The height is the partition row of the top floorplan. The width follows from the synthesized area.
+export DIE_HEIGHT       = 207.36
+export CORE_MARGIN      = 1.08
+export CORE_UTILIZATION = 50
+export DIE_WIDTH        =
+
+# Macros
+# The stack column stands flush with the west core edge, with a gap of twice the keep-out between the two.
+export MACRO_KEEPOUT    = 2.16
+export STACK_GAP        = 4.32
+
+# Taps and power grid
+export TAP_DISTANCE    = 25
+export PDN_STRAP_PITCH = 5.4
+
+# Pins and routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export PIN_LAYERS        = M3 M5
+export MEMORY_PIN_SPAN   = 40
+
+# Placement
+export PLACE_DENSITY = 0.60
+export NUM_CORES     = 3

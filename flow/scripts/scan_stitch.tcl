@@ -1,0 +1,83 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+
+# Order flops along a serpentine of horizontal bands, north to south when downward, else south to north
+proc serpentine {flops downward} {
+    set band [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set rows [dict create]
+    foreach flop $flops {
+        dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$downward} {
+        set keys [lreverse $keys]
+    }
+    set order {}
+    set eastward 1
+    foreach key $keys {
+        set row [lsort -integer -index 1 [dict get $rows $key]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        lappend order {*}$row
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# Collect the scan flops with their positions, from west to east
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set flops [lsort -integer -index 1 $flops]
+
+# Give each chain an equal vertical strip
+# A strip is walked south along its outer half and back north along its inner half, so that both ends of the
+# chain lie near the north edge, where the scan ports are.
+set chain_count $::env(SCAN_CHAINS)
+set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set west [lrange $strip 0 [expr {$half - 1}]]
+    set east [lrange $strip $half end]
+    if {2 * $chain < $chain_count} {
+        set order [concat [serpentine $west 1] [serpentine $east 0]]
+    } else {
+        set order [concat [serpentine $east 1] [serpentine $west 0]]
+    }
+
+    # Join each flop's scan input to the output of the one before
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set index 0
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${chain}_$index"]
+            $output connect $previous
+        }
+        incr index
+    }
+
+    # Move the scan output from the tie cell that the RTL left on it to the last flop
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port connect $previous
+    set drivers [$tied getITerms]
+    if {[llength $drivers] == 1 && [llength [$tied getBTerms]] == 0} {
+        set tie [[lindex $drivers 0] getInst]
+        if {[string match TIELO* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tied
+        }
+    }
+    puts "Scan chain $chain: [llength $order] flops"
+}
