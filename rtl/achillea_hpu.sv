@@ -160,6 +160,10 @@ module achillea_hpu #(
     logic                   engine_kick_pulse;
 
     logic [3:0]             rank_engine_req_valid;
+    logic                   rank_engine_req_write;
+    logic [25:0]            rank_engine_req_addr;
+    logic [127:0]           rank_engine_req_wdata;
+    logic [3:0]             rank_engine_req_wstrb;
     logic [3:0]             rank_engine_rd_valid;
     logic [3:0][255:0]      rank_engine_rd_data;
     logic [3:0]             rank_stale_drain;
@@ -246,7 +250,7 @@ module achillea_hpu #(
     logic [7:0][5:0]        release_lock_a;
     logic [7:0][5:0]        release_lock_b;
     logic [3:0]             lane_room;
-    logic                   disp_write;
+    logic                   disp_load;
     logic                   disp_push;
     logic [1:0]             disp_lane;
     logic [203:0]           disp_data;
@@ -282,7 +286,7 @@ module achillea_hpu #(
         .engine_release_valid(engine_release_valid),
         .engine_release_mask (engine_release_mask),
         .lane_room           (lane_room),
-        .disp_write          (disp_write),
+        .disp_load           (disp_load),
         .disp_push           (disp_push),
         .disp_lane           (disp_lane),
         .disp_data           (disp_data),
@@ -292,26 +296,32 @@ module achillea_hpu #(
         .empty               (lock_empty)
     );
 
-    // Dispatch queues
-    logic [3:0]             queue_valid;
-    logic [3:0][203:0]      queue_data;
-    logic [3:0]             queue_credit;
+    // Dispatch bus
+    logic [203:0]           near_disp_data;
+    logic [203:0]           far_disp_data;
+    logic [3:0]             spine_disp_credit;
     logic                   dispatch_empty;
 
     hpu_dispatch u_dispatch (
         .clk        (clk),
         .rst_n      (core_rst_n),
         .test_mode  (test_mode),
-        .disp_write (disp_write),
+        .disp_load  (disp_load),
         .disp_push  (disp_push),
         .disp_lane  (disp_lane),
         .disp_data  (disp_data),
         .lane_room  (lane_room),
-        .lane_valid (queue_valid),
-        .lane_data  (queue_data),
-        .lane_credit(queue_credit),
+        .lane_valid (lane_disp_valid),
+        .near_data  (near_disp_data),
+        .far_data   (far_disp_data),
+        .lane_credit(spine_disp_credit),
         .empty      (dispatch_empty)
     );
+
+    assign lane_disp_data[0] = near_disp_data;
+    assign lane_disp_data[1] = near_disp_data;
+    assign lane_disp_data[2] = far_disp_data;
+    assign lane_disp_data[3] = far_disp_data;
 
     // Spine registers, one set per lane
     logic [3:0]             spine_rsp_valid;
@@ -327,12 +337,8 @@ module achillea_hpu #(
             .clk              (clk),
             .rst_n            (core_rst_n),
             .test_mode        (test_mode),
-            .disp_in_valid    (queue_valid[lane]),
-            .disp_in_data     (queue_data[lane]),
-            .disp_valid       (lane_disp_valid[lane]),
-            .disp_data        (lane_disp_data[lane]),
             .disp_credit_in   (lane_disp_credit[lane]),
-            .disp_credit      (queue_credit[lane]),
+            .disp_credit      (spine_disp_credit[lane]),
             .rsp_in_valid     (lane_rsp_valid[lane]),
             .rsp_in_data      (lane_rsp_result[lane]),
             .rsp_valid        (spine_rsp_valid[lane]),
@@ -400,7 +406,15 @@ module achillea_hpu #(
         .test_mode       (test_mode),
         .engine_req_valid(engine_mem_req_valid),
         .engine_req_rank (engine_mem_req_rank),
+        .engine_req_write(engine_mem_req_write),
+        .engine_req_addr (engine_mem_req_addr),
+        .engine_req_wdata(engine_mem_req_wdata),
+        .engine_req_wstrb(engine_mem_req_wstrb),
         .rank_req_valid  (rank_engine_req_valid),
+        .rank_req_write  (rank_engine_req_write),
+        .rank_req_addr   (rank_engine_req_addr),
+        .rank_req_wdata  (rank_engine_req_wdata),
+        .rank_req_wstrb  (rank_engine_req_wstrb),
         .rank_rd_valid   (rank_engine_rd_valid),
         .rank_rd_data    (rank_engine_rd_data),
         .engine_rd_valid (engine_mem_rd_valid),
@@ -729,10 +743,10 @@ module achillea_hpu #(
         .lane_rd_valid    (lane_mem_rd_valid[0]),
         .lane_rd_data     (lane_mem_rd_data[0]),
         .engine_req_valid (rank_engine_req_valid[0]),
-        .engine_req_write (engine_mem_req_write),
-        .engine_req_addr  (engine_mem_req_addr),
-        .engine_req_wdata (engine_mem_req_wdata),
-        .engine_req_wstrb (engine_mem_req_wstrb),
+        .engine_req_write (rank_engine_req_write),
+        .engine_req_addr  (rank_engine_req_addr),
+        .engine_req_wdata (rank_engine_req_wdata),
+        .engine_req_wstrb (rank_engine_req_wstrb),
         .engine_req_credit(engine_mem_req_credit[0]),
         .engine_rd_valid  (rank_engine_rd_valid[0]),
         .engine_rd_data   (rank_engine_rd_data[0]),
@@ -762,10 +776,10 @@ module achillea_hpu #(
         .lane_rd_valid    (lane_mem_rd_valid[1]),
         .lane_rd_data     (lane_mem_rd_data[1]),
         .engine_req_valid (rank_engine_req_valid[1]),
-        .engine_req_write (engine_mem_req_write),
-        .engine_req_addr  (engine_mem_req_addr),
-        .engine_req_wdata (engine_mem_req_wdata),
-        .engine_req_wstrb (engine_mem_req_wstrb),
+        .engine_req_write (rank_engine_req_write),
+        .engine_req_addr  (rank_engine_req_addr),
+        .engine_req_wdata (rank_engine_req_wdata),
+        .engine_req_wstrb (rank_engine_req_wstrb),
         .engine_req_credit(engine_mem_req_credit[1]),
         .engine_rd_valid  (rank_engine_rd_valid[1]),
         .engine_rd_data   (rank_engine_rd_data[1]),
@@ -795,10 +809,10 @@ module achillea_hpu #(
         .lane_rd_valid    (lane_mem_rd_valid[2]),
         .lane_rd_data     (lane_mem_rd_data[2]),
         .engine_req_valid (rank_engine_req_valid[2]),
-        .engine_req_write (engine_mem_req_write),
-        .engine_req_addr  (engine_mem_req_addr),
-        .engine_req_wdata (engine_mem_req_wdata),
-        .engine_req_wstrb (engine_mem_req_wstrb),
+        .engine_req_write (rank_engine_req_write),
+        .engine_req_addr  (rank_engine_req_addr),
+        .engine_req_wdata (rank_engine_req_wdata),
+        .engine_req_wstrb (rank_engine_req_wstrb),
         .engine_req_credit(engine_mem_req_credit[2]),
         .engine_rd_valid  (rank_engine_rd_valid[2]),
         .engine_rd_data   (rank_engine_rd_data[2]),
@@ -828,10 +842,10 @@ module achillea_hpu #(
         .lane_rd_valid    (lane_mem_rd_valid[3]),
         .lane_rd_data     (lane_mem_rd_data[3]),
         .engine_req_valid (rank_engine_req_valid[3]),
-        .engine_req_write (engine_mem_req_write),
-        .engine_req_addr  (engine_mem_req_addr),
-        .engine_req_wdata (engine_mem_req_wdata),
-        .engine_req_wstrb (engine_mem_req_wstrb),
+        .engine_req_write (rank_engine_req_write),
+        .engine_req_addr  (rank_engine_req_addr),
+        .engine_req_wdata (rank_engine_req_wdata),
+        .engine_req_wstrb (rank_engine_req_wstrb),
         .engine_req_credit(engine_mem_req_credit[3]),
         .engine_rd_valid  (rank_engine_rd_valid[3]),
         .engine_rd_data   (rank_engine_rd_data[3]),

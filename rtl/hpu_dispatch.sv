@@ -1,91 +1,107 @@
-// Per-lane dispatch queues
+// Dispatch credits and bus
 
 module hpu_dispatch (
-    input  logic                clk,
-    input  logic                rst_n,
-    input  logic                test_mode,
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         test_mode,
 
-    input  logic                disp_write,
-    input  logic                disp_push,
-    input  logic [1:0]          disp_lane,
-    input  logic [203:0]        disp_data,
-    output logic [3:0]          lane_room,
+    input  logic         disp_load,
+    input  logic         disp_push,
+    input  logic [1:0]   disp_lane,
+    input  logic [203:0] disp_data,
+    output logic [3:0]   lane_room,
 
-    output logic [3:0]          lane_valid,
-    output logic [3:0][203:0]   lane_data,
-    input  logic [3:0]          lane_credit,
+    output logic [3:0]   lane_valid,
+    output logic [203:0] near_data,
+    output logic [203:0] far_data,
+    input  logic [3:0]   lane_credit,
 
-    output logic                empty
+    output logic         empty
 );
 
     localparam logic [5:0] LANE_CONTEXTS = 6'd32;
 
-    logic [3:0] lane_empty;
+    // Count the free contexts of every lane
+    logic [3:0] push;
+    logic [3:0] lane_home;
 
-    for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-        logic [203:0] entry_q [2];
-        logic         write_index_q;
-        logic         read_index_q;
-        logic [1:0]   count_q;
-        logic [5:0]   credit_q;
-        logic         selected;
-        logic         push;
-        logic         send;
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_credit
+        logic [5:0] credit_q;
+        logic       room_q;
+        logic [5:0] credit_d;
 
-        assign selected        = disp_lane == 2'(lane);
-        assign push            = disp_push & selected;
-        assign send            = count_q != 2'd0 && credit_q != 6'd0;
-        assign lane_room[lane] = count_q != 2'd2;
-
-        // Write the free entry early, count it only once the lock stage commits
-        for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
-            logic entry_clock;
-
-            hpu_clock_gate u_gate (
-                .clk      (clk),
-                .enable   (disp_write & selected & lane_room[lane] & (write_index_q == 1'(entry))),
-                .test_mode(test_mode),
-                .gated_clk(entry_clock)
-            );
-
-            logic [203:0] stored_q;
-
-            always_ff @(posedge entry_clock) begin
-                stored_q <= disp_data;
-            end
-
-            assign entry_q[entry] = stored_q;
-        end
+        assign push[lane] = disp_push && disp_lane == 2'(lane);
+        assign credit_d   = credit_q + 6'(lane_credit[lane]) - 6'(push[lane]);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                write_index_q <= 1'b0;
-                read_index_q  <= 1'b0;
-                count_q       <= 2'd0;
-                credit_q      <= LANE_CONTEXTS;
+                credit_q <= LANE_CONTEXTS;
+                room_q   <= 1'b1;
             end else begin
-                if (push) begin
-                    write_index_q <= !write_index_q;
-                end
-                if (send) begin
-                    read_index_q <= !read_index_q;
-                end
-                count_q  <= count_q + 2'(push) - 2'(send);
-                credit_q <= credit_q + 6'(lane_credit[lane]) - 6'(send);
+                credit_q <= credit_d;
+                room_q   <= credit_d != 6'd0;
             end
         end
 
-        assign lane_valid[lane] = send;
-        assign lane_data[lane]  = entry_q[read_index_q];
-        assign lane_empty[lane] = count_q == 2'd0 && credit_q == LANE_CONTEXTS;
+        assign lane_room[lane] = room_q;
+        assign lane_home[lane] = credit_q == LANE_CONTEXTS;
 
-        // Check the queue and the credit count stay in range
-        assert property (@(posedge clk) disable iff (!rst_n) !(push) || (count_q != 2'd2))
-            else $error("dispatch queue overflow");
-        assert property (@(posedge clk) disable iff (!rst_n) !(lane_credit[lane]) || (credit_q != LANE_CONTEXTS || send))
-            else $error("lane returned more credits than it was given");
+        assert property (@(posedge clk) disable iff (!rst_n) !push[lane] || credit_q != 6'd0)
+            else $error("dispatch to a lane without a free context");
+        assert property (@(posedge clk) disable iff (!rst_n) !lane_credit[lane] || credit_q != LANE_CONTEXTS || push[lane])
+            else $error("lane returned more context credits than it was given");
     end
 
-    assign empty = &lane_empty;
+    // Load the west bus register with every candidate, and mark it valid only once the lock stage commits
+    logic [3:0] near_valid_q;
+    logic       near_clock;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            near_valid_q <= '0;
+        end else begin
+            near_valid_q <= push;
+        end
+    end
+
+    hpu_clock_gate u_near_gate (
+        .clk      (clk),
+        .enable   (disp_load),
+        .test_mode(test_mode),
+        .gated_clk(near_clock)
+    );
+
+    always_ff @(posedge near_clock) begin
+        near_data <= disp_data;
+    end
+
+    // Repeat the bus by the engine for lanes 2 and 3
+    logic [3:2] far_valid_q;
+    logic       far_clock;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            far_valid_q <= '0;
+        end else begin
+            far_valid_q <= near_valid_q[3:2];
+        end
+    end
+
+    hpu_clock_gate u_far_gate (
+        .clk      (clk),
+        .enable   (near_valid_q[2] | near_valid_q[3]),
+        .test_mode(test_mode),
+        .gated_clk(far_clock)
+    );
+
+    always_ff @(posedge far_clock) begin
+        far_data <= near_data;
+    end
+
+    assign lane_valid = {far_valid_q, near_valid_q[1:0]};
+    assign empty      = &lane_home;
+
+    assert property (@(posedge clk) disable iff (!rst_n) !disp_push || disp_load)
+        else $error("dispatch committed without loading the bus");
 
 endmodule

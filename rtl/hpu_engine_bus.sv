@@ -7,7 +7,15 @@ module hpu_engine_bus (
 
     input  logic              engine_req_valid,
     input  logic [1:0]        engine_req_rank,
+    input  logic              engine_req_write,
+    input  logic [25:0]       engine_req_addr,
+    input  logic [127:0]      engine_req_wdata,
+    input  logic [3:0]        engine_req_wstrb,
     output logic [3:0]        rank_req_valid,
+    output logic              rank_req_write,
+    output logic [25:0]       rank_req_addr,
+    output logic [127:0]      rank_req_wdata,
+    output logic [3:0]        rank_req_wstrb,
 
     input  logic [3:0]        rank_rd_valid,
     input  logic [3:0][255:0] rank_rd_data,
@@ -15,16 +23,38 @@ module hpu_engine_bus (
     output logic [255:0]      engine_rd_data
 );
 
+    // Register the request by the engine before it fans out to the four arbiters
+    logic request_clock;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rank_req_valid <= '0;
+        end else begin
+            for (int rank = 0; rank < 4; rank++) begin
+                rank_req_valid[rank] <= engine_req_valid && engine_req_rank == 2'(rank);
+            end
+        end
+    end
+
+    hpu_clock_gate u_request_gate (
+        .clk      (clk),
+        .enable   (engine_req_valid),
+        .test_mode(test_mode),
+        .gated_clk(request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
+        rank_req_write <= engine_req_write;
+        rank_req_addr  <= engine_req_addr;
+        rank_req_wdata <= engine_req_wdata;
+        rank_req_wstrb <= engine_req_wstrb;
+    end
+
+    // Merge the read returns, which are zero while not valid and never overlap
     logic         any_valid;
     logic [255:0] merged;
     logic         data_clock;
 
-    // Steer each request to the arbiter of its rank
-    for (genvar rank = 0; rank < 4; rank++) begin : gen_rank
-        assign rank_req_valid[rank] = engine_req_valid && engine_req_rank == 2'(rank);
-    end
-
-    // Merge the read returns, which are zero while not valid and never overlap
     assign any_valid = |rank_rd_valid;
     assign merged    = rank_rd_data[0] | rank_rd_data[1] | rank_rd_data[2] | rank_rd_data[3];
 
@@ -36,7 +66,7 @@ module hpu_engine_bus (
         end
     end
 
-    hpu_clock_gate u_gate (
+    hpu_clock_gate u_read_gate (
         .clk      (clk),
         .enable   (any_valid),
         .test_mode(test_mode),

@@ -23,11 +23,22 @@ module hpu_fifo #(
     logic [INDEX_BITS-1:0] read_index_q;
     logic [COUNT_BITS-1:0] count_q;
 
-    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-        logic entry_clk;
-        hpu_clock_gate u_gate (.clk(clk), .enable(push && write_index_q == INDEX_BITS'(index)), .test_mode(test_mode), .gated_clk(entry_clk));
+    // Write each entry through its own clock gate
+    for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+        logic             entry_clock;
         logic [WIDTH-1:0] stored_q;
-        always_ff @(posedge entry_clk) stored_q <= push_data;
+
+        hpu_clock_gate u_gate (
+            .clk      (clk),
+            .enable   (push && write_index_q == INDEX_BITS'(index)),
+            .test_mode(test_mode),
+            .gated_clk(entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            stored_q <= push_data;
+        end
+
         assign entry_q[index] = stored_q;
     end
 
@@ -50,5 +61,11 @@ module hpu_fifo #(
 
     assign head_valid = (count_q != '0);
     assign head_data  = entry_q[read_index_q];
+
+    // Check the sender kept to its credits
+    assert property (@(posedge clk) disable iff (!rst_n) !(push) || (count_q != COUNT_BITS'(DEPTH)) || pop)
+        else $error("credit FIFO overflow");
+    assert property (@(posedge clk) disable iff (!rst_n) !(pop) || (head_valid))
+        else $error("credit FIFO popped while empty");
 
 endmodule

@@ -19,42 +19,27 @@ module hpu_handoff_merge (
 
     localparam logic [1:0] ENGINE_CREDITS = 2'd2;
 
-    logic [3:0]   full_q;
-    logic [201:0] held_q [4];
-    logic [3:0]   grant;
-    logic         send;
+    // Note which lanes hold a hand-off. A lane loads its hand-off port only when it sends, and it sends again only
+    // after its single credit is back, so the port itself holds the data until the merge forwards it.
+    logic [3:0] pending_q;
+    logic [3:0] grant;
+    logic       send;
 
-    // Hold one hand-off per lane
     for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-        logic held_clock;
-
-        hpu_clock_gate u_gate (
-            .clk      (clk),
-            .enable   (lane_valid[lane]),
-            .test_mode(test_mode),
-            .gated_clk(held_clock)
-        );
-
-        logic [201:0] stored_q;
-
-        always_ff @(posedge held_clock) begin
-            stored_q <= lane_data[lane];
-        end
-
-        assign held_q[lane] = stored_q;
-
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                full_q[lane] <= 1'b0;
+                pending_q[lane] <= 1'b0;
             end else if (lane_valid[lane]) begin
-                full_q[lane] <= 1'b1;
-            end else if (send && grant[lane]) begin
-                full_q[lane] <= 1'b0;
+                pending_q[lane] <= 1'b1;
+            end else if (grant[lane]) begin
+                pending_q[lane] <= 1'b0;
             end
         end
 
-        assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid[lane]) || (!full_q[lane]))
+        assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid[lane]) || (!pending_q[lane]))
             else $error("hand-off arrived without a credit");
+        assert property (@(posedge clk) disable iff (!rst_n) !(pending_q[lane]) || ($stable(lane_data[lane])))
+            else $error("lane changed its hand-off port before the merge took it");
     end
 
     // Pick a lane round robin while the engine has room
@@ -62,30 +47,32 @@ module hpu_handoff_merge (
     logic       credit_in_q;
     logic [2:0] last_q;
     logic [3:0] after_last;
-    logic [3:0] late_full;
+    logic [3:0] late_pending;
+    logic [3:0] pick;
 
-    assign after_last = {|last_q[2:0], |last_q[1:0], last_q[0], 1'b0};
-    assign late_full  = full_q & after_last;
+    assign after_last   = {|last_q[2:0], |last_q[1:0], last_q[0], 1'b0};
+    assign late_pending = pending_q & after_last;
 
     always_comb begin
         logic seen;
-        grant = '0;
-        seen  = 1'b0;
+        pick = '0;
+        seen = 1'b0;
         for (int lane = 0; lane < 4; lane++) begin
-            if (late_full[lane] && !seen) begin
-                grant[lane] = 1'b1;
-                seen        = 1'b1;
+            if (late_pending[lane] && !seen) begin
+                pick[lane] = 1'b1;
+                seen       = 1'b1;
             end
         end
         for (int lane = 0; lane < 4; lane++) begin
-            if (full_q[lane] && !seen) begin
-                grant[lane] = 1'b1;
-                seen        = 1'b1;
+            if (pending_q[lane] && !seen) begin
+                pick[lane] = 1'b1;
+                seen       = 1'b1;
             end
         end
     end
 
-    assign send = full_q != '0 && credit_q != 2'd0;
+    assign send  = pending_q != '0 && credit_q != 2'd0;
+    assign grant = send ? pick : '0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -93,27 +80,42 @@ module hpu_handoff_merge (
             credit_in_q <= 1'b0;
             last_q      <= 3'b000;
             lane_credit <= '0;
+            out_valid   <= 1'b0;
         end else begin
             credit_in_q <= out_credit;
             credit_q    <= credit_q + 2'(credit_in_q) - 2'(send);
             if (send) begin
-                last_q <= grant[2:0];
+                last_q <= pick[2:0];
             end
-            lane_credit <= send ? grant : '0;
+            lane_credit <= grant;
+            out_valid   <= send;
         end
     end
 
-    // Drive the engine from the held entries
+    // Capture the granted lane's port into the engine's input register
+    logic [201:0] selected;
+    logic         out_clock;
+
     always_comb begin
-        out_data = '0;
+        selected = '0;
         for (int lane = 0; lane < 4; lane++) begin
-            out_data = out_data | (grant[lane] ? held_q[lane] : 202'd0);
+            selected = selected | (pick[lane] ? lane_data[lane] : 202'd0);
         end
     end
 
-    assign out_valid = send;
-    assign out_rank  = {grant[3] | grant[2], grant[3] | grant[1]};
-    assign empty     = full_q == '0 && credit_q == ENGINE_CREDITS;
+    hpu_clock_gate u_out_gate (
+        .clk      (clk),
+        .enable   (send),
+        .test_mode(test_mode),
+        .gated_clk(out_clock)
+    );
+
+    always_ff @(posedge out_clock) begin
+        out_data <= selected;
+        out_rank <= {pick[3] | pick[2], pick[3] | pick[1]};
+    end
+
+    assign empty = pending_q == '0 && credit_q == ENGINE_CREDITS;
 
     assert property (@(posedge clk) disable iff (!rst_n) !(credit_in_q) || (credit_q != ENGINE_CREDITS || send))
         else $error("engine returned more hand-off credits than it was given");

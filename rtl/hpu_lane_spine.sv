@@ -7,10 +7,6 @@ module hpu_lane_spine #(
     input  logic         rst_n,
     input  logic         test_mode,
 
-    input  logic         disp_in_valid,
-    input  logic [203:0] disp_in_data,
-    output logic         disp_valid,
-    output logic [203:0] disp_data,
     input  logic         disp_credit_in,
     output logic         disp_credit,
 
@@ -29,29 +25,15 @@ module hpu_lane_spine #(
     output logic [1:0][5:0] release_lock_b
 );
 
-    // Register dispatch and result on every lane, so every lane sees the same latency
-    logic disp_clock;
+    // Register the result on every lane, so every lane sees the same latency
     logic rsp_clock;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            disp_valid <= 1'b0;
-            rsp_valid  <= 1'b0;
+            rsp_valid <= 1'b0;
         end else begin
-            disp_valid <= disp_in_valid;
-            rsp_valid  <= rsp_in_valid;
+            rsp_valid <= rsp_in_valid;
         end
-    end
-
-    hpu_clock_gate u_disp_gate (
-        .clk      (clk),
-        .enable   (disp_in_valid),
-        .test_mode(test_mode),
-        .gated_clk(disp_clock)
-    );
-
-    always_ff @(posedge disp_clock) begin
-        disp_data <= disp_in_data;
     end
 
     hpu_clock_gate u_rsp_gate (

@@ -31,7 +31,7 @@ module hpu_lock_table #(
     input  logic [47:0]           engine_release_mask,
 
     input  logic [3:0]            lane_room,
-    output logic                  disp_write,
+    output logic                  disp_load,
     output logic                  disp_push,
     output logic [1:0]            disp_lane,
     output logic [203:0]          disp_data,
@@ -236,14 +236,17 @@ module hpu_lock_table #(
 
     assign wait_go = !chain_q && |wait_ready;
 
-    // Decide the new request
+    // Take a new request only in a cycle with no chain request and no wait-buffer dispatch, while a wait slot is free
+    // and its lane has a context credit. Otherwise the hash stage holds it. No entry is then set in the cycle a
+    // request enters the wait buffer, so its blocking mask from this cycle's compare is complete, and a request held
+    // for credit keeps every later one behind it.
     logic wait_full;
     logic new_go;
     logic new_wait;
 
     assign wait_full = &wait_valid_q;
-    assign new_taken = new_valid && !chain_q && !wait_go && !wait_full;
-    assign new_go    = new_taken && !locked_a && !locked_b && !wait_hit && lane_room[new_rank] && free_six_q;
+    assign new_taken = new_valid && !chain_q && !wait_go && !wait_full && lane_room[new_rank];
+    assign new_go    = new_taken && !locked_a && !locked_b && !wait_hit && free_six_q;
     assign new_wait  = new_taken && !new_go;
 
     // Decide the chain request
@@ -344,7 +347,7 @@ module hpu_lock_table #(
     end
 
     // Hand the candidate to dispatch
-    assign disp_write = wait_go | new_taken;
+    assign disp_load  = wait_go | new_taken;
     assign disp_push  = wait_go | new_go;
     assign disp_lane  = cand_rank;
     assign disp_data  = {cand_payload, cand_a, cand_b, encode(free_low), encode(free_high)};
@@ -476,7 +479,9 @@ module hpu_lock_table #(
     assert property (@(posedge clk) disable iff (!rst_n) !(set_high) || (free_q >= 6'd6 && free_low != free_high))
         else $error("dispatch without six free entries");
     assert property (@(posedge clk) disable iff (!rst_n) !(disp_push) || (lane_room[disp_lane]))
-        else $error("dispatch into a full lane queue");
+        else $error("dispatch to a lane without a context credit");
+    assert property (@(posedge clk) disable iff (!rst_n) !(new_wait) || (!set_low && !set_high))
+        else $error("entry set in the cycle a request entered the wait buffer");
     assert property (@(posedge clk) disable iff (!rst_n) !(chain_req_valid) || (!chain_q))
         else $error("second chain request before the answer");
 

@@ -45,8 +45,8 @@ module hpu_rank_arbiter (
     } request_t;
 
     localparam int REQUEST_BITS = $bits(request_t);
-    localparam int LANE_DEPTH   = 4;
-    localparam int ENGINE_DEPTH = 2;
+    localparam int LANE_DEPTH   = 2;
+    localparam int ENGINE_DEPTH = 1;
 
     // The engine wins the grant after this many lane grants in a row made while it was eligible
     localparam logic [3:0] ENGINE_TURN = 4'd15;
@@ -195,9 +195,18 @@ module hpu_rank_arbiter (
     end
 
     // Hold a grant while the port is stalled
-    logic skid_clk;
-    hpu_clock_gate u_skid_gate (.clk(clk), .enable(grant_valid), .test_mode(test_mode), .gated_clk(skid_clk));
-    always_ff @(posedge skid_clk) skid_request_q <= grant_request;
+    logic skid_clock;
+
+    hpu_clock_gate u_skid_gate (
+        .clk      (clk),
+        .enable   (grant_valid),
+        .test_mode(test_mode),
+        .gated_clk(skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+        skid_request_q <= grant_request;
+    end
 
     // Load the port register unless the controller holds it. req_ready reaches only flops from here.
     assign port_load = !port_valid_q || req_ready;

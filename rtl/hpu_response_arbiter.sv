@@ -46,7 +46,7 @@ module hpu_response_arbiter (
 
         hpu_response_queue #(
             .WIDTH(89),
-            .DEPTH(4)
+            .DEPTH(2)
         ) u_queue (
             .clk       (clk),
             .rst_n     (rst_n),

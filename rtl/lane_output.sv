@@ -72,7 +72,7 @@ module lane_output (
     localparam logic [2:0] STATUS_INSERTED = 3'd3;
     localparam logic [2:0] STATUS_DELETED  = 3'd4;
 
-    localparam logic [2:0] RSP_CREDITS = 3'd4;
+    localparam logic [2:0] RSP_CREDITS = 3'd2;
     localparam logic [3:0] ENTRIES     = 4'd8;
 
     logic        rsp_credit_q;

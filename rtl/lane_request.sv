@@ -41,7 +41,7 @@ module lane_request (
 );
 
     localparam logic [1:0] OPCODE_GET = 2'd0;
-    localparam logic [2:0] CREDITS    = 3'd4;
+    localparam logic [2:0] CREDITS    = 3'd2;
 
     typedef enum logic [1:0] {
         GRANT_NONE,
