@@ -43,15 +43,19 @@ module hpu_register_port (
 
     always_ff @(posedge clk) begin
         if (!mgmt_rst_clk_n) begin
-            core_ack_q   <= 1'b0;
-            held_rdata_q <= '0;
-        end else begin
-            if (access) begin
-                core_ack_q   <= 1'b1;
-                held_rdata_q <= access_rdata;
-            end else if (!request_sync) begin
-                core_ack_q <= 1'b0;
-            end
+            core_ack_q <= 1'b0;
+        end else if (access) begin
+            core_ack_q <= 1'b1;
+        end else if (!request_sync) begin
+            core_ack_q <= 1'b0;
+        end
+    end
+
+    // Keep the read data through a management reset. The management side can still capture it during the first
+    // edges of the reset, before the retimed reset reaches it.
+    always_ff @(posedge clk) begin
+        if (access) begin
+            held_rdata_q <= access_rdata;
         end
     end
 

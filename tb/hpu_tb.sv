@@ -839,6 +839,22 @@ module hpu_tb;
     bit access_open = 1'b0;
     int register_accesses = 0;
 
+    // Register port state when mgmt_rst_n last fell
+    bit access_at_reset = 1'b0;
+    bit ack_at_reset = 1'b0;
+    int reset_ack_rises = 0;
+    bit reset_ack_seen = 1'b0;
+    int reset_cut_acked = 0;
+    logic [31:0] reset_ack_data = '0;
+
+    function automatic void mark_mgmt_reset();
+        mgmt_resets++;
+        access_at_reset = access_open;
+        ack_at_reset = reg_ack_seen;
+        reset_ack_rises = 0;
+        reset_ack_seen = 1'b0;
+    endfunction
+
     always @(posedge mgmt_clk) begin
         mgmt_cycle = mgmt_cycle + 1;
         if (mgmt_rst_n) begin
@@ -848,11 +864,25 @@ module hpu_tb;
         end
         reg_ack_seen = reg_ack === 1'b1;
         reg_rdata_seen = reg_rdata;
+
+        // The port follows the reset within 4 edges, and an acknowledge given there is for the open access
+        if (mgmt_low_edges >= 1 && mgmt_low_edges <= 4 && reg_ack_seen) begin
+            if (!reset_ack_seen) begin
+                reset_ack_data = reg_rdata;
+            end
+            reset_ack_seen = 1'b1;
+        end
         if (checks_on) begin
-            if (mgmt_low_edges >= 1 && reg_ack !== 1'b0) begin
+            if (mgmt_low_edges >= 5 && reg_ack !== 1'b0) begin
                 fail($sformatf("reg_ack is high at mgmt_clk edge %0d of a management reset", mgmt_low_edges));
             end
-            if (reg_ack_seen && !reg_ack_prev && !access_open) begin
+            if (reg_ack_seen && !reg_ack_prev && mgmt_low_edges >= 1) begin
+                reset_ack_rises++;
+                if (!access_at_reset || ack_at_reset || reset_ack_rises > 1) begin
+                    fail($sformatf("reg_ack rose at mgmt_clk edge %0d of a management reset for no access open when it fell",
+                                   mgmt_low_edges));
+                end
+            end else if (reg_ack_seen && !reg_ack_prev && !access_open) begin
                 fail("reg_ack rose with no access open");
             end
         end
@@ -972,7 +1002,7 @@ module hpu_tb;
             #(MGMT_PERIOD_NS * ($urandom_range(90) + 5) / 100.0);
             mgmt_rst_n = 1'b0;
         end
-        mgmt_resets++;
+        mark_mgmt_reset();
         repeat (cycles) @(mgmt_tick);
         mgmt_rst_n <= 1'b1;
         mgmt_release_time = $realtime;
@@ -986,7 +1016,7 @@ module hpu_tb;
         dram_in_reset = 1'b1;
         block_resetting = 1'b1;
         core_resets++;
-        mgmt_resets++;
+        mark_mgmt_reset();
         repeat (mgmt_cycles) @(mgmt_tick);
         mgmt_rst_n <= 1'b1;
         @(tick);
@@ -2066,61 +2096,99 @@ module hpu_tb;
     endtask
 
     // A register access cut by a management reset after offset mgmt_clk edges
-    task automatic access_with_mgmt_reset(int offset, bit hold_request, logic [31:0] old_value, logic [31:0] new_value);
+    localparam int CUT_WRITE = 0;
+    localparam int HELD_WRITE = 1;
+    localparam int CUT_READ = 2;
+
+    task automatic access_with_mgmt_reset(int offset, int kind, logic [31:0] old_value, logic [31:0] new_value);
         logic [31:0] result;
-        int acks;
-        acks = 0;
+        logic [31:0] acked_data;
+        bit acked;
+        string what;
+        what = kind == CUT_READ ? "read" : kind == HELD_WRITE ? "held write" : "write";
+        acked = 1'b0;
+        acked_data = '0;
         @(mgmt_tick);
         reg_req <= 1'b1;
-        reg_write <= 1'b1;
-        reg_addr <= REG_SEED_A;
+        reg_write <= kind != CUT_READ;
+        reg_addr <= kind == CUT_READ ? REG_SEED_B : REG_SEED_A;
         reg_wdata <= new_value;
         access_open = 1'b1;
+
+        // Finish the handshake as usual until the reset comes
         repeat (offset) begin
             @(mgmt_tick);
-            if (reg_ack_seen) begin
+            if (reg_ack_seen && !acked) begin
+                acked = 1'b1;
+                acked_data = reg_rdata_seen;
                 reg_req <= 1'b0;
+            end else if (acked && !reg_ack_seen) begin
+                access_open = 1'b0;
             end
         end
         #(MGMT_PERIOD_NS * ($urandom_range(80) + 10) / 100.0);
         mgmt_rst_n = 1'b0;
-        mgmt_resets++;
-        if (!hold_request) begin
+        mark_mgmt_reset();
+        if (kind != HELD_WRITE) begin
             reg_req <= 1'b0;
             access_open = 1'b0;
         end
         repeat (8) @(mgmt_tick);
         mgmt_rst_n <= 1'b1;
         mgmt_release_time = $realtime;
-
-        // The abandoned write may have taken effect; nothing may repeat it later
-        if (hold_request) begin
-            int waited;
-            waited = 0;
-            reg_req <= 1'b1;
-            do begin
-                @(mgmt_tick);
-                waited++;
-            end while (!reg_ack_seen && waited < 100);
-            if (!reg_ack_seen) begin
-                fail($sformatf("write held across a management reset at offset %0d got no reg_ack", offset));
-            end
-            reg_req <= 1'b0;
-            while (reg_ack_seen) begin
-                @(mgmt_tick);
-            end
-            access_open = 1'b0;
-            reg_expect(REG_SEED_A, new_value, $sformatf("write held across a management reset at offset %0d", offset));
-        end else begin
-            reg_read(REG_SEED_A, result);
-            if (result != old_value && result != new_value) begin
-                fail($sformatf("SEED_A reads %h after a write abandoned at offset %0d (old %h, new %h)", result, offset, old_value,
-                               new_value));
-            end
+        if (reset_ack_seen && !acked) begin
+            acked = 1'b1;
+            acked_data = reset_ack_data;
         end
-        reg_write_word(REG_SEED_A, old_value);
-        wait_cycles(100);
-        reg_expect(REG_SEED_A, old_value, $sformatf("no replay of the write abandoned at offset %0d", offset));
+
+        // An acknowledged access was made; an unacknowledged write may or may not have been
+        case (kind)
+            CUT_READ: begin
+                if (acked && acked_data != cfg_seed_b) begin
+                    fail($sformatf("SEED_B read acknowledged around a management reset at offset %0d returned %h, expected %h",
+                                   offset, acked_data, cfg_seed_b));
+                end
+                reg_expect(REG_SEED_B, cfg_seed_b, $sformatf("first read after a read cut at offset %0d", offset));
+            end
+            HELD_WRITE: begin
+                int waited;
+                waited = 0;
+                reg_req <= 1'b1;
+                access_open = 1'b1;
+                do begin
+                    @(mgmt_tick);
+                    waited++;
+                end while (!reg_ack_seen && waited < 100);
+                if (!reg_ack_seen) begin
+                    fail($sformatf("write held across a management reset at offset %0d got no reg_ack", offset));
+                end
+                reg_req <= 1'b0;
+                while (reg_ack_seen) begin
+                    @(mgmt_tick);
+                end
+                access_open = 1'b0;
+                reg_expect(REG_SEED_A, new_value, $sformatf("write held across a management reset at offset %0d", offset));
+            end
+            default: begin
+                reg_read(REG_SEED_A, result);
+                if (acked && result != new_value) begin
+                    fail($sformatf("SEED_A reads %h after a write acknowledged around a management reset at offset %0d, expected %h",
+                                   result, offset, new_value));
+                end
+                if (result != old_value && result != new_value) begin
+                    fail($sformatf("SEED_A reads %h after a write abandoned at offset %0d (old %h, new %h)", result, offset,
+                                   old_value, new_value));
+                end
+            end
+        endcase
+        if (kind != CUT_READ) begin
+            reg_write_word(REG_SEED_A, old_value);
+            wait_cycles(100);
+            reg_expect(REG_SEED_A, old_value, $sformatf("no replay of the %s cut at offset %0d", what, offset));
+        end
+        if (acked) begin
+            reset_cut_acked++;
+        end
     endtask
 
     task automatic test_mgmt_reset();
@@ -2141,12 +2209,15 @@ module hpu_tb;
         audit("after the management resets");
         check_counters("after the management resets");
 
-        note("management reset in each cycle of a register write");
+        note("management reset in each cycle of a register access");
         clear_table();
+        reset_cut_acked = 0;
         for (int offset = 0; offset < 12; offset++) begin
-            access_with_mgmt_reset(offset, 1'b0, SEED_A_RESET, 32'h600D0000 + offset);
-            access_with_mgmt_reset(offset, 1'b1, SEED_A_RESET, 32'h700D0000 + offset);
+            access_with_mgmt_reset(offset, CUT_WRITE, SEED_A_RESET, 32'h600D0000 + offset);
+            access_with_mgmt_reset(offset, HELD_WRITE, SEED_A_RESET, 32'h700D0000 + offset);
+            access_with_mgmt_reset(offset, CUT_READ, SEED_A_RESET, 32'h0);
         end
+        note($sformatf("%0d of 36 accesses cut by a management reset were acknowledged", reset_cut_acked));
 
         note("core reset under traffic after a management reset");
         fill_table(50);
