@@ -7,13 +7,19 @@ the requirements and the plan. They worked concrete cases through it (area and
 pin counts against the floorplan, budgets across boundaries and corners, clock
 and power plans, and the design's own hazards) and reported only faults that
 they could show with a failing case. A second reading of the plan found C1 to
-C6, and C7 to C9 were found while the specification was written. Every fix
-below is part of Achillea-HPU design plan and Achillea-HPU interface. A row
-stays open until its test or run has passed.
+C6, and C7 to C9 were found while the specification was written. C10 to C12
+are counterexamples of the protocol models (Achillea-HPU design plan,
+Protocol models). Every fix below is part of Achillea-HPU design plan and
+Achillea-HPU interface.
+
+The state of a row comes from the runs made on the present RTL: the bench runs
+at the seeds of the design's configuration and one run of the protocol
+models. A row is done when every test or run that it names has passed, and
+open otherwise, with the reason.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 25 8 25 20 17
 
    * - Id
      - Failing case
@@ -29,18 +35,17 @@ stays open until its test or run has passed.
      - A GET releases at the grant of its read B. Only a chain holds its
        entries until its response has left. One lane serves each rank and
        answers in data order, so responses on one key stay in order.
-     - PUT then GET and GET then PUT on one key at the smallest spacing.
-       Workload run.
-     - open
+     - Bench runs test=reuse (sequences on one key) and test=workload.
+     - open: the reuse run passes, the workload run gives 2.067 cycles a probe
    * - R2
      - The chain port locked bucket X in the same cycle as a dispatch with
        bucket X checked the previous cycle's entries. Both wrote the same empty
        slot and one pair was lost.
      - serious
      - One check and set a cycle, with the chain port first.
-     - Lock-stage protocol model. Chain lock and dispatch on one bucket in
-       adjacent cycles.
-     - open
+     - Lock-stage protocol model. Bench run test=reuse, a chain against a new
+       key of its bucket at offsets of 20 to 140 cycles.
+     - done: the model passes and fails without the priority, the run passes
    * - R3
      - The staging macros are single-port and a beat arrives in every cycle,
        so reading a whole bucket after its last beat cost two cycles a probe
@@ -48,8 +53,9 @@ stays open until its test or run has passed.
      - serious
      - A bucket is compared in the cycle its last beat is written, from macros
        0 to 2 and the input register. Bucket A's result waits in flops.
-     - Workload run (8 cycles a probe in each lane). Latency run.
-     - open
+     - Bench runs test=workload (8 cycles a probe in each lane) and
+       test=latency.
+     - open: latency 8 cycles, workload 2.067 cycles a probe
    * - R4
      - Sixteen chains holding their handed-over entries filled all 32 entries,
        dispatch starved, and a 16-kick chain needed 18 entries.
@@ -57,8 +63,9 @@ stays open until its test or run has passed.
      - Dispatch keeps 4 entries free. A chain never waits but is undone and
        answered BUSY.
      - Message protocol model (no lost or duplicated key, no deadlock).
-       High-fill run with 16 chains open, reporting BUSY and FULL.
-     - open
+       Bench run test=highfill, reporting BUSY and FULL. At a depth of 32 at
+       most 14 chains can be open, and the run saw 9.
+     - done: the model and the run pass
    * - R5
      - A PUT followed by a GET on one key held the single lock stage for about
        40 cycles and stalled all four lanes. At 2% key reuse the block fell to
@@ -66,23 +73,26 @@ stays open until its test or run has passed.
      - serious
      - A four-entry wait buffer takes a blocked request. Requests on its
        buckets wait behind it, others pass.
-     - Reuse run measuring cycles a probe. Lock-stage model with the buffer.
-     - open
+     - Bench run test=reuse measuring cycles a probe. Lock-stage model with
+       the buffer.
+     - done: the run passes (2.886, no limit), the model passes
    * - R6
      - Engine reads on two ranks returning at once made one arbiter hold
        ``rd_ready`` low and stalled that lane's beats.
      - minor
      - The engine keeps one bucket read in flight. ``rd_ready`` falls only in
        core reset.
-     - Testbench assertion that ``rd_ready`` is high outside reset.
-     - open
+     - Testbench check, in every run, that ``rd_ready`` is high from the 9th
+       cycle after a core reset.
+     - done: every run but mgmt_reset passes, which fails for another cause
    * - R7
      - The engine's two macros facing a 20 um channel need 45.65 um, more than
        its 44 um width.
      - minor
      - Both macros are stacked in one column on the engine's west side.
      - Engine floorplan and the floorplan check in CI.
-     - open
+     - done: the engine floorplan run stacks them and the floorplan check
+       holds it
    * - R8
      - A core reset between the core's acknowledge and the fall of the request
        cleared the read data, so the port returned 0 and the core repeated the
@@ -90,17 +100,17 @@ stays open until its test or run has passed.
      - serious
      - The core-side handshake flops are on the management reset synchronized
        into ``clk``. An access during a core reset waits until it ends.
-     - Core reset in each cycle of a register transfer, then a read in the
-       first cycle after reset.
-     - open
+     - Bench run test=core_reset, a core reset in each cycle of a register
+       transfer, then a read in the first cycle after reset.
+     - done
    * - R9
      - A core reset during a host read on the pass-through bus dropped beats,
        and ``pt_in`` has no ready.
      - serious
      - The pass-through stages have no reset and keep forwarding.
-     - Pass-through run across a core reset, checking the two-cycle latency of
-       every beat.
-     - open
+     - Bench run test=passthrough, checking the two-cycle latency of every
+       beat across each reset.
+     - done
    * - R10
      - After a core reset, beats of reads issued before it returned into new
        contexts and answered from the wrong bucket.
@@ -108,9 +118,9 @@ stays open until its test or run has passed.
      - ``rd_ready`` is low in core reset. Each arbiter counts its outstanding
        beats and drops that many after a core reset. The count is on the block
        reset (C4), and a block reset needs the DRAM controllers reset too.
-     - Core reset in mid-traffic with reads outstanding, then an access in the
-       first cycle after reset.
-     - open
+     - Bench run test=core_reset, core resets in mid-traffic with reads
+       outstanding, then an access in the first cycle after reset.
+     - done
    * - R11
      - With ``scan_en`` held by case analysis in both modes, its fall before
        capture was never timed, which the constraint checks reject.
@@ -119,14 +129,15 @@ stays open until its test or run has passed.
        ``test_mode``. ``scan_en`` is timed in ``shift`` at half of 10 ns.
      - Sign-off timing in both modes. Scan shift simulation through every
        chain.
-     - open
+     - open until layout and scan insertion
    * - R12
      - A table of one bucket gave A = B = 0, and B became bucket 1, outside the
        table.
      - minor
      - The smallest table is two buckets a rank. Smaller sizes are refused.
-     - Writes of the smallest and of a refused table size.
-     - open
+     - Bench run test=registers, writes of the smallest and of refused table
+       sizes.
+     - done
    * - R13
      - The M6 count left out the engine's buses and used raw tracks. With
        straps and the router's derate the busiest cut is near 75%.
@@ -134,7 +145,7 @@ stays open until its test or run has passed.
      - Recounted per cut. Engine write data is one 128-bit slot, and the
        engine's buses run on M6 over the lanes.
      - Top global route with its congestion map.
-     - open
+     - open until layout
    * - R14
      - The plan gave the top regions about 50% utilization, but 2,400 um2 of
        cells in about 27,000 um2 is about 9%.
@@ -142,7 +153,7 @@ stays open until its test or run has passed.
      - Corrected. The top regions are sized by pins, wires and pipeline
        registers.
      - Floorplan utilization of each region.
-     - open
+     - open until layout
    * - R15
      - The pass-through's 480 um middle segment broke the 250 um pipelining
        rule.
@@ -150,15 +161,16 @@ stays open until its test or run has passed.
      - Stated as an exception, because its latency is fixed (about 300 ps
        buffered at SS).
      - Placed timing of the pass-through at SS.
-     - open
+     - open until layout
    * - R16
      - At ``LOCK_DEPTH`` 24 the table runs at 96% occupancy and misses the
        throughput target.
      - minor
-     - Depths below about 30 are not used. A cell count that argues for less
-       corrects the planned size.
+     - Depths below 30 are not used. The depth is the smallest from 30 to 48
+       at which the workload run meets its goal, because the top is over its
+       planned size at every depth.
      - Workload run at the chosen depth.
-     - open
+     - open: the depth is chosen by the workload run, which gives 2.067 at 32
    * - C1
      - CRC is affine, so ``crc32c(key, seed_a)`` XOR ``crc32c(key, seed_b)``
        is the same for every key. Both buckets of every key then differ by one
@@ -166,8 +178,8 @@ stays open until its test or run has passed.
      - serious
      - Bucket B hashes the key after the PRESENT S-box is applied to each of
        its nibbles.
-     - High-fill run with a directed chain through a third bucket.
-     - open
+     - Bench run test=highfill, directed chain cases through a third bucket.
+     - done
    * - C2
      - A core reset in the middle of a displacement chain left a displaced
        pair in no slot, and that pair had been stored by an answered request.
@@ -175,8 +187,8 @@ stays open until its test or run has passed.
      - Chain state and stack pointers are on the block reset. Every write is
        logged before it is issued. Open chains are undone after a core reset
        before ``host_req_ready`` rises.
-     - Core-reset run.
-     - open
+     - Bench run test=core_reset, core resets while chains are open.
+     - done
    * - C3
      - The asynchronous assertion of a reset reached flops with a synchronous
        reset at different edges and could split a DRAM write between its
@@ -184,23 +196,25 @@ stays open until its test or run has passed.
      - serious
      - Every reset synchronizer output passes two further plain flops in the
        destination clock. The minimum reset lengths include them.
-     - Resets at minimum length. Timing of the reset paths.
-     - open
+     - Bench run test=resets_min. Timing of the reset paths.
+     - open: the run passes, timing waits for layout
    * - C4
      - A management reset alone cleared the outstanding-beat count. A core reset
        after it under traffic then let stale beats into new contexts.
      - serious
      - The count is cleared only by the block reset.
-     - Management-reset run followed by a core reset under traffic.
-     - open
+     - Bench run test=mgmt_reset, a management reset followed by a core reset
+       under traffic.
+     - open: the run fails at the register port during the management
+       reset
    * - C5
      - A request in the wait buffer could be overtaken for ever by younger
        requests on its buckets.
      - serious
      - A wait-buffer entry is ready only if its buckets are unlocked and no
        older wait-buffer entry uses either of them.
-     - Reuse run with two polled keys. Lock-stage protocol model.
-     - open
+     - Bench run test=reuse with two polled keys. Lock-stage protocol model.
+     - done
    * - C6
      - The throughput run drew ranks at random, and with random ranks no
        finite queue keeps all four rank ports busy, so 2.0 cycles a probe
@@ -209,20 +223,20 @@ stays open until its test or run has passed.
      - The measured run sends requests to the four ranks in turn, with the
        60/30/10 mix spread evenly and random keys within each rank. The fully
        random figure is reported separately with no limit.
-     - Workload run and random run.
-     - open
+     - Bench runs test=workload and test=random.
+     - done: both runs pass their checks, random gives 2.398 (no limit)
    * - C7
      - A PUT was answered while its slot write still waited in the rank
        arbiter or the port register. A core reset then cleared the write, and
        the answered pair was lost.
      - serious
      - A PUT or DELETE is answered only after its write is granted, and a chain
-       closes only when all its writes are granted. The rank port request
-       registers are on the block reset, so a granted request always reaches
-       the DRAM controller.
-     - Core-reset run with ``rankN_req_ready`` held low while a PUT is
-       answered, then a GET of its key.
-     - open
+       closes only when all its writes are granted. The rank port register
+       and skid buffer are on the block reset, so a granted request always
+       reaches the DRAM controller.
+     - Bench run test=core_reset, a PUT answered while ``rankN_req_ready`` is
+       held low, then a core reset and a GET of its key.
+     - done
    * - C8
      - With ``host_rsp_ready`` held low, a chain's response waited in the
        response arbiter after its entries were released. A later GET on the
@@ -230,16 +244,55 @@ stays open until its test or run has passed.
      - serious
      - A chain releases its entries only when the response arbiter returns
        the credit for its response.
-     - High-fill run with ``host_rsp_ready`` held low while a chain's PUT and
-       a GET of the same key complete.
-     - open
+     - Message protocol model (fails when the release is made at queueing).
+       Bench run test=highfill with ``host_rsp_ready`` held low while a
+       chain's PUT and a GET of the same key complete.
+     - open: the model and the run pass, but the engine RTL still releases once
+       the response is queued, and the run does not show the case
    * - C9
      - Sixteen displacements and a placement make seventeen writes, one more
        than a chain's 16-entry stack segment. An unlogged placement left a
        duplicate key after a core reset undid the chain.
      - serious
-     - The placement of a sixteen-kick chain is logged in the chain's own
-       state, on the block reset.
-     - Core reset during the placement of a sixteen-kick chain in the
-       high-fill run.
-     - open
+     - The location of a chain's placement is kept in its chain record, on
+       the block reset, and never in the stack.
+     - Bench run test=core_reset, a core reset at the last writes of a
+       sixteen-kick chain.
+     - done
+   * - C10
+     - A GET's result waited in the response arbiter's lane queue behind a
+       stalled ``host_rsp_ready``. A later PUT of the same key, dispatched
+       after the GET's read grant, went to the engine and was answered BUSY,
+       and the host took the BUSY first.
+     - serious
+     - A lane passes a hand-off on only when both of its result credits are
+       home, so every earlier result of the lane has left the response
+       arbiter.
+     - Message protocol model (fails without the hold). Bench run
+       test=highfill with ``host_rsp_ready`` held low.
+     - done
+   * - C11
+     - A chain refused its next lock, queued both unwind writes and answered
+       BUSY at once. The host took the BUSY while the table still held the new
+       key of the first kick, so a GET issued then found a refused key.
+     - serious
+     - The engine answers a chain only when every write of the chain has been
+       granted by the rank arbiter.
+     - Message protocol model (fails when the answer comes first). Bench run
+       test=highfill, a GET of a key just answered BUSY.
+     - done
+   * - C12
+     - A request was dispatched, a second on its key waited, and the first
+       released. In the next cycle the waiting one was dispatched and a third
+       entered the wait buffer with a mask built from the flops, which did not
+       yet hold the entries just set. It was ready one cycle later and took
+       the same buckets a second time.
+     - serious
+     - A new request is taken only in a cycle with no chain request and no
+       wait-buffer dispatch, so no entry is set in the cycle it enters the
+       wait buffer and its mask from that cycle's compare is complete.
+     - Lock-stage protocol model (fails without the same-cycle mask, which is
+       the model's form of the fix). Bench run test=reuse with keys of one
+       bucket polled back to back.
+     - open: the runs pass, but the model checks the same-cycle mask and not
+       the RTL's rule

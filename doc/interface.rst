@@ -374,8 +374,8 @@ below. A dash stands for 0.
    * - INSERTED (chain)
      - \-
      - \-
-     - victim of step 0
-     - 1 to 16
+     - empty slot of A for 0 kicks, else \-
+     - 0 to 16
      - 8
    * - FULL
      - \-
@@ -397,9 +397,11 @@ below. A dash stands for 0.
      - \-
 
 The lane looks in bucket A first. A PUT of a new key takes the first empty slot
-of bucket A, else the first empty slot of bucket B. A chain always writes the
-new pair over a slot of bucket A, so its answer has way 0. For FULL and BUSY,
-kicks counts the displacements made before the chain was undone.
+of bucket A, else the first empty slot of bucket B. A chain reads bucket A
+again first. If a slot of it is empty by then, the pair goes there and the
+answer is INSERTED with 0 kicks and that slot. Otherwise the chain writes the
+new pair over slot 0 of bucket A, so a chain answer always has way 0. For FULL
+and BUSY, kicks counts the displacements made before the chain was undone.
 
 Table in DRAM
 =============
@@ -447,8 +449,10 @@ Each rank port carries bucket reads and slot writes.
   ``{bucket, slot / 2}``. ``req_wdata`` is ``{value, key, value, key}`` and
   ``req_wstrb`` selects the half that holds the slot. The controller writes the
   words whose strobe bit is set and no others.
-* Once ``req_valid`` is high, it stays high and the request stays unchanged until
-  the controller takes it, also across a core reset.
+* Once ``req_valid`` is high, it stays high and the request stays unchanged
+  until the controller takes it, also across a core reset. Up to two requests
+  of a port that were granted before a core reset can still be offered during
+  it, one after the other.
 * The controller must complete each rank's requests in the order it took them.
   A read taken after a write to the same bucket returns the written data, and
   the beats of successive reads return in request order.
@@ -718,7 +722,7 @@ because the block cannot tell such an overlap from a block reset.
      - cleared
      - kept
      - cleared
-   * - Rank requests already offered
+   * - Rank requests already granted
      - completed
      - kept
      - cleared
@@ -732,7 +736,7 @@ because the block cannot tell such an overlap from a block reset.
      - reset values
    * - Register access in progress
      - kept (waits)
-     - abandoned
+     - abandoned unless acknowledged at once (see below)
      - abandoned
    * - Open chains
      - undone after the reset
@@ -753,8 +757,9 @@ Core reset
 A transfer can still take place at the first four rising ``clk`` edges after
 ``rst_n`` falls. From the fifth edge until ``rst_n`` rises,
 ``host_req_ready``, ``host_rsp_valid`` and every ``rankN_rd_ready`` are low,
-and no new rank request is offered. A request that is already offered on
-``rankN_req_valid`` stays until the controller takes it.
+and no new rank request is granted. A request that was granted before the
+reset is still offered on ``rankN_req_valid`` until the controller takes it,
+so ``rankN_req_valid`` can stay high during the reset.
 
 A request that was accepted but whose response was not taken by the fifth edge
 gets no response. A response that was offered on ``host_rsp`` but not taken is
@@ -765,11 +770,12 @@ open is undone after the reset, so its PUT has no effect.
 
 ``rankN_rd_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises. The
 block then drops every beat of the reads that were outstanding at the reset,
-and undoes every open chain with slot writes on the rank ports.
-``host_req_ready`` stays low until both are done. With no chain open and no
-read outstanding at the reset, it rises within 32 ``clk`` cycles after
-``rst_n`` rises. You can offer a request from the first cycle after the reset
-ends, and it is taken when ``host_req_ready`` rises.
+and undoes every open chain with slot writes on the rank ports, rewriting
+every step that the chain logged. ``host_req_ready`` stays low until both are
+done. With no chain open and no read outstanding at the reset, it rises within
+32 ``clk`` cycles after ``rst_n`` rises. With many chains open the undo can
+take several hundred cycles. You can offer a request from the first cycle
+after the reset ends, and it is taken when ``host_req_ready`` rises.
 
 A register access is not disturbed by a core reset. An access that reaches the
 core while it is in reset waits and is made once the reset ends.
@@ -778,10 +784,19 @@ Management reset
 ----------------
 
 A management reset alone resets the register port on both sides of the clock
-crossing and nothing else. Traffic on the other ports goes on. An access in
-progress is abandoned and gets no ``reg_ack``, and a write abandoned in this way
-may or may not have taken effect. ``reg_ack`` is low during the reset. If
-``reg_req`` is high when the reset ends, the access is made after it ends.
+crossing and nothing else. Traffic on the other ports goes on. Like the core
+reset, ``mgmt_rst_n`` is retimed inside the block, so the register port
+follows it within 4 ``mgmt_clk`` edges.
+
+* At the first 4 rising ``mgmt_clk`` edges after ``mgmt_rst_n`` falls,
+  ``reg_ack`` may stay high, or rise for the access that was in progress when
+  the reset began. An access acknowledged at these edges was made, and a read
+  acknowledged there returns the register's value on ``reg_rdata``.
+* From the 5th edge until ``mgmt_rst_n`` rises, ``reg_ack`` is low.
+* An access that was not acknowledged by then is abandoned and gets no
+  ``reg_ack``. A write abandoned in this way may or may not have taken effect.
+* If ``reg_req`` is high when the reset ends, the access is made after it
+  ends.
 
 Block reset
 -----------
@@ -886,7 +901,9 @@ free, the testbench must accept any order.
        a request that is waiting for it.
    * - A chain and its own buckets
      - A chain whose next bucket is one that it already holds (bucket B of its
-       PUT included) is refused and answered BUSY.
+       PUT included) is refused and answered BUSY. With ``TABLE_BITS`` 1 every
+       chain is refused this way, so a PUT that finds both buckets full is
+       always answered BUSY.
    * - A key moved by a chain
      - Both buckets of the moved key are held until the chain ends. A GET of it
        finds it, at its new or its old place.
@@ -950,7 +967,10 @@ Channels between a partition and the top use valid and credit return, and no
 ready crosses a boundary. The receiver has a FIFO of a stated depth, and the
 sender starts with that many credits. A one-cycle ``valid`` pulse carries one
 item and uses one credit. The receiver sends a one-cycle credit pulse for each
-item it removes. Both ends register the credit pulse.
+item it removes. Both ends register the credit pulse. The lane's hand-off is
+the one exception. It has one credit and no FIFO behind it, so the lane holds
+``hand_*`` stable from its ``hand_valid`` pulse until ``hand_credit``
+returns, and the top reads the data from the lane's port.
 
 ``rst_n`` of a partition is the synchronized core reset from the top, which the
 partition registers at its edge. All partition signals are in the ``clk``
@@ -1010,7 +1030,7 @@ probe_lane
    * - ``mem_req_valid``
      - out
      - 1
-     - Request to this rank's arbiter (4 credits)
+     - Request to this rank's arbiter (2 credits)
    * - ``mem_req_write``
      - out
      - 1
@@ -1039,7 +1059,7 @@ probe_lane
    * - ``rsp_valid``
      - out
      - 1
-     - Result to the response arbiter (4 credits)
+     - Result to the response arbiter (2 credits)
    * - ``rsp_value``
      - out
      - 64
@@ -1067,7 +1087,7 @@ probe_lane
    * - ``hand_valid``
      - out
      - 1
-     - PUT handed to the engine (1 credit)
+     - PUT handed to the engine (1 credit, held until it returns)
    * - ``hand_key``, ``hand_value``
      - out
      - 64
@@ -1108,8 +1128,10 @@ probe_lane
 A lane serves one rank. It reads bucket A and then bucket B of each request,
 and issues the reads of a request only when space for its result or hand-off is
 reserved, because ``mem_rd`` cannot be stalled. Results and hand-offs leave in
-the order the data returned. A context is freed, with a ``disp_credit`` pulse,
-when its result or hand-off has left the lane.
+the order the data returned. A hand-off leaves only when both result credits
+are home, so that every earlier result of the lane has left the response
+arbiter's lane queue. A context is freed, with a ``disp_credit`` pulse, when
+its result or hand-off has left the lane.
 
 .. list-table:: Lane outcomes and lock release
    :header-rows: 1
@@ -1135,13 +1157,17 @@ when its result or hand-off has left the lane.
      - ``rel_done`` when the write is granted
    * - DELETE, key absent
      - MISS
-     - ``rel_done`` when the result is made
+     - ``rel_done`` when the MISS leaves the lane
 
 A PUT or DELETE result leaves the lane only after its slot write has been
-granted. A granted request always reaches the rank port, also across a core
-reset, so an answered write is never lost. The hit path through the lane is
-four registers: the input register that captures ``mem_rd``, the staging macro
-read, the slot compare and the output register that drives ``rsp_``.
+granted, and later results wait behind it. A granted request always reaches
+the rank port, also across a core reset, so an answered write is never lost.
+The hit path through the lane is four registers: the input register that
+captures ``mem_rd``, the staging macro read, the slot compare and the output
+register that drives ``rsp_``. Beat 3 of a bucket is written into its staging
+macro straight from ``mem_rd_data``. A PUT or DELETE result leaves about 8
+cycles after the last beat of bucket B when nothing competes for the rank
+port.
 
 insert_engine
 -------------
@@ -1237,7 +1263,7 @@ insert_engine
    * - ``mem_req_valid``
      - out
      - 1
-     - Request to the arbiter of ``mem_req_rank`` (2 credits for each rank)
+     - Request to the arbiter of ``mem_req_rank`` (1 credit for each rank)
    * - ``mem_req_rank``
      - out
      - 2
@@ -1312,12 +1338,19 @@ bus never has to stall a rank. A lock request is refused when its bucket
 matches any valid entry (the chain's own included) or no entry is free. The
 response arbiter adds value 0, way 0 and occupancy 8 to an engine response.
 
-A chain closes only when every write it made has been granted. The engine sends
-its response after that, and releases the chain's entries with one
-``lock_release_valid`` pulse once the response arbiter has returned the credit
-for that response. Waiting for the credit keeps a later request on the same key
-from overtaking the chain's response at the host port.
+A hand-off is taken from the engine's two-entry queue, and ``hand_credit``
+pulses, when the chain's first write is issued. Every bucket read of a chain,
+the re-read of bucket A included, is checked for an empty slot.
 
-After a core reset alone, the engine undoes every chain that was open, sends no
-response and releases nothing (the lock table was cleared). ``engine_idle`` is
-low until it has done so.
+A chain answers only when every write it made has been granted, which the
+engine sees as its credit for the chain's rank being home. It then sends its
+response, and releases the chain's entries with one ``lock_release_valid``
+pulse once the response arbiter has returned the credit for that response.
+Waiting for the credit keeps a later request on the same key from overtaking
+the chain's response at the host port.
+
+Chain state, kick counts and placement locations are on ``block_rst_n``. After
+a core reset alone, the engine undoes every chain that was open from its full
+log, sends no response and releases nothing (the lock table was cleared).
+``engine_idle`` is low until it has done so and every engine write has been
+granted. With many chains open this takes several hundred cycles.

@@ -12,40 +12,55 @@ The block is built in ASAP7 for 900 MHz as a top level with five hardened
 partitions: four copies of one probe lane and one insertion engine. What you
 can see at the ports and registers is given in Achillea-HPU interface, and
 this plan specifies the implementation behind it. Figures marked as estimates
-come from the planning sizes and are replaced by the run that measures them.
+come from the planning sizes. Every measured figure names the run that made it.
 
 Levels and names
 ================
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 20 28 20 32
+   :widths: 17 17 14 24 28
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Planned cells
+     - Measured cells
      - Macros
    * - ``achillea_hpu``
      - top
      - 16,000 of its own
+     - about 35,900 of its own (quick mapping)
      - none of its own
    * - ``probe_lane``
      - ``u_lane0`` to ``u_lane3``
      - 19,500 each
+     - 21,006 (flow synthesis)
      - 4 fakeram7_64x256, 3 fakeram_32x46
    * - ``insert_engine``
      - ``u_insert``
      - 18,500
+     - 16,865 (flow synthesis)
      - 1 fakeram_256x128, 1 fakeram7_256x34
 
-That makes 54,000 unique cells, 112,500 placed cells and 30 SRAMs. Each
-partition is signed off on its own and instantiated with no parameter
-override. The synthesis run of each level records its real cell count.
+The partition counts come from the flow synthesis of the placed partition runs.
+The lane has 5,638 flops and 48 clock gates. The top count is a quick ASAP7
+mapping of its own logic, with the partitions as black boxes. Three of its
+units alone exceed the planned 16,000: the four rank arbiters (about 13,000
+cells, of which about 4,500 are flops of port registers and queues), the lock
+table (about 10,400) and the pass-through (1,154 flops). The plan's figure for
+the top was low. Each level is reported at its measured size, and no logic is
+added or removed to bring it nearer the plan. With these counts the block
+places about 136,800 cells (4 x 21,006 + 16,865 + 35,900) and 30 SRAMs, against
+the planned 112,500 cells.
 
-The top has one sizing parameter, ``LOCK_DEPTH``, the number of lock-table
-entries. It is planned at 32 and may be chosen between 30 and 48 after the
-first synthesis of the top (see `Sustained rate`_). Lock entry ids are 6 bits
-wide everywhere. The synthesis run records the chosen depth.
+Each partition is signed off on its own and instantiated with no parameter
+override. The top has one sizing parameter, ``LOCK_DEPTH``, the number of
+lock-table entries, which may be chosen from 30 to 48 (see `Sustained rate`_).
+Lock entry ids are 6 bits wide everywhere. Because the top is over its planned
+size at every depth, the depth nearest the plan is the smallest one that still
+meets the throughput target. The rule is therefore the smallest depth from 30
+to 48 at which the workload run meets ``cycles_per_probe``. The depth stays at
+32 until that run has been made, and the workload run records the choice.
 
 Clocks and modes
 ================
@@ -88,7 +103,9 @@ destination clock. Its output is the synchronous reset used by logic. The two
 plain flops make the assertion synchronous as well as the release. Without
 them an assertion that fell just before an edge could reach some flops of a
 port register at that edge and others one edge later, and split a DRAM write.
-There are three instances, all fed from the raw pins.
+The logic behind a synchronizer therefore follows its reset pin only after up
+to four edges of its clock, for the management reset as much as for the core
+reset. There are three instances, all fed from the raw pins.
 
 .. list-table:: Reset signals
    :header-rows: 1
@@ -121,33 +138,40 @@ What each reset clears
 
 .. list-table:: Reset of each flop group
    :header-rows: 1
-   :widths: 50 50
+   :widths: 55 45
 
    * - Flops
      - Reset
-   * - Core logic, lanes, lock table, counters, request queues, credits
+   * - Core logic, lanes, lock table, counters, request queues, credits,
+       rank arbiter queues and owner queue, engine lock masks
      - ``core_rst_n``
-   * - Register port, core-side handshake (request edge detection,
-       acknowledge, held read data)
+   * - Register port, core-side handshake (request synchronizer,
+       acknowledge)
      - ``mgmt_rst_n`` in ``clk``
    * - Register port, ``mgmt_clk`` side
      - ``mgmt_rst_n`` in ``mgmt_clk``
    * - Configuration (CONTROL, seeds, TABLE_BITS)
      - ``block_rst_n``
-   * - Rank arbiter, outstanding-beat count and rank port request registers
+   * - Rank arbiter port register, skid buffer and outstanding-beat count
      - ``block_rst_n``
-   * - Engine, chain state and stack pointers
+   * - Engine chain records (state, kick count, placement mark)
      - ``block_rst_n``
    * - Pass-through stages
      - none
 
 A core reset alone therefore keeps the configuration, the register access in
-progress, every request already granted to a rank port and the record of open
-chains. After it ends, the engine undoes every open chain without a response,
-each rank arbiter drops the beats that were outstanding, and
-``host_req_ready`` stays low until both are done. A management reset alone
-clears the register port and nothing else. A block reset clears everything,
-and the DRAM controllers must be reset with it.
+progress, every request already granted to a rank port and the chain records.
+A granted request reaches the DRAM controller across the reset, so
+``rankN_req_valid`` can stay high during a core reset until the controller has
+taken it. After the reset the engine unwinds every chain that was open, from
+its full log and without a response, and each rank arbiter drops the beats
+that were outstanding. ``host_req_ready`` stays low until both are done. With
+many chains open this takes several hundred cycles, because every logged step
+is rewritten through the rank arbiter with one engine request outstanding a
+rank.
+
+A management reset alone clears the register port and nothing else. A block
+reset clears everything, and the DRAM controllers must be reset with it.
 
 Minimum lengths
 ---------------
@@ -183,40 +207,49 @@ these stages:
    and the configured seeds and table size, and the result is registered.
 3. Lock stage, which checks both buckets and sets two lock entries in one
    cycle.
-4. Dispatch queue of the key's lane, two entries for each lane.
-5. North spine pipeline registers, then the lane.
+4. Dispatch bus, one bus shared by the four lanes along the north spine.
 
 A request with key 0 or opcode 3 skips the lock stage and goes directly to the
-response arbiter as a sixth source. When that path is full the hash stage
-stalls.
+response arbiter as a sixth source, through a one-entry holding register. When
+that register is full the hash stage holds the request.
 
 Lock stage
 ----------
 
 The lock table has ``LOCK_DEPTH`` entries of {valid, rank, bucket}. It makes
 one check and set a cycle. The candidates, in priority order, are the engine's
-chain port request, the oldest ready wait-buffer entry and the new request from
-the hash stage. Every candidate compares against the flops of this cycle, so a
-request in cycle t sees every entry set or cleared in cycle t-1.
+chain request, the oldest ready wait-buffer entry and the new request from the
+hash stage. Every candidate compares against the flops of this cycle, so a
+request in cycle t sees every entry set or cleared in cycle t-1. Release
+pulses are decoded into a clear mask in a register and applied in the cycle
+after they arrive.
 
 * A dispatch sets two entries and is made only with at least 6 entries free
-  before it, so that 4 stay free for chains.
-* A chain request sets one entry and needs one free entry. It is refused if
-  its bucket matches any valid entry, the chain's own included. The answer
-  (granted with the entry id, or refused) is given in the cycle of the check.
-* A new request goes to the four-entry wait buffer if either bucket matches a
-  valid entry or a bucket of any wait-buffer entry, if its lane's dispatch
-  queue is full, or if fewer than 6 entries are free. When the wait buffer is
-  full the hash stage stalls, and so ``host_req_ready`` falls.
-* A wait-buffer entry is ready when none of its buckets matches a valid entry,
-  no older wait-buffer entry uses either of its buckets, its lane's dispatch
-  queue has room and 6 entries are free.
+  before it, so that 4 stay free for chains. Bucket A takes the lowest free
+  entry and bucket B the highest.
+* The chain request is captured at the port and checked in the next cycle. It
+  sets one entry and needs one free entry. It is refused if its bucket matches
+  any valid entry, the chain's own included. The answer (granted with the
+  entry id, or refused) is registered and returned in the cycle after the
+  check. A refused chain request still takes the cycle.
+* A wait-buffer entry is ready when none of the entries that blocked it is
+  still valid, no older wait-buffer entry uses either of its buckets, its lane
+  has a context credit and 6 entries are free.
+* A new request is taken only in a cycle with no chain request and no
+  wait-buffer dispatch, while a wait-buffer slot is free and its lane has a
+  context credit. Otherwise it stays in the hash stage, and so
+  ``host_req_ready`` falls when the skid buffer behind it fills. A new request
+  that is taken is dispatched if neither bucket matches a valid entry or a
+  bucket of the wait buffer and 6 entries are free. Otherwise it moves into the
+  four-entry wait buffer.
 
-Each wait-buffer entry records, as a ``LOCK_DEPTH``-bit mask, the entries that
-block it: those that matched when it was sent there, and any entry later set
-on one of its buckets by a chain or by an older wait-buffer entry. It is
-unblocked when all of them are cleared. Any implementation that gives exactly
-the rule above is acceptable.
+Because nothing else sets an entry in the cycle in which a new request is
+taken, a request that enters the wait buffer can never miss an entry set on
+its bucket in that same cycle. Its blocking mask is the set of valid entries
+that match either of its buckets, less those being cleared. The mask then
+gains every entry that a chain or an older wait-buffer entry later sets on one
+of its buckets, and loses every entry that is cleared. A request held in the
+hash stage for a lane credit keeps every later request behind it.
 
 Entries are cleared by two release channels from each lane (``rel_read`` and
 ``rel_done``, each with two ids) and by the engine's release mask. All clears
@@ -225,9 +258,20 @@ of a cycle take effect together.
 Dispatch
 --------
 
-The top holds 32 dispatch credits for each lane, one for each context, and a
-lane returns a credit when it frees a context. A dispatched request carries its
-key, value, opcode, tag, both buckets and both lock ids.
+Dispatch uses one bus east along the spine, carrying one request a cycle with
+its lane number. The bus has two register stages. The west stage sits by the
+lock stage and feeds lanes 0 and 1, and a repeat stage near the engine feeds
+lanes 2 and 3. The west register is loaded with every candidate that the lock
+stage may commit, behind a clock gate, and the lane's ``disp_valid`` is set
+only when it commits. A dispatched request carries its key, value, opcode, tag,
+both buckets and both lock ids.
+
+The front end holds 32 context credits for each lane, one for each context, and
+a lane returns a credit when it frees a context. Every lane's results pass one
+spine register, and the far lanes' credits and releases cross one more
+register in the spine. There is no dispatch
+queue in front of a lane, because the lane's own contexts are the queue. The
+plan's two-entry queues for each lane were dropped to save area.
 
 Probe lane
 ----------
@@ -236,28 +280,31 @@ A lane serves one rank. It takes a dispatched request into one of 32 contexts,
 which are allocated and retired in order because its rank port is in order.
 The context payload {tag[9:0], value, key} (138 bits) is split over the three
 32x46 macros at the context index. The opcode, the high tag bits, the buckets
-and the lock ids are kept in flops.
+and the lock ids are kept in flops. A dispatch owns the context macros in its
+cycle, because the dispatch port cannot be held off, so the lane reads a
+context out only in a cycle without one.
 
-The lane reads bucket A and then bucket B of each context. It issues the reads
-only when a place in its eight-entry output queue (results and hand-offs) is
-reserved for that context, because ``mem_rd`` has no ready and the returning
-data can never be held up.
+The lane moves the oldest waiting context into an eight-entry in-flight table
+and reads bucket A and then bucket B for it. A context enters the table only
+when an entry is free, which also reserves the output place for its answer,
+because ``mem_rd`` has no ready and the returning data can never be held up.
+The lane has 2 memory request credits, the depth of the arbiter's lane queue.
+A slot write from the output stage goes ahead of the reads.
 
 Each ``mem_req_credit`` pulse means that the arbiter granted the lane's oldest
 outstanding request. A GET releases its entries (``rel_read``) when its read B
 is granted. A PUT or DELETE releases them (``rel_done``) when its slot write is
-granted, and a DELETE that misses releases them when it finishes. A PUT handed
-to the engine releases nothing, because its entries go with it. A PUT or DELETE
-result leaves the lane only after its slot write has been granted.
+granted, and a DELETE that misses releases them when its answer leaves the
+lane. A PUT handed to the engine releases nothing, because its entries go with
+it.
 
 Returning beats are staged in four 64x256 macros. Macro b holds beat b of each
 bucket at address ``{context[4:0], way}``, so one read of all four at one
-address gives a whole bucket. The macros are single-port and a beat arrives in
-every cycle at full rate, so no cycle is free to read all four at once.
-Instead, in the cycle in which beat 3 is written into macro 3, macros 0 to 2
-are read at that address, and the next cycle compares their read data and beat
-3 from a register. The key of the context at the head of the return order is
-prefetched from the context macros before its first compare.
+address gives a whole bucket. Beats 0 to 2 are written from the lane's input
+register. Beat 3 is written into macro 3 straight from the pins, so the cycle
+after it holds no staging write, and all four macros are read in that cycle.
+The next bucket's beat 0 reaches macro 0 only one cycle later, through the
+input register.
 
 The compare matches the key against the eight slot keys, finds the first empty
 slot (key 0), counts the non-empty slots and selects the value of the match.
@@ -271,92 +318,117 @@ then finishes the request:
 * DELETE writes key 0 and value 0 into the matching slot (DELETED with the old
   value), else answers MISS.
 
-Results and hand-offs leave in the order the data returned. A context is freed
-when its result or hand-off has left the lane. The lane finishes one probe
-every 8 cycles, set by the eight beats of its two buckets.
+Answers and hand-offs leave in data order. A GET answer or a DELETE miss goes
+straight to the output register when nothing older waits, so a GET hit takes 4
+lane stages (input register, staging read, compare, output register). Any
+other outcome retires from the in-flight table in order. A PUT or DELETE that
+writes sends its slot write and answers only once the write has been granted,
+so it leaves about 8 cycles after the last beat of bucket B when nothing
+competes. Later answers wait behind it, so only the oldest entry ever has a
+write outstanding. A hand-off waits for its credit and also until both of the
+lane's result credits are home, so that an engine BUSY cannot overtake an older
+answer of the same key still queued in the response arbiter. A context is
+freed when its answer or hand-off has left the lane. The lane finishes one
+probe every 8 cycles, set by the eight beats of its two buckets.
 
 Insertion engine
 ----------------
 
-The engine runs up to 16 displacement chains of at most 16 kicks each. Its
-stack holds a 16-entry segment for each chain at address ``{chain[3:0],
-step[3:0]}``. The 256x128 macro holds the displaced pair {value, key} and the
-256x34 macro holds {rank, bucket, slot, flags} of the step, the flags telling a
-placement from a displacement and marking the entry valid.
+The engine keeps 16 chain records and one sequencer that serves them one job
+at a time. An unwind goes first, then the bucket reads of the open chains in
+turn, and a waiting hand-off takes every other turn so that new chains are not
+held back. The stack holds a 16-entry segment for each chain at address
+``{chain[3:0], step[3:0]}``. The 256x128 macro holds the displaced pair
+{value, key} and the 256x34 macro holds the bucket and slot of the step.
 
-A chain starts with the PUT's two lock entries. Each kick runs as follows:
+Hand-offs arrive in a two-entry queue. A chain starts with the PUT's two lock
+entries, and the new pair waits at the head of the queue until the chain's
+first write takes it. Each kick runs as follows:
 
-1. Read the current bucket (bucket A of the PUT for the first kick).
-2. Choose the victim slot, the step number modulo 8.
-3. Log the step (location and victim pair) before issuing the write.
-4. Write the incoming pair over the victim.
-5. Hash the victim with the configured seeds and table size. Its alternate
-   bucket is the one of its two that is not the current bucket, in the same
-   rank.
-6. Request the lock of the alternate bucket on the chain port. A refusal ends
-   the chain with an undo and BUSY.
-7. Read the alternate bucket. With an empty slot, log the placement, write the
-   victim there and answer INSERTED, with the victim slot of step 0 and the
-   number of displacements. With no empty slot, undo and answer FULL after 16
-   kicks, else make the victim the pair to place and start the next kick in
-   this bucket.
+1. Read the current bucket (bucket A of the PUT for the first kick) and check
+   it for room.
+2. With an empty slot, write the pair there. The chain is then placed, and the
+   location is kept in the chain record. A PUT whose bucket A has room when it
+   is read again is therefore INSERTED with 0 kicks.
+3. With no empty slot after 16 kicks, unwind and answer FULL.
+4. Otherwise choose the victim slot (the kick count modulo 8), log the victim
+   pair and its location, and write the pair over the victim. The log entry is
+   written in the cycle the write is issued, so it is never behind the write.
+5. Hash the victim with the configured seeds and table size. Its other bucket,
+   in the same rank, becomes the current bucket.
+6. Request the lock of that bucket. A refusal ends the chain with an unwind
+   and BUSY. A chain whose next bucket is one it already holds is refused this
+   way, because the lock table keeps no owner. With a table of two buckets a
+   rank every chain is therefore BUSY. A grant starts the next kick.
 
 Sixteen displacements and the placement after them make seventeen writes, one
-more than a segment holds. The placement of a sixteen-kick chain is logged in
-the chain's own state, which is on the block reset like the stack pointers.
+more than a segment holds. The placement is not logged in the stack. Its
+location is kept in the chain record, whose state is on the block reset, and
+an unwind writes key 0 and value 0 there before it rewrites the stack.
 
-An undo rewrites every logged step in reverse order: a displacement puts the
-logged pair back in its slot, and a placement writes key 0 and value 0 back. A
-chain closes only when every one of its writes has been granted. It then sends
-its response, and releases all its lock entries with one mask once the credit
-for that response has come back from the response arbiter.
+An unwind rewrites every logged step in reverse order, putting each logged pair
+back in its slot. A chain answers only when every write of its chain has been
+granted by the rank arbiter. It then sends its response and releases all its
+lock entries, with one mask, only once the response has left the engine queue
+of the response arbiter (its ``rsp_credit`` is back). Answering earlier let a
+GET see a refused key, and releasing earlier let a later response on the same
+key overtake this one (see `Protocol models`_).
 
-After a core reset alone, every chain that had not closed is undone, with no
-response and no release, because the lock table was cleared. The undo is
-correct whether or not each logged write reached the DRAM, because it writes
-the logged content back in either case. ``engine_idle`` stays low until it is
-done.
+After a core reset alone, every chain that had not closed is unwound from its
+full log, with no response and no release, because the lock table was cleared.
+The unwind is correct whether or not each logged write reached the DRAM,
+because it writes the logged content back in either case. ``engine_idle``
+stays low until it is done and every engine write has been granted.
 
 The engine keeps at most one bucket read in flight over all ranks, so that its
-shared read bus never has to hold a rank's ``rd_ready`` low. A kick takes about
-25 cycles (estimate), which is ample for the rate at which PUTs find both
-buckets full.
+shared read bus never has to hold a rank's ``rd_ready`` low. It has one memory
+request credit for each rank, the depth of the arbiter's engine queue.
+
+Dispatch keeps 6 entries free when it sets two, so entries set by dispatch
+never exceed ``LOCK_DEPTH`` - 4. Every open chain holds the two entries of its
+PUT, so at most (``LOCK_DEPTH`` - 4) / 2 chains are open at once, 14 at a depth
+of 32, and the 16 chain records are never all in use. The bench run
+test=highfill, seed 3 saw at most 9 chains open.
 
 Rank arbiters
 -------------
 
 One arbiter for each rank sits in the south strip directly below its lane. It
-registers every rank port signal at the pin, with a two-entry skid buffer for
-``req_ready``. It has a lane FIFO of depth 4 and an engine FIFO of depth 2,
-each returning credits to its requester. The top decodes the rank of the
-engine's request bus and passes each arbiter only requests for its rank.
+has a lane queue of depth 2 and an engine queue of depth 1, each returning a
+credit to its requester for every grant. The top registers the engine's
+request once by the engine and passes each arbiter only requests for its rank.
 
-* The lane is granted first, and a waiting engine request is granted at least
-  once in 16 grants. Reads and writes leave in grant order.
+* The lane is granted first, and a waiting engine request is granted after at
+  most 15 lane grants in a row. Reads and writes leave in grant order.
 * An owner queue of depth 32 records for each granted read whether the lane or
   the engine owns its four beats. A read is not granted while the owner queue
   is full.
 * The 128-bit slot of a write is placed in both halves of ``req_wdata``, with
   the requester's ``req_wstrb``.
-* The outstanding-beat count adds four for every granted read and subtracts one
-  for every beat received.
+* The outstanding-beat count adds four for every read the controller takes and
+  subtracts one for every beat received.
 
-The rank port request registers and the count are on the block reset, so a
-granted request always reaches the DRAM controller, also across a core reset.
-After a core reset the arbiter drops returning beats until the count reaches
-zero, and grants no read until then (writes may go). ``stale_drain`` is high
-meanwhile. ``rd_ready`` is low only while the core is in reset.
+A grant goes to the port register, or to a one-entry skid buffer while the
+controller holds the port register. The port register, the skid buffer and the
+count are on the block reset, and the queues on the core reset. A granted
+request therefore reaches the DRAM controller across a core reset, and
+``rankN_req_valid`` can stay high through the reset to finish it. After a core
+reset the arbiter drops returning beats until the count reaches zero, and
+grants no read until then (writes may go). ``stale_drain`` is high meanwhile.
+``rd_ready`` is low only while ``core_rst_n`` is asserted and for one cycle
+after.
 
 Responses
 ---------
 
 The response arbiter next to the host port has six sources: the four lanes
-(FIFOs of depth 4), the engine (depth 2) and the REJECT path. It serves ready
-sources in round robin, and a bypass lets an uncontended lane result through in
-exactly one stage. It adds the rank (lane index) to lane results, and value 0,
-way 0 and occupancy 8 to engine results. The host port register holds a
-response until ``host_rsp_ready``, and the response counters count at that
-transfer.
+(queues of depth 2), the engine (depth 2) and the REJECT holding register. A
+lane has 2 result credits and the engine 2. The arbiter serves ready sources in
+round robin, and a queue offers an arriving result directly when it holds
+nothing, so an uncontended lane result costs exactly one stage. It adds the
+rank (lane index) to lane results, and value 0, way 0 and occupancy 8 to engine
+results. The host port register holds a response until ``host_rsp_ready``, and
+the response counters count at that transfer.
 
 A lane hit reaches the host port in eight register stages after the last beat
 of its bucket B is on the rank port:
@@ -393,7 +465,17 @@ of its bucket B is on the rank port:
      - Host port register
      - West edge
 
-Stages may move, but the total must stay at eight.
+The spine register is present for every lane, so that all lanes have the same
+latency. Stages may move, but the total must stay at eight.
+
+Hand-off merge
+--------------
+
+A lane sends a hand-off with one credit and holds ``hand_*`` stable until
+``hand_credit`` returns. The merge keeps no copy of the data. It notes which
+lanes hold a hand-off, picks one in round robin while the engine has a credit
+(the engine's hand-off queue has 2 entries), and loads that lane's port into
+the engine's input register.
 
 Register port
 -------------
@@ -405,6 +487,10 @@ acknowledge is synchronized back into ``mgmt_clk``, where it qualifies the
 capture of the read data into a ``mgmt_clk`` register, and ``reg_ack`` rises
 one ``mgmt_clk`` cycle after that capture. When the host drops ``reg_req`` the
 core drops its acknowledge and ``reg_ack`` falls.
+
+Both sides of the port are reset by ``mgmt_rst_n`` through its retiming
+synchronizers, so the port follows the reset within 4 edges of each clock.
+In that window an access can still be made and acknowledged.
 
 Configuration and counters are core registers. The engine receives the seeds
 and table size directly as ``cfg_`` inputs, which are static while a chain is
@@ -455,7 +541,7 @@ one access a cycle. A write returns no data that can be relied on.
    * - ``hpu_sram_256x34``
      - fakeram7_256x34
      - 1 (engine)
-     - {rank, bucket, slot, flags} of each step
+     - {bucket, slot} of each step
      - ``{chain[3:0], step[3:0]}``
 
 Locking and ordering
@@ -468,7 +554,8 @@ Achillea-HPU interface, Ordering. The protocol models described under
 1. Every request checks both buckets against every valid entry and against the
    buckets of the wait buffer. If either matches, it moves to the wait buffer.
    Otherwise it sets two entries in the same cycle. A request in cycle t sees
-   every entry set or cleared in cycle t-1.
+   every entry set or cleared in cycle t-1. A new request is taken only in a
+   cycle in which nothing else sets an entry.
 2. A GET releases its entries once its read B is granted, because the rank
    port is in order from there. A PUT or DELETE releases them once its slot
    write is granted, and answers only after that. A granted request always
@@ -481,19 +568,17 @@ Achillea-HPU interface, Ordering. The protocol models described under
    order.
 4. A PUT handed to the engine passes its two entries with it. The chain locks
    each further bucket through the chain port and holds every entry until it
-   ends, because an undo rewrites every bucket it has touched.
+   ends, because an unwind rewrites every bucket it has touched.
 5. Dispatch sets entries only while at least 4 stay free. A chain never waits:
    if its next bucket is locked (by itself included) or no entry is free, it is
-   undone and the PUT is answered BUSY. An undo needs no new entry, so chains
-   cannot deadlock with each other or with dispatch. Under full load a chain
-   therefore reaches about four kicks, and FULL is reached only where the table
-   has room for a whole chain. The high-fill run records the BUSY and FULL
-   rates.
+   unwound and the PUT is answered BUSY. An unwind needs no new entry, so
+   chains cannot deadlock with each other or with dispatch.
 6. A lane returns its results in the order its data returned, and one lane
    serves each rank, so lane responses on one key leave in request order. A
-   chain closes only when all its writes are granted, and releases its entries
-   only when its response has left the engine FIFO of the response arbiter, so
-   a later response on the same key cannot overtake it.
+   lane passes a hand-off on only when both of its result credits are home. A
+   chain answers only when all its writes are granted, and releases its entries
+   only when its response has left the engine queue of the response arbiter,
+   so a later response on the same key cannot overtake it.
 
 Sustained rate
 ==============
@@ -510,7 +595,7 @@ stage to the grant of read B. A PUT or DELETE holds them about 25 cycles plus
 the rank read latency, up to the grant of its write. With a read latency of 16
 cycles and a mix of 60% GET, 30% PUT and 10% DELETE:
 
-.. list-table:: Lock entries at one probe every 2 cycles
+.. list-table:: Lock entries at one probe every 2 cycles (estimate)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -532,22 +617,44 @@ cycles and a mix of 60% GET, 30% PUT and 10% DELETE:
      - 23.0
 
 At ``LOCK_DEPTH`` 32 dispatch may use 28 entries, because 4 are kept for
-chains. The mean of 23 leaves 5 entries for the fluctuation of the occupancy.
-At a depth of 24 only 20 are usable and the target fails. Below a depth of
-about 30 the margin is too small, so a trial synthesis that argues for less
-corrects the planned size instead. The workload run records the occupancy
-(``STATUS`` lock entries in use) at the chosen depth.
+chains. At a depth of 24 only 20 are usable and the target fails, so depths
+below 30 are not used.
 
 The measured workload rotates its requests through ranks 0 to 3 in turn, with
 the 60/30/10 mix spread evenly over the ranks and random keys within each rank.
 With ranks drawn at random, the number of requests for one rank in a window
-drifts from its mean like a random walk. With all four ports at full load that
-walk has no drift back, so no finite queue in front of the lanes keeps every
-port busy, and 2.0 cycles a probe cannot be reached. The fully random figure is
-therefore reported by a separate run with no limit. The bench's DRAM model uses
-the figures above: a read latency of 16 cycles and a table filled to half,
-where chains are rare. A second run at high fill measures chains, BUSY and
-FULL.
+drifts from its mean like a random walk, and no finite queue in front of the
+lanes keeps every port busy. The fully random figure is therefore reported by
+a separate run with no limit. In the rotated run 2.0 cycles a probe is exactly
+the lower bound, reached only if every rank port returns a beat in every cycle
+of the window. Any idle beat on a rank port and any bucket read by a chain
+raise the figure above 2.0.
+
+.. list-table:: Present rate figures (``LOCK_DEPTH`` 32)
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Run
+     - Figure
+     - Notes
+   * - test=workload, seed 1
+     - 2.067
+     - 3,200 responses in 6,615 cycles. Rank ports returning beats in 97%
+       of the cycles. Lock entries in use: mean 26.7, most 28.
+   * - test=random, seed 2
+     - 2.398
+     - No limit. Rank ports busy 81% to 83%. Lock entries: mean 27.1.
+   * - test=reuse, seed 4
+     - 2.886
+     - No limit. A quarter of the requests on one of 8 keys.
+
+The workload run misses its goal of 2.0, and the throughput target stays open.
+The lock table is at its 28 usable entries for much of the window, against the
+estimate of 23, which points to the table as the present limit. That has not
+been shown by a run at another depth. The bench run test=highfill, seed 3
+measures chains at high fill: of the PUTs of new keys, 80.6% went to a chain,
+63.2% were answered BUSY and 0.2% FULL, with at most 9 chains and 32 lock
+entries in use.
 
 Floorplan
 =========
@@ -555,13 +662,13 @@ Floorplan
 Size
 ----
 
-The die is about 508 by 232 um, 2.2 to 1 with the long side east-west. The
-partitions are sized by their cells and macros at the starting utilization,
-and the top regions by pins, wires and pipeline registers.
+The partition flow sets each outline from the synthesized area at its starting
+utilization, with a height of 207.36 um. The placed partition runs gave these
+outlines:
 
-.. list-table:: Partition sizes (estimates)
+.. list-table:: Partition outlines (flow runs)
    :header-rows: 1
-   :widths: 18 26 22 18 16
+   :widths: 22 22 20 18 18
 
    * - Partition
      - Cells
@@ -569,26 +676,28 @@ and the top regions by pins, wires and pipeline registers.
      - Outline
      - Utilization
    * - ``probe_lane``
-     - 19,500 (about 2,900 um2)
+     - 21,006
      - 6,430 um2
-     - 98 by 208 um
+     - 106.7 by 207.36 um
      - 46%
    * - ``insert_engine``
-     - 18,500 (about 2,800 um2)
+     - 16,865
      - 1,780 um2
-     - 44 by 208 um
+     - 43.6 by 207.36 um
      - 50%
 
 A lane has 4 x 1,556 um2 of staging macros (33.25 by 46.8 um) and 3 x 68 um2
-of context macros (6.08 by 11.2 um), 6,430 um2 in all. With 2,900 um2 of cells
-that is 9,330 um2, and 98 by 208 um (20,384 um2) gives 46%. The engine has
-1,405 um2 (16.72 by 84 um) and 375 um2 (8.93 by 42 um) of macros. With 2,800
-um2 of cells that is 4,580 um2, and 44 by 208 um (9,152 um2) gives 50%. The top
-keeps about 2,400 um2 of cells in the 27,170 um2 left outside the partitions,
-about 9%.
+of context macros (6.08 by 11.2 um), 6,430 um2 in all. The engine has 1,405 um2
+(16.72 by 84 um) and 375 um2 (8.93 by 42 um) of macros.
 
-The outline is fixed at RTL freeze from the measured cell area at these
-utilizations, keeping the ratio and the channel limit. The floorplan run
+With the columns and strips below, the die is about 545 by 232 um, about 2.35
+to 1, which is longer than the 2.2 to 1 target. The fixed widths (front end,
+four channels, east strip and the core margins) add about 74 um, and the
+partitions occupy 470.4 um of width at 207.36 um of height. With the same
+areas and a partition height h, the width is about 74 + 97,540 / h um and the
+height about h + 26 um. A partition height of about 215 um therefore gives 2.2
+to 1, with a die of about 528 by 241 um. The outline is fixed at RTL freeze,
+which has not been reached, keeping the channel limit. The floorplan run
 records it.
 
 Columns and strips
@@ -605,41 +714,43 @@ Columns and strips
      - 32
      - Host and register ports, hash, lock stage, response arbiter
    * - ``u_lane0``
-     - 98
+     - 106.7
      - Rank 0 lane
    * - Channel
      - 8
      -
    * - ``u_lane1``
-     - 98
+     - 106.7
      - Rank 1 lane
    * - Channel
      - 8
      -
    * - ``u_insert``
-     - 44
+     - 43.6
      - Insertion engine
    * - Channel
      - 8
      -
    * - ``u_lane2``
-     - 98
+     - 106.7
      - Rank 2 lane
    * - Channel
      - 8
      -
    * - ``u_lane3``
-     - 98
+     - 106.7
      - Rank 3 lane
    * - East strip
      - 8
      - Pass-through stage one
 
-The widths add up to 508 um. A 12 um south strip below the partitions holds the
-rank arbiters and port registers, and a 12 um north spine above them carries
-the east-west buses (dispatch, results, engine traffic, pass-through) with
-their pipeline registers. The partitions are 208 um tall, and 12 + 208 + 12
-gives the 232 um height. No channel between partitions is wider than 12 um.
+The widths add up to 542.4 um, and a core margin of 1.08 um on each side gives
+about 545 um. A 12 um south strip below the partitions holds the rank arbiters
+and port registers, and a 12 um north spine above them carries the east-west
+buses (dispatch, results, engine traffic, pass-through) with their pipeline
+registers. The partitions are 207.36 um tall, which with the strips and
+margins gives about 232 um. No channel between partitions is wider than
+12 um.
 
 Macro placement
 ---------------
@@ -649,13 +760,14 @@ The kit macros have their pins on one vertical edge, on M4, and block M1 to M4.
 * In a lane the four staging macros form a 2 by 2 cluster in the south half
   (66.5 by 93.6 um of macro). The west column is mirrored so that every pin
   edge faces a central channel of about 20 um, where the beat write data and
-  the slot comparators sit. That is 86.5 um of the lane's 98 um width. The
+  the slot comparators sit. That is 86.5 um of the lane's 106.7 um width. The
   three context macros sit at the north end of that channel, beside the
   dispatch input.
 * The engine stacks its two macros in one column on its west side, 126 of its
-  208 um, mirrored so that their pins face east into a channel of about 25 um.
-  That is 16.72 + 25 = 41.7 um of its 44 um width. Two macros side by side
-  around a 20 um channel would need 45.65 um.
+  207.36 um, mirrored so that their pins face east into a channel of about
+  25 um. That is 16.72 + 25 = 41.7 um of its 43.6 um width. Two macros side
+  by side around a 20 um channel would need 45.65 um. The engine floorplan run
+  places them this way, and the floorplan check holds it.
 
 Pins
 ----
@@ -847,12 +959,266 @@ and its own port entries. B0 meets every target with the new budgets.
 Verification
 ============
 
-A Python reference model follows Achillea-HPU interface. Two Murphi models
-check the lock protocol at the smallest size at which requests collide: one of
-the messages among dispatch, lanes, engine and arbiters, and one of the lock
-stage cycle by cycle with its tables. The self-checking top testbench is written
-from Achillea-HPU interface. Its workload run prints ``FIGURE
-cycles_per_probe`` over a steady window, and a separate uncontended run prints
-``FIGURE hit_latency_cycles``. Each finding of Achillea-HPU design review has a
+A Python reference model follows Achillea-HPU interface, and the
+self-checking top testbench is written from the same document. It checks every
+response against a shadow of the table and the ordering rules, and audits the
+DRAM table at quiet points. Each finding of Achillea-HPU design review has a
 test or run of its own. The partitions are tested where they stand, by the top
 testbench.
+
+Bench runs
+----------
+
+The bench runs are the twelve tests below, each at the seed given in the
+design's configuration. The workload run prints ``FIGURE cycles_per_probe``
+over a steady window and gives the activity for power, and the latency run
+prints ``FIGURE hit_latency_cycles``.
+
+.. list-table:: Bench runs (present RTL)
+   :header-rows: 1
+   :widths: 20 8 42 30
+
+   * - Test
+     - Seed
+     - Content
+     - Result
+   * - workload
+     - 1
+     - 4,000 requests through ranks 0 to 3 in turn, 60/30/10 mix
+     - passes its checks, 2.067 cycles a probe against 2.0 (open)
+   * - latency
+     - 1
+     - GETs sent alone
+     - passes, 8 cycles
+   * - random
+     - 2
+     - 3,000 requests on random ranks
+     - passes, 2.398 cycles a probe
+   * - highfill
+     - 3
+     - PUTs of new keys on a nearly full table, chain cases, chain cases with
+       ``host_rsp_ready`` low
+     - passes
+   * - reuse
+     - 4
+     - sequences on one key, frequent key reuse, polled keys, a chain against
+       a new key of its bucket at offsets of 20 to 140 cycles
+     - passes, 2.886 cycles a probe
+   * - registers
+     - 5
+     - reset values, writes, refused table sizes, smallest table, counters
+     - passes
+   * - passthrough
+     - 6
+     - beats with traffic and across each reset
+     - passes
+   * - core_reset
+     - 7
+     - core resets in mid-traffic, with chains open, at the last writes of a
+       sixteen-kick chain, with a PUT answered behind a stalled rank port, and
+       in each cycle of a register access
+     - passes
+   * - mgmt_reset
+     - 8
+     - management resets in mid-traffic and in each cycle of a register
+       access, then a core reset under traffic
+     - fails (open)
+   * - block_reset
+     - 9
+     - block resets in mid-traffic
+     - passes
+   * - stalls
+     - 10
+     - rank ports and the response port stalled at random
+     - passes
+   * - resets_min
+     - 11
+     - each reset at its minimum length, from a random state
+     - passes
+
+The mgmt_reset run fails at the register port in the first ``mgmt_clk`` edges
+of a management reset, where the port still follows its retimed reset. It
+stays open until it passes against Achillea-HPU interface, Management reset.
+Its other cases (C4 of Achillea-HPU design review) are therefore not yet
+shown.
+
+Protocol models
+---------------
+
+Two Murphi models check the lock protocol at the smallest size at which
+requests collide. ``bash formal/run_models.sh`` builds them with rumur,
+compiles the C with ``-O2 -mcx16`` and runs each with a limit of 300 s. It runs
+both models with every design rule in place, which must pass, and then removes
+one rule at a time, which must give the named violation.
+
+The message model contains the host with a reference map, the lock stage as
+one atomic check and set (chain port first, then the oldest ready wait-buffer
+entry, then the new request), the wait buffer, one probe lane with in-order
+contexts, one rank arbiter with a lane and an engine queue and a free choice
+of grant, an in-order DRAM that returns the bucket as it was at the read grant,
+the engine with one chain (log, kicks, unwind, BUSY and FULL), and the response
+arbiter as a free choice between its lane and engine queues. Releases travel
+as messages and each entry is cleared on its own at any later time. A message
+that a state does not expect is an error.
+
+The lock-stage model runs cycle by cycle. Every check reads the state at the
+start of the cycle, and all sets and clears are applied together at its end.
+It contains the lock table, the wait buffer with a blocking mask for each
+entry, the hash-stage register, the chain port answered in the same cycle,
+dispatched requests that release both entries at any later cycle, and one
+chain that is handed a request's two entries and asks for further buckets.
+
+.. list-table:: Model sizes
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Parameter
+     - Design
+     - Message model
+     - Lock-stage model
+   * - Ranks and lanes
+     - 4
+     - 1
+     - 1
+   * - Buckets
+     - 2^24 a rank
+     - 3, one slot each
+     - 4
+   * - Keys
+     - any
+     - 2 requested, 1 resident moved only by chains
+     - 3
+   * - Lock entries (kept free)
+     - 32 (4)
+     - 4 (1)
+     - 5 (1)
+   * - Wait buffer
+     - 4
+     - 2
+     - 4
+   * - Chains, kicks a chain
+     - 16, 16
+     - 1, 2
+     - 1, one further bucket
+   * - Host requests outstanding
+     - unbounded
+     - 2
+     - unbounded (2 holders)
+   * - Lane contexts
+     - 32
+     - 2
+     - 2 holders
+   * - Values
+     - 64-bit
+     - 2
+     - none
+
+.. list-table:: Model checks
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Message model
+     - Lock-stage model
+   * - Ownership
+     - No two valid entries on one bucket. Every granted read and write is
+       made by the owner of a valid entry on its bucket.
+     - No two valid entries on one bucket
+   * - Data
+     - Each key is at most once in the table or the chain's hand. A key that
+       is not in use is in the table as the reference says. Each response
+       agrees with the reference.
+     - none
+   * - Order
+     - No response is taken while an older request on its key is
+       outstanding
+     - No wait-buffer entry is dispatched ahead of an older one that shares a
+       bucket with it
+   * - Bypass
+     - A waiting request is passed by fewer dispatches on its buckets than
+       the wait buffer has entries
+     - same
+   * - Deadlock
+     - No deadlock, and from every state the block can drain
+     - same, for the hash stage and the wait buffer
+
+.. list-table:: Model runs (one run of the script, 2 verifier threads)
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Run, rule removed
+     - Result
+     - States
+   * - lock_messages, none
+     - no error, 97 s
+     - 3,432,985
+   * - lock_stage, none
+     - no error, 172 s
+     - 289,640
+   * - lock_stage, older-entry check
+     - order violation
+     - 1,206
+   * - lock_stage, older-entry and order checks
+     - bypass violation
+     - 19,480
+   * - lock_stage, chain port first
+     - one owner per bucket fails
+     - 752
+   * - lock_stage, same-cycle sets in a new mask
+     - one owner per bucket fails
+     - 820
+   * - lock_messages, older-entry check
+     - bypass violation
+     - 550,990
+   * - lock_messages, release after the response is taken
+     - order violation
+     - 1,815,554
+   * - lock_messages, hand-off after earlier results
+     - order violation
+     - 1,822,422
+   * - lock_messages, answer after all writes
+     - no key lost fails
+     - 680,025
+
+The lock-stage run uses 172 of its 300 s, so a slower host could push it over
+the limit. Its wait buffer can then be cut to 2 entries, which still catches
+every fault above.
+
+The models decided four rules of this plan, and each counterexample is a bench
+case:
+
+* The engine releases a chain's entries only when its response has left the
+  response arbiter's engine queue. Releasing when the response was queued let
+  a later GET of the same key be answered first from the lane queue.
+* A lane passes a hand-off on only when all its earlier results have been
+  taken by the response arbiter. Otherwise a GET's result could wait there
+  while a later PUT of the same key went to the engine and its BUSY left
+  first.
+* The engine answers only after every write of the chain has been granted.
+  Answering BUSY with the unwind writes still queued let the host see the
+  refusal while the table still held the new key.
+* A request entering the wait buffer must be blocked by every entry set on its
+  buckets in that same cycle. The model adds those entries to the mask. The
+  RTL instead takes a new request only in a cycle in which nothing else sets
+  an entry, which removes the case.
+
+The models also showed that a chain whose next bucket it already holds must be
+refused, since the table keeps no owner, and that a chain request takes the
+cycle even when it is refused.
+
+The models leave out more than one rank or lane, the dispatch bus and the
+lane credits, the register delays of the credits and releases, the engine's
+one read in flight across ranks, resets, the register port, REJECT requests
+and the counters. Their key maps are fixed rather than hashed, although the
+lock-stage chain may ask for any bucket. Each has one chain, so two chains
+meeting at a bucket is not covered. The bypass bound leaves out chains, so a
+stream of chains that keeps locking a waiting request's bucket can still delay
+it without bound. The liveness checks show that the block can always drain,
+not that its arbiters are fair. The message model cannot show the chain-port
+priority fault at its size, and only the lock-stage model does.
+
+The lock-stage model was written for an earlier front-end rule, in which a
+blocked new request enters the wait buffer in any cycle and a lane without
+room also sends it there. The present rule, which takes a new request only in
+a cycle in which nothing else sets an entry and holds it in the hash stage for
+a lane credit, has not been model-checked. The bench runs cover it.
