@@ -680,8 +680,11 @@ Configuration
 
 CONTROL, SEED_A, SEED_B and TABLE_BITS are the configuration. Only a block
 reset sets them to their reset values, so a reset of either domain alone keeps
-them. You can write CONTROL at any time. You must write SEED_A, SEED_B and
-TABLE_BITS only while ``STATUS.idle`` is 1 and no request is offered. To change
+them. You can write CONTROL at any time. A write of SEED_A, SEED_B or
+TABLE_BITS while ``STATUS.idle`` is 0 is refused: the register keeps its value
+and ``STATUS.bad_write`` is set. Write them only while ``STATUS.idle`` is 1 and
+no request is offered, because a request offered in the same cycle may be
+hashed with either setting. To change
 them, clear ``CONTROL.enable``, wait for ``STATUS.idle``, write them and set
 ``CONTROL.enable`` again. Note that pairs stored under other seeds or another
 table size are no longer found, so the table must be emptied first.

@@ -28,6 +28,8 @@ module engine_chain_table (
     input  logic [5:0]   answer_id,
 
     // responder events
+    input  logic         answer_sent,
+    input  logic [3:0]   sent_index,
     input  logic         release_chain,
     input  logic [3:0]   release_index,
 
@@ -56,6 +58,7 @@ module engine_chain_table (
     localparam logic [2:0] LOCK    = 3'd3;
     localparam logic [2:0] UNWIND  = 3'd4;
     localparam logic [2:0] RESPOND = 3'd5;
+    localparam logic [2:0] ANSWERED = 3'd6;
 
     localparam logic [1:0] OUTCOME_INSERTED = 2'd0;
     localparam logic [1:0] OUTCOME_FULL     = 2'd1;
@@ -74,17 +77,22 @@ module engine_chain_table (
         logic sequencer_hit;
         logic answer_hit;
         logic release_hit;
+        logic sent_hit;
 
         assign sequencer_hit = event_index == 4'(chain);
         assign answer_hit    = answer && answer_index == 4'(chain);
         assign release_hit   = release_chain && release_index == 4'(chain);
+        assign sent_hit      = answer_sent && sent_index == 4'(chain);
 
         // Turn every open chain into a silent unwind on a core reset alone
         always_ff @(posedge clk) begin
             if (!block_rst_n) begin
                 chain_state[chain] <= FREE;
             end else if (!rst_n) begin
-                if (chain_state[chain] != FREE) begin
+                // An answered chain is complete and reported, so it is closed rather than undone
+                if (chain_state[chain] == ANSWERED) begin
+                    chain_state[chain] <= FREE;
+                end else if (chain_state[chain] != FREE) begin
                     chain_state[chain]   <= UNWIND;
                     chain_outcome[chain] <= OUTCOME_SILENT;
                 end
@@ -105,6 +113,8 @@ module engine_chain_table (
                 if (!answer_granted) begin
                     chain_outcome[chain] <= OUTCOME_BUSY;
                 end
+            end else if (sent_hit) begin
+                chain_state[chain] <= ANSWERED;
             end else if (release_hit) begin
                 chain_state[chain] <= FREE;
             end
@@ -164,7 +174,8 @@ module engine_chain_table (
         assert property (@(posedge clk) disable iff (!rst_n) !(sequencer_hit && claim) || chain_state[chain] == READ || chain_state[chain] == UNWIND);
         assert property (@(posedge clk) disable iff (!rst_n) !(sequencer_hit && (kick || place || full || unwound)) || chain_state[chain] == ACTIVE);
         assert property (@(posedge clk) disable iff (!rst_n) !answer_hit || chain_state[chain] == LOCK);
-        assert property (@(posedge clk) disable iff (!rst_n) !release_hit || (chain_state[chain] == RESPOND && chain_outcome[chain] != OUTCOME_SILENT));
+        assert property (@(posedge clk) disable iff (!rst_n) !release_hit || chain_state[chain] == ANSWERED);
+        assert property (@(posedge clk) disable iff (!rst_n) !sent_hit || (chain_state[chain] == RESPOND && chain_outcome[chain] != OUTCOME_SILENT));
         assert property (@(posedge clk) disable iff (!block_rst_n) chain_kicks[chain] <= 5'd16);
     end
 

@@ -24,6 +24,8 @@ module engine_responder (
     output logic         lock_release_valid,
     output logic [47:0]  lock_release_mask,
 
+    output logic         answer_sent,
+    output logic [3:0]   sent_index,
     output logic         release_chain,
     output logic [3:0]   release_index
 );
@@ -56,8 +58,11 @@ module engine_responder (
         .index  (pick_index)
     );
 
-    // Take a chain when a credit is left, and release it in the next cycle
-    assign start   = pick_found && credit_count != 2'd0 && !release_chain;
+    // Answer one chain at a time, and only with every response credit home, so that the next credit to return
+    // belongs to this answer
+    logic waiting_q;
+
+    assign start   = pick_found && credit_count == 2'd2 && !waiting_q;
     assign outcome = chain_outcome[pick_index];
     assign kicks   = chain_kicks[pick_index];
 
@@ -100,12 +105,27 @@ module engine_responder (
         end
     end
 
-    // Release the entries once the response is queued
+    // Mark the chain answered
+    assign answer_sent = start;
+    assign sent_index  = pick_index;
+
+    // Release the entries once the response has left the engine queue of the response arbiter. Released any
+    // earlier, a later GET of the same key could pass this answer while the host port stalls.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            waiting_q <= 1'b0;
+        end else if (start) begin
+            waiting_q <= 1'b1;
+        end else if (credit_return) begin
+            waiting_q <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             release_chain <= 1'b0;
         end else begin
-            release_chain <= start;
+            release_chain <= waiting_q && credit_return;
         end
     end
 

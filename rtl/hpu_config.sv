@@ -56,8 +56,12 @@ module hpu_config (
     assign read_status   = access & !access_write & access_word == WORD_STATUS;
     assign counter_clear = write & access_word == WORD_CONTROL & access_wdata[1];
 
-    // Write the configuration, refusing a table size outside 1 to 24
+    // Write the configuration, refusing a table size outside 1 to 24, and any hash setting while traffic is in
+    // flight, since a request hashed with the old setting could then be answered from the wrong buckets
     logic table_bits_ok;
+    logic hash_write;
+
+    assign hash_write = write && (access_word == WORD_SEED_A || access_word == WORD_SEED_B || access_word == WORD_TABLE_BITS);
 
     assign table_bits_ok = access_wdata[31:5] == '0 && access_wdata[4:0] != 5'd0 && access_wdata[4:0] <= 5'd24;
 
@@ -72,16 +76,16 @@ module hpu_config (
             if (write && access_word == WORD_CONTROL) begin
                 enable <= access_wdata[0];
             end
-            if (write && access_word == WORD_SEED_A) begin
+            if (write && access_word == WORD_SEED_A && idle_q) begin
                 seed_a <= access_wdata;
             end
-            if (write && access_word == WORD_SEED_B) begin
+            if (write && access_word == WORD_SEED_B && idle_q) begin
                 seed_b <= access_wdata;
             end
-            if (write && access_word == WORD_TABLE_BITS && table_bits_ok) begin
+            if (write && access_word == WORD_TABLE_BITS && table_bits_ok && idle_q) begin
                 table_bits <= access_wdata[4:0];
             end
-            if (write && access_word == WORD_TABLE_BITS && !table_bits_ok) begin
+            if (hash_write && (!idle_q || (access_word == WORD_TABLE_BITS && !table_bits_ok))) begin
                 bad_write_q <= 1'b1;
             end else if (read_status) begin
                 bad_write_q <= 1'b0;

@@ -94,6 +94,8 @@ module insert_engine (
     logic [3:0]   answer_index;
     logic         answer_granted;
     logic [5:0]   answer_id;
+    logic         answer_sent;
+    logic [3:0]   sent_index;
     logic         release_chain;
     logic [3:0]   release_index;
 
@@ -183,6 +185,8 @@ module insert_engine (
         .answer_index   (answer_index),
         .answer_granted (answer_granted),
         .answer_id      (answer_id),
+        .answer_sent    (answer_sent),
+        .sent_index     (sent_index),
         .release_chain  (release_chain),
         .release_index  (release_index),
         .chain_free     (chain_free),
@@ -314,6 +318,8 @@ module insert_engine (
         .rsp_credit        (rsp_credit),
         .lock_release_valid(lock_release_valid),
         .lock_release_mask (lock_release_mask),
+        .answer_sent       (answer_sent),
+        .sent_index        (sent_index),
         .release_chain     (release_chain),
         .release_index     (release_index)
     );
