@@ -93,7 +93,7 @@ module hpu_rank_arbiter (
     logic        route_engine;
 
     logic        beat_taken_q;
-    logic        read_accepted_q;
+    logic        read_granted_q;
     logic [7:0]  outstanding_q;
     logic [7:0]  outstanding_next;
     logic        drain_q;
@@ -288,21 +288,22 @@ module hpu_rank_arbiter (
     assign engine_rd_valid = engine_beat_q;
     assign engine_rd_data  = rd_data_q & {256{engine_beat_q}};
 
-    // Count beats still owed by the controller. Only a block reset clears the count, because a core reset alone
-    // leaves the controller's reads in flight.
+    // Count beats still owed for every granted read. Only a block reset clears the count, because a core reset alone
+    // leaves the controller's reads in flight. A read is counted at its grant, not when the controller takes it, so
+    // one still held in the port stage across a core reset is drained too.
     always_ff @(posedge clk) begin
         if (!block_rst_n) begin
             beat_taken_q    <= 1'b0;
-            read_accepted_q <= 1'b0;
+            read_granted_q <= 1'b0;
             outstanding_q   <= '0;
         end else begin
             beat_taken_q    <= rd_valid && rd_ready_q;
-            read_accepted_q <= port_valid_q && req_ready && !port_request_q.write;
+            read_granted_q <= owner_push;
             outstanding_q   <= outstanding_next;
         end
     end
 
-    assign outstanding_next = outstanding_q + {5'd0, read_accepted_q, 2'b00} - {7'd0, beat_taken_q};
+    assign outstanding_next = outstanding_q + {5'd0, read_granted_q, 2'b00} - {7'd0, beat_taken_q};
 
     // Drop stale beats after a core reset until the count is zero
     always_ff @(posedge clk) begin
