@@ -9,7 +9,8 @@ and power plans, and the design's own hazards) and reported only faults that
 they could show with a failing case. A second reading of the plan found C1 to
 C6, and C7 to C9 were found while the specification was written. C10 to C12
 are counterexamples of the protocol models (Achillea-HPU design plan,
-Protocol models). Every fix below is part of Achillea-HPU design plan and
+Protocol models). D1 to D9 come from a second review of the same kind, made
+on the revised plan after the area cuts and the choice of the lock depth. Every fix below is part of Achillea-HPU design plan and
 Achillea-HPU interface.
 
 The state of a row comes from the runs made on the present RTL: the bench runs
@@ -296,3 +297,57 @@ open otherwise, with the reason.
        bucket polled back to back.
      - open: the runs pass, but the model checks the same-cycle mask and not
        the RTL's rule
+   * - D1
+     - A lane read granted into the port register just before a core reset waited there while the controller held ``req_ready`` low. It was counted only when taken, so after the reset the arbiter saw nothing to drain, and its four beats were staged as the first probe's bucket A.
+     - serious
+     - The outstanding-beat count adds four when a read is granted, not when the controller takes it, so a read held in the port stage across a core reset is drained.
+     - Bench run test=core_reset with ``req_ready`` held low across the reset.
+     - open: the RTL is changed and all bench runs pass, but no run yet holds a granted read in the port stage through a core reset
+   * - D2
+     - The clock is balanced to the partitions' insertion delay. For rank 3 that is about 500 ps at SS, and with 5% OCV and the 555 ps budget of the B0 revision the output path misses by about 80 ps, with the tree frozen for B0.
+     - serious
+     - The port registers get their own skew group with a latency limit, and the A0 tree is closed against the 555 ps budget.
+     - Sign-off timing of the routed A0 database at 555 ps (B0 port budgets read on A0).
+     - open: no clock tree built yet
+   * - D3
+     - The engine's 827 partition pins, its memory port among them, all stood on its 43.6 um north edge, with the memory port 330 to 440 um from the outer arbiters.
+     - serious
+     - The engine's memory port pins move to its south edge, next to the south strip.
+     - Engine floorplan and the floorplan check.
+     - open: pins still on the north edge
+   * - D4
+     - The plan gave the lock depth as 32. At 36, (36 - 4) / 2 = 16 PUTs can hold entries, which is every chain record; from 38 more PUTs could hold entries than there are records.
+     - minor
+     - The depth is 36, stated in the plan. A hand-off waits in the engine's queue while no record is free.
+     - Bench run test=highfill.
+     - done: the plan states 36 and the high-fill run passes
+   * - D5
+     - A chain's answer could reach the host before its chain was closed, and a core reset in that window unwound an answered INSERTED.
+     - serious
+     - A chain is closed when its answer is sent; only the release of its entries waits for the answer to leave the engine queue.
+     - Bench run test=core_reset.
+     - done
+   * - D6
+     - A management reset that falls after the core made an access but before the acknowledge is sampled leaves the access unacknowledged, and the host repeats it after the reset (a STATUS read then shows ``bad_write`` cleared, a counter clear happens twice).
+     - minor
+     - The outcome is stated in the interface: an access cut by a management reset may have been made, and is made again when repeated.
+     - Bench run test=mgmt_reset.
+     - open: the interface does not state it yet
+   * - D7
+     - The lock-stage model checks the earlier entry rule with a same-cycle mask, not the implemented rule that takes a new request only in a cycle that sets nothing else and holds it for a lane credit.
+     - minor
+     - Rebuild the lock-stage model to the implemented rule and rerun its fault runs.
+     - Lock-stage protocol model.
+     - open
+   * - D8
+     - The busiest cut omitted the configuration bus, the far lanes' releases and credits: about 1,848 wires, 79% of the 2,330 usable M6 tracks rather than 75%.
+     - minor
+     - Recounted. The top global route shows the real use.
+     - Top global route with its congestion map.
+     - open: no top route yet
+   * - D9
+     - Beat 3 of each bucket goes from the lane's pins straight into staging macro 3, against the rule that a partition input is captured in a register within two cells.
+     - minor
+     - Stated as an exception: the macro's input register captures the beat, and the path is timed to the macro's setup.
+     - Placed and sign-off timing of probe_lane.
+     - done at placement: probe_lane placed with positive slack

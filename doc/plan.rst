@@ -58,9 +58,10 @@ override. The top has one sizing parameter, ``LOCK_DEPTH``, the number of
 lock-table entries, which may be chosen from 30 to 48 (see `Sustained rate`_).
 Lock entry ids are 6 bits wide everywhere. Because the top is over its planned
 size at every depth, the depth nearest the plan is the smallest one that still
-meets the throughput target. The rule is therefore the smallest depth from 30
-to 48 at which the workload run meets ``cycles_per_probe``. The depth stays at
-32 until that run has been made, and the workload run records the choice.
+meets the throughput target. No depth brings the workload figure to its goal
+(see `Sustained rate`_), so the rule is the smallest depth at which the rank
+ports saturate. Workload runs at depths 30 to 48 set ``LOCK_DEPTH`` to 36
+(Achillea-HPU run records, Lock table depth).
 
 Clocks and modes
 ================
@@ -386,9 +387,10 @@ request credit for each rank, the depth of the arbiter's engine queue.
 
 Dispatch keeps 6 entries free when it sets two, so entries set by dispatch
 never exceed ``LOCK_DEPTH`` - 4. Every open chain holds the two entries of its
-PUT, so at most (``LOCK_DEPTH`` - 4) / 2 chains are open at once, 14 at a depth
-of 32, and the 16 chain records are never all in use. The bench run
-test=highfill, seed 3 saw at most 9 chains open.
+PUT, so at most (``LOCK_DEPTH`` - 4) / 2 chains are open at once. That is 16 at
+a depth of 36, every chain record, and a hand-off waits in the engine's queue
+while no record is free. The bench run test=highfill, seed 3 saw at most 10
+chains open.
 
 Rank arbiters
 -------------
@@ -616,9 +618,10 @@ cycles and a mix of 60% GET, 30% PUT and 10% DELETE:
      -
      - 23.0
 
-At ``LOCK_DEPTH`` 32 dispatch may use 28 entries, because 4 are kept for
-chains. At a depth of 24 only 20 are usable and the target fails, so depths
-below 30 are not used.
+At ``LOCK_DEPTH`` 36 dispatch may use 32 entries, because 4 are kept for
+chains. The estimate above is low: the implemented lane holds a PUT's entries
+until its write is granted after the compare, and the measured mean at the
+saturation point is about 31 entries.
 
 The measured workload rotates its requests through ranks 0 to 3 in turn, with
 the 60/30/10 mix spread evenly over the ranks and random keys within each rank.
@@ -630,7 +633,7 @@ the lower bound, reached only if every rank port returns a beat in every cycle
 of the window. Any idle beat on a rank port and any bucket read by a chain
 raise the figure above 2.0.
 
-.. list-table:: Present rate figures (``LOCK_DEPTH`` 32)
+.. list-table:: Present rate figures (``LOCK_DEPTH`` 36)
    :header-rows: 1
    :widths: 30 22 48
 
@@ -638,22 +641,24 @@ raise the figure above 2.0.
      - Figure
      - Notes
    * - test=workload, seed 1
-     - 2.067
-     - 3,200 responses in 6,615 cycles. Rank ports returning beats in 97%
-       of the cycles. Lock entries in use: mean 26.7, most 28.
+     - 2.009
+     - 3,200 responses in 6,429 cycles. Every rank port returns a beat in
+       every cycle of the window. Lock entries in use: mean 30.9, most 32.
    * - test=random, seed 2
-     - 2.398
-     - No limit. Rank ports busy 81% to 83%. Lock entries: mean 27.1.
+     - 2.331
+     - No limit. Rank ports busy 80% to 88%.
    * - test=reuse, seed 4
-     - 2.886
+     - 2.842
      - No limit. A quarter of the requests on one of 8 keys.
 
-The workload run misses its goal of 2.0, and the throughput target stays open.
-The lock table is at its 28 usable entries for much of the window, against the
-estimate of 23, which points to the table as the present limit. That has not
-been shown by a run at another depth. The bench run test=highfill, seed 3
-measures chains at high fill: of the PUTs of new keys, 80.6% went to a chain,
-63.2% were answered BUSY and 0.2% FULL, with at most 9 chains and 32 lock
+The figures come from the sign-off bench run on commit 3c4c08c at depth 36.
+The workload run misses its goal of 2.0 by 0.45%, and the throughput target
+stays open. The rank ports are saturated, so the lock table no longer limits
+the rate. The beats that remain are taken by the engine's bucket reads for the
+chains that a half-full table produces. Runs at depths 30 to 48 are in
+Achillea-HPU run records, Lock table depth. The bench run test=highfill, seed 3
+measures chains at high fill: of the PUTs of new keys, 76.7% went to a chain,
+61.9% were answered BUSY and none FULL, with at most 10 chains and 36 lock
 entries in use.
 
 Floorplan
@@ -1089,7 +1094,7 @@ chain that is handed a request's two entries and asks for further buckets.
      - 2 requested, 1 resident moved only by chains
      - 3
    * - Lock entries (kept free)
-     - 32 (4)
+     - 36 (4)
      - 4 (1)
      - 5 (1)
    * - Wait buffer
