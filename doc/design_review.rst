@@ -332,7 +332,7 @@ open otherwise, with the reason.
      - minor
      - The outcome is stated in the interface: an access cut by a management reset may have been made, and is made again when repeated.
      - Bench run test=mgmt_reset.
-     - open: the interface does not state it yet
+     - done: stated in the interface, and the run passes
    * - D7
      - The lock-stage model checks the earlier entry rule with a same-cycle mask, not the implemented rule that takes a new request only in a cycle that sets nothing else and holds it for a lane credit.
      - minor

@@ -797,9 +797,13 @@ follows it within 4 ``mgmt_clk`` edges.
   acknowledged there returns the register's value on ``reg_rdata``.
 * From the 5th edge until ``mgmt_rst_n`` rises, ``reg_ack`` is low.
 * An access that was not acknowledged by then is abandoned and gets no
-  ``reg_ack``. A write abandoned in this way may or may not have taken effect.
+  ``reg_ack``. An abandoned access, read or write, may or may not have been
+  made.
 * If ``reg_req`` is high when the reset ends, the access is made after it
-  ends.
+  ends, so an abandoned access that was made is made a second time. A read of
+  STATUS made twice clears ``bad_write`` at the first read, and a counter
+  clear made twice clears the counters twice. Read STATUS again after a
+  management reset if a refused write must be seen.
 
 Block reset
 -----------
