@@ -50,9 +50,9 @@ step "floorplan check fails on a bad lane" make -f flow/flow.mk flow-check-bad
 step "insert_engine synthesis" make insert_engine-synth NUM_CORES="$FLOW_CORES"
 step "achillea_hpu synthesis" make achillea_hpu-synth NUM_CORES="$FLOW_CORES"
 
-step "probe_lane early" early_checks probe_lane build/flow/probe_lane/place/place.odb
-step "insert_engine early" early_checks insert_engine build/flow/insert_engine/synth/synth.v
-step "achillea_hpu early" early_checks achillea_hpu build/flow/achillea_hpu/synth/synth.v
+step "probe_lane early" early_checks probe_lane build/probe_lane/place.odb
+step "insert_engine early" early_checks insert_engine build/insert_engine/synth.v
+step "achillea_hpu early" early_checks achillea_hpu build/achillea_hpu/synth.v
 
 echo
 [ -n "$failures" ] && echo "failed steps:$failures"
