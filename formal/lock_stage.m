@@ -4,26 +4,39 @@ const
   BUCKETS: 4;
   KEYS: 3;
   LOCK_DEPTH: 5;
+
+  -- Dispatch keeps 1 of 5 entries free for chains, scaled from 4 of 32.
   RESERVE: 1;
+
   WAIT_DEPTH: 4;
   HOLDERS: 2;
   CHAIN_BUCKETS: 3;
   ENGINE_ACTIONS: HOLDERS + BUCKETS + 2;
 
-  -- Design rules. Each is set false once by the model run script to show
-  -- that the checks below catch its loss.
+  -- Design rules. Each is set false by the model run script to show that
+  -- the checks below catch its loss.
   OLDER_WAIT_CHECK: true;
   CHAIN_FIRST: true;
-  WAIT_MASK_SAME_CYCLE: true;
+  NEW_ONLY_WHEN_IDLE: true;
+  MASK_CLEARS: true;
 
-  -- The order check is turned off only to show that the bounded-bypass
-  -- check catches starvation on its own.
+  -- A waiting entry's mask gains only the sets of a chain or of an older
+  -- entry. Set false, it gains every set on its buckets, which lets the
+  -- bypass check be shown on its own with the older-entry check removed.
+  MASK_OLDER_SETS_ONLY: true;
+
+  -- The order check is turned off only to show the checks behind it.
   ORDER_CHECK: true;
 
 type
   bucket_t: 0..BUCKETS-1;
   key_t: 0..KEYS-1;
-  entry_t: 0..LOCK_DEPTH-1;
+
+  -- Lock entries are a scalarset, so states that differ only in entry
+  -- numbering are folded. A free entry is in no mask, holder or chain, so
+  -- the order in which entries are allocated does not matter.
+  entry_t: scalarset(LOCK_DEPTH);
+
   wait_t: 0..WAIT_DEPTH-1;
   holder_t: 0..HOLDERS-1;
   count_t: 0..LOCK_DEPTH;
@@ -108,19 +121,22 @@ begin
   return n;
 end;
 
-function holder_room(): boolean;
-begin
-  return exists h: holder_t do !holder[h].valid endexists;
-end;
-
 function in_wait(k: key_t): boolean;
 begin
   return exists i: wait_t do wait[i].valid & shares(wait[i].key, k) endexists;
 end;
 
-function wait_ready(i: wait_t; room: boolean; free: count_t): boolean;
+function wait_full(): boolean;
 begin
-  if !wait[i].valid | !room | free < 2 + RESERVE then
+  return forall i: wait_t do wait[i].valid endforall;
+end;
+
+-- Readiness reads only the mask, never the table, as the wait buffer has
+-- no bucket compare of its own. A mask that misses an entry therefore
+-- shows up as two owners of one bucket.
+function wait_ready(i: wait_t; credit: boolean; free: count_t): boolean;
+begin
+  if !wait[i].valid | !credit | free < 2 + RESERVE then
     return false;
   end;
   for e: entry_t do
@@ -203,10 +219,13 @@ end;
 -- One clock cycle
 -- Every check reads the state at the start of the cycle. Sets and clears
 -- are collected and applied together at the end, so a request in cycle t
--- sees exactly the sets and clears of cycle t-1.
+-- sees exactly the sets and clears of cycle t-1. The lane's context credit
+-- is a free choice in every cycle, which covers any count and any return
+-- pattern.
 ruleset arrival: 0..KEYS do
 ruleset engine: 0..ENGINE_ACTIONS - 1 do
 ruleset release_lane: 0..3 do
+ruleset credit: boolean do
 rule "cycle"
   (handoff(engine) = HOLDERS | (holder[handoff(engine)].valid & !chain.active
                                 & !release_bit(release_lane, handoff(engine)))) &
@@ -219,11 +238,9 @@ var
   handing: 0..HOLDERS;
   releasing_chain: boolean;
   free: count_t;
-  room: boolean;
   setting: mask_t;
   set_bucket: array[entry_t] of bucket_t;
   clearing: mask_t;
-  lane_set: boolean;
   chain_took: boolean;
   chain_entry: entry_t;
   granted: boolean;
@@ -232,28 +249,29 @@ var
   dispatching: boolean;
   entry_a: entry_t;
   entry_b: entry_t;
-  slot: holder_t;
+  found: 0..2;
+  slot: 0..HOLDERS;
+  new_taken: boolean;
+  new_blocked: boolean;
   enter_wait: boolean;
-  new_blocked: mask_t;
+  enter_mask: mask_t;
   next_wait: 0..WAIT_DEPTH;
-  hash_taken: boolean;
 begin
   request_bucket := chain_bucket(engine);
   handing := handoff(engine);
   releasing_chain := release_chain(engine);
   free := free_entries();
-  room := holder_room();
   for e: entry_t do
     setting[e] := false;
     clearing[e] := false;
     set_bucket[e] := 0;
-    new_blocked[e] := false;
+    enter_mask[e] := false;
   end;
   chain_took := false;
+  undefine chain_entry;
   granted := false;
   dispatching := false;
-  lane_set := false;
-  hash_taken := false;
+  new_taken := false;
   enter_wait := false;
   chosen := WAIT_DEPTH;
 
@@ -263,7 +281,7 @@ begin
     granted := !locked(request_bucket) & free >= 1;
     if granted then
       for e: entry_t do
-        if !lock[e].valid then
+        if !lock[e].valid & isundefined(chain_entry) then
           chain_entry := e;
         end;
       end;
@@ -275,7 +293,7 @@ begin
   -- Pick the oldest ready wait-buffer entry
   if !chain_took then
     for i: wait_t do
-      if chosen = WAIT_DEPTH & wait_ready(i, room, free) then
+      if chosen = WAIT_DEPTH & wait_ready(i, credit, free) then
         chosen := i;
       end;
     end;
@@ -291,48 +309,56 @@ begin
     end;
   end;
 
-  -- Try the new request
-  if hash.valid then
-    if locked(bucket_a(hash.key)) | locked(bucket_b(hash.key)) | in_wait(hash.key)
-       | !room | free < 2 + RESERVE then
+  -- Take the new request only in an idle cycle
+  -- With the rule removed, a blocked request also enters the wait buffer
+  -- in a cycle in which a wait-buffer entry dispatches.
+  if hash.valid & !chain_took & !wait_full() & credit then
+    new_blocked := locked(bucket_a(hash.key)) | locked(bucket_b(hash.key)) | in_wait(hash.key)
+                   | free < 2 + RESERVE;
+    if !dispatching then
+      new_taken := true;
+      if new_blocked then
+        enter_wait := true;
+      else
+        dispatching := true;
+        dispatch_key := hash.key;
+      end;
+    elsif !NEW_ONLY_WHEN_IDLE & new_blocked then
+      new_taken := true;
       enter_wait := true;
-    elsif !chain_took & !dispatching then
-      dispatching := true;
-      dispatch_key := hash.key;
-      hash_taken := true;
     end;
   end;
 
   -- Allocate the two dispatch entries
   if dispatching then
-    lane_set := true;
-    entry_b := 0;
+    found := 0;
     for e: entry_t do
       if !lock[e].valid & !setting[e] then
+        if found = 0 then
+          entry_a := e;
+        end;
         entry_b := e;
+        if found < 2 then
+          found := found + 1;
+        end;
       end;
     end;
-    entry_a := entry_b;
-    for e: entry_t do
-      if !lock[e].valid & !setting[e] & e != entry_b then
-        entry_a := e;
-      end;
-    end;
-    assert entry_a != entry_b "dispatch found fewer than two free entries";
+    assert found = 2 "dispatch found fewer than two free entries";
     setting[entry_a] := true;
     set_bucket[entry_a] := bucket_a(dispatch_key);
     setting[entry_b] := true;
     set_bucket[entry_b] := bucket_b(dispatch_key);
-    slot := 0;
+    slot := HOLDERS;
     for h: holder_t do
       if !holder[h].valid then
         slot := h;
       end;
     end;
+    assert slot < HOLDERS "dispatch found no free holder";
   end;
 
   -- Count bypasses of waiting requests
-  if lane_set then
+  if dispatching then
     for i: wait_t do
       if wait[i].valid & i != chosen & shares(wait[i].key, dispatch_key) then
         wait[i].bypass := wait[i].bypass + 1;
@@ -341,23 +367,21 @@ begin
     end;
   end;
 
-  -- Build the blocking mask of a request entering the wait buffer
+  -- Build the mask of a request entering the wait buffer
   if enter_wait then
     for e: entry_t do
       if lock[e].valid & uses(hash.key, lock[e].bucket) then
-        new_blocked[e] := true;
-      end;
-      if WAIT_MASK_SAME_CYCLE & setting[e] & uses(hash.key, set_bucket[e]) then
-        new_blocked[e] := true;
+        enter_mask[e] := true;
       end;
     end;
   end;
 
-  -- Add this cycle's sets to the waiting masks
+  -- Add the chain's and older entries' sets to the waiting masks
   for i: wait_t do
     if wait[i].valid then
       for e: entry_t do
-        if setting[e] & uses(wait[i].key, set_bucket[e]) then
+        if setting[e] & uses(wait[i].key, set_bucket[e])
+           & (!MASK_OLDER_SETS_ONLY | (granted & e = chain_entry) | chosen < i) then
           wait[i].blocked[e] := true;
         end;
       end;
@@ -399,7 +423,7 @@ begin
   end;
 
   -- Record the chain grant
-  if request_bucket < BUCKETS & granted then
+  if granted then
     chain.held[chain_entry] := true;
     chain.count := chain.count + 1;
   end;
@@ -418,10 +442,12 @@ begin
       assert !setting[e] "entry set and cleared in one cycle";
       lock[e].valid := false;
       undefine lock[e].bucket;
-      for i: wait_t do
-        wait[i].blocked[e] := false;
+      if MASK_CLEARS then
+        for i: wait_t do
+          wait[i].blocked[e] := false;
+        end;
+        enter_mask[e] := false;
       end;
-      new_blocked[e] := false;
     end;
     if setting[e] then
       lock[e].valid := true;
@@ -452,17 +478,15 @@ begin
         next_wait := i;
       end;
     end;
-    if next_wait < WAIT_DEPTH then
-      wait[next_wait].valid := true;
-      wait[next_wait].key := hash.key;
-      wait[next_wait].blocked := new_blocked;
-      wait[next_wait].bypass := 0;
-      hash_taken := true;
-    end;
+    assert next_wait < WAIT_DEPTH "request taken into a full wait buffer";
+    wait[next_wait].valid := true;
+    wait[next_wait].key := hash.key;
+    wait[next_wait].blocked := enter_mask;
+    wait[next_wait].bypass := 0;
   end;
 
   -- Refill the hash stage
-  if hash_taken then
+  if new_taken then
     hash.valid := false;
     undefine hash.key;
   end;
@@ -470,6 +494,7 @@ begin
     hash.valid := true;
     hash.key := arrival;
   end;
+end;
 end;
 end;
 end;

@@ -21,7 +21,8 @@ mkdir -p "$out"
 # Build and run one configuration
 # Usage: run NAME MODEL EXPECT [CONSTANT...]
 # EXPECT is "pass" or the message that the run must report. Each CONSTANT
-# is a design rule of the model that is set false for this run.
+# is a design rule or check of the model that is set false for this run.
+# An argument that starts with -- is passed to rumur instead.
 run() {
     local name=$1
     local model=$2
@@ -32,9 +33,14 @@ run() {
     local status=0
     local start
     local seconds
+    local options=()
 
     cp "$root/formal/$model.m" "$source"
     for constant in "$@"; do
+        if [[ $constant == --* ]]; then
+            options+=("$constant")
+            continue
+        fi
         if ! grep -q "^  $constant: true;" "$source"; then
             echo "model: $name: constant $constant not found in $model.m" >&2
             failures=$((failures + 1))
@@ -44,8 +50,8 @@ run() {
     done
 
     echo "model: $name: generating and compiling"
-    if ! rumur --quiet --threads "$threads" --output "$out/$name.c" "$source" \
-        || ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
+    if ! rumur --quiet --pack-state off --threads "$threads" "${options[@]}" --output "$out/$name.c" "$source" \
+        || ! cc -O3 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread; then
         echo "model: $name: FAIL (build)" >&2
         failures=$((failures + 1))
         return
@@ -86,12 +92,18 @@ run lock_stage lock_stage pass
 # Remove one rule at a time and expect the checks to fire
 run lock_stage_no_older_check lock_stage \
     "wait-buffer entry overtook an older one on its bucket" OLDER_WAIT_CHECK
+run lock_stage_no_older_check_unordered lock_stage \
+    'invariant "one owner per bucket" failed' OLDER_WAIT_CHECK ORDER_CHECK
 run lock_stage_no_older_check_bypass lock_stage \
-    "waiting request bypassed too often" OLDER_WAIT_CHECK ORDER_CHECK
+    "waiting request bypassed too often" OLDER_WAIT_CHECK ORDER_CHECK MASK_OLDER_SETS_ONLY
 run lock_stage_chain_not_first lock_stage \
     'invariant "one owner per bucket" failed' CHAIN_FIRST
-run lock_stage_mask_late lock_stage \
-    'invariant "one owner per bucket" failed' WAIT_MASK_SAME_CYCLE
+run lock_stage_new_with_dispatch lock_stage \
+    'invariant "one owner per bucket" failed' NEW_ONLY_WHEN_IDLE
+run lock_stage_mask_kept lock_stage \
+    "deadlock" MASK_CLEARS
+run lock_stage_mask_kept_live lock_stage \
+    'liveness property "every waiting request is dispatched" violated' MASK_CLEARS --deadlock-detection=off
 run lock_messages_no_older_check lock_messages \
     "waiting request bypassed too often" OLDER_WAIT_CHECK
 run lock_messages_release_when_queued lock_messages \
