@@ -295,8 +295,8 @@ open otherwise, with the reason.
      - Lock-stage protocol model (fails without the same-cycle mask, which is
        the model's form of the fix). Bench run test=reuse with keys of one
        bucket polled back to back.
-     - open: the runs pass, but the model checks the same-cycle mask and not
-       the RTL's rule
+     - done: the lock-stage model checks the RTL's rule and fails without it,
+       and the reuse run passes
    * - D1
      - A lane read granted into the port register just before a core reset waited there while the controller held ``req_ready`` low. It was counted only when taken, so after the reset the arbiter saw nothing to drain, and its four beats were staged as the first probe's bucket A.
      - serious
@@ -338,7 +338,7 @@ open otherwise, with the reason.
      - minor
      - Rebuild the lock-stage model to the implemented rule and rerun its fault runs.
      - Lock-stage protocol model.
-     - open
+     - done: rebuilt, passes, and its six fault runs fail as they should
    * - D8
      - The busiest cut omitted the configuration bus, the far lanes' releases and credits: about 1,848 wires, 79% of the 2,330 usable M6 tracks rather than 75%.
      - minor

@@ -1052,7 +1052,7 @@ Protocol models
 
 Two Murphi models check the lock protocol at the smallest size at which
 requests collide. ``bash formal/run_models.sh`` builds them with rumur,
-compiles the C with ``-O2 -mcx16`` and runs each with a limit of 300 s. It runs
+compiles the C with ``-O3 -mcx16`` and runs each with a limit of 300 s. It runs
 both models with every design rule in place, which must pass, and then removes
 one rule at a time, which must give the named violation.
 
@@ -1071,7 +1071,14 @@ start of the cycle, and all sets and clears are applied together at its end.
 It contains the lock table, the wait buffer with a blocking mask for each
 entry, the hash-stage register, the chain port answered in the same cycle,
 dispatched requests that release both entries at any later cycle, and one
-chain that is handed a request's two entries and asks for further buckets.
+chain that is handed a request's two entries and asks for further buckets. It
+follows the implemented entry rule: a new request is taken only in a cycle
+with no chain request and no wait-buffer dispatch, while a wait slot is free
+and the lane has a context credit, and the hash stage holds it otherwise. A
+mask gains only chain grants and the sets of older wait-buffer entries on its
+buckets, as in the RTL. The lane credit is a free choice in every cycle. Lock
+entries form a scalarset, which is safe because a free entry is referenced
+nowhere, and which halves the states.
 
 .. list-table:: Model sizes
    :header-rows: 1
@@ -1147,7 +1154,7 @@ chain that is handed a request's two entries and asks for further buckets.
      - No deadlock, and from every state the block can drain
      - same, for the hash stage and the wait buffer
 
-.. list-table:: Model runs (one run of the script, 2 verifier threads)
+.. list-table:: Model runs (one run of the script, 2 verifier threads, 5 min 3 s)
    :header-rows: 1
    :widths: 36 34 30
 
@@ -1155,39 +1162,50 @@ chain that is handed a request's two entries and asks for further buckets.
      - Result
      - States
    * - lock_messages, none
-     - no error, 97 s
+     - no error, 45 s
      - 3,432,985
    * - lock_stage, none
-     - no error, 172 s
-     - 289,640
+     - no error, 139 s
+     - 149,272
    * - lock_stage, older-entry check
      - order violation
-     - 1,206
+     - 1,576
    * - lock_stage, older-entry and order checks
+     - one owner per bucket fails
+     - 4,503
+   * - lock_stage, older-entry and order checks, masks gain every set
      - bypass violation
-     - 19,480
+     - 44,732
    * - lock_stage, chain port first
      - one owner per bucket fails
-     - 752
-   * - lock_stage, same-cycle sets in a new mask
+     - 658
+   * - lock_stage, new request taken beside a wait-buffer dispatch
      - one owner per bucket fails
-     - 820
+     - 536
+   * - lock_stage, masks keep cleared entries
+     - deadlock
+     - 2,464
+   * - lock_stage, the same with deadlock detection off
+     - liveness violated
+     - 48,292
    * - lock_messages, older-entry check
      - bypass violation
-     - 550,990
+     - 565,355
    * - lock_messages, release after the response is taken
      - order violation
-     - 1,815,554
+     - 1,864,301
    * - lock_messages, hand-off after earlier results
      - order violation
-     - 1,822,422
+     - 1,864,290
    * - lock_messages, answer after all writes
      - no key lost fails
-     - 680,025
+     - 675,572
 
-The lock-stage run uses 172 of its 300 s, so a slower host could push it over
-the limit. Its wait buffer can then be cut to 2 entries, which still catches
-every fault above.
+State counts of failing runs vary by a few percent between runs because of the
+two verifier threads. The older-entry check also protects ownership: a mask
+gains only older entries' sets, so a younger entry dispatched ahead on a shared
+bucket is missing from an older entry's mask, and without the check two owners
+follow.
 
 The models decided four rules of this plan, and each counterexample is a bench
 case:
@@ -1203,9 +1221,9 @@ case:
   Answering BUSY with the unwind writes still queued let the host see the
   refusal while the table still held the new key.
 * A request entering the wait buffer must be blocked by every entry set on its
-  buckets in that same cycle. The model adds those entries to the mask. The
-  RTL instead takes a new request only in a cycle in which nothing else sets
-  an entry, which removes the case.
+  buckets in that same cycle. The RTL takes a new request only in a cycle in
+  which nothing else sets an entry, which removes the case, and the model
+  fails when that rule is taken out.
 
 The models also showed that a chain whose next bucket it already holds must be
 refused, since the table keeps no owner, and that a chain request takes the
@@ -1222,8 +1240,10 @@ it without bound. The liveness checks show that the block can always drain,
 not that its arbiters are fair. The message model cannot show the chain-port
 priority fault at its size, and only the lock-stage model does.
 
-The lock-stage model was written for an earlier front-end rule, in which a
-blocked new request enters the wait buffer in any cycle and a lane without
-room also sends it there. The present rule, which takes a new request only in
-a cycle in which nothing else sets an entry and holds it in the hash stage for
-a lane credit, has not been model-checked. The bench runs cover it.
+The message model keeps an earlier front-end rule, in which a blocked new
+request enters the wait buffer in any cycle and a lane without room sends it
+there. Its lock stage is one atomic step, so the same-cycle case cannot arise
+in it, but the hold for a lane credit is covered only by the lock-stage model
+and the bench. The lock-stage model's credit is a free choice and is not tied
+to a context, and it was not run with the symmetry reduction off on its final
+form.
