@@ -765,8 +765,9 @@ reset is still offered on ``rankN_req_valid`` until the controller takes it,
 so ``rankN_req_valid`` can stay high during the reset.
 
 A request that was accepted but whose response was not taken by the fifth edge
-gets no response. A response that was offered on ``host_rsp`` but not taken is
-withdrawn. For each such request the effect on the table is either complete or
+gets no response. A response that was offered on ``host_rsp`` but not taken
+can be withdrawn at any edge after ``rst_n`` falls, so take it only by a
+transfer, never by its earlier presence on the port. For each such request the effect on the table is either complete or
 absent. No pair stored by a request that was answered before the reset is lost,
 and every other stored pair stays in one of its two buckets. A chain that was
 open is undone after the reset, so its PUT has no effect.

@@ -109,13 +109,13 @@ def emit_case(lines, case, comment, builder, key, value):
     return answer
 
 
-def chain_built(generator, case, lines, kicks, ending):
+def chain_built(generator, case, lines, kicks, ending, table_bits=8):
     """A PUT whose two buckets are full, with a chain of kicks displacements built bucket by bucket.
 
     ending is INSERTED (the last alternate bucket has room), FULL (every bucket met is full) or BUSY (the last
     victim's alternate is bucket B of the PUT, which the chain already holds).
     """
-    builder = Builder(generator, 8, generator.randrange(4))
+    builder = Builder(generator, table_bits, generator.randrange(4))
     new_key = builder.fresh_key()
     where = builder.table.hash(new_key)
     held = [where.bucket_a, where.bucket_b]
@@ -138,7 +138,8 @@ def chain_built(generator, case, lines, kicks, ending):
     if ending != hpu.BUSY:
         builder.fill(current, keep_free=3 if ending == hpu.INSERTED else 0, avoid=held)
     name = hpu.STATUS_NAMES[ending]
-    answer = emit_case(lines, case, f"{name} after {kicks} kick{'s' * (kicks > 1)}, buckets {held}", builder, new_key, builder.value())
+    comment = f"{name} after {kicks} kick{'s' * (kicks > 1)} in a table of {table_bits} bits, buckets {held}"
+    answer = emit_case(lines, case, comment, builder, new_key, builder.value())
     assert answer.status == ending and answer.kicks == kicks, answer
     return answer
 
@@ -187,6 +188,8 @@ def chain_cases(generator):
     smallest_table(generator, 6, lines)
     race(generator, 7, lines)
     chain_built(generator, 8, lines, hpu.MAX_KICKS, hpu.INSERTED)
+    # Undo steps logged in a larger table, so that the high bucket bits of the log are used
+    chain_built(generator, 9, lines, hpu.MAX_KICKS, hpu.FULL, table_bits=12)
     return lines
 
 

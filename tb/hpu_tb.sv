@@ -264,11 +264,13 @@ module hpu_tb;
     // Host traffic generator
     localparam int RANKS_ROTATE = 0;
     localparam int RANKS_RANDOM = 1;
+    localparam int RANKS_ONE = 2;
 
     request_t host_queue [$];
     int traffic_left = 0;
     int rank_mode = RANKS_ROTATE;
     int next_rank = 0;
+    int one_rank = 0;
     int mix_get = 60;
     int mix_put = 30;
     int existing_get = 80;
@@ -340,6 +342,8 @@ module hpu_tb;
         if (rank_mode == RANKS_ROTATE) begin
             rank = next_rank;
             next_rank = (next_rank + 1) % 4;
+        end else if (rank_mode == RANKS_ONE) begin
+            rank = one_rank;
         end else begin
             rank = $urandom_range(3);
         end
@@ -739,7 +743,8 @@ module hpu_tb;
     task automatic host_edge();
         // Response port rules
         if (checks_on) begin
-            if (host_rsp_valid_prev && !host_rsp_ready_prev && core_low_edges < 5
+            // An offered response may be withdrawn only by a core reset, at any edge after rst_n falls
+            if (host_rsp_valid_prev && !host_rsp_ready_prev && core_low_edges == 0
                 && (host_rsp_valid !== 1'b1 || host_rsp_data != host_rsp_data_prev)) begin
                 fail("host_rsp changed before the host took it");
             end
@@ -1627,6 +1632,82 @@ module hpu_tb;
         measure(3000, 400, 2600, "cycles_per_probe_random");
         audit("after the random run");
         check_counters("after the random run");
+
+        // Keep more than half of a lane's contexts open, behind the lock table
+        reject_percent = 0;
+        rank_mode = RANKS_ONE;
+        set_mix(70, 20, 90, 60, 80);
+        for (int rank = 0; rank < 4; rank++) begin
+            one_rank = rank;
+            note($sformatf("300 requests on rank %0d alone", rank));
+            run_traffic(300);
+            quiesce($sformatf("rank %0d alone", rank));
+        end
+        audit("after the single-rank bursts");
+        check_counters("after the single-rank bursts");
+    endtask
+
+    // Queue PUTs of new keys whose buckets are both full and shared with no other of them, so that each opens a chain
+    function automatic void chain_burst(int count);
+        bit taken [bit [25:0]];
+        int pushed;
+        int tries;
+        pushed = 0;
+        tries = 0;
+        while (pushed < count && tries < 100000) begin
+            logic [63:0] key;
+            place_t place;
+            key = new_key(-1);
+            place = place_of(key);
+            tries++;
+            if (taken.exists({place.rank, place.bucket_a}) || taken.exists({place.rank, place.bucket_b})
+                || bucket_occupancy(bucket_data(int'(place.rank), place.bucket_a)) != SLOTS
+                || bucket_occupancy(bucket_data(int'(place.rank), place.bucket_b)) != SLOTS) begin
+                continue;
+            end
+            taken[{place.rank, place.bucket_a}] = 1'b1;
+            taken[{place.rank, place.bucket_b}] = 1'b1;
+            void'(push_request(OP_PUT, key, random_key()));
+            pushed++;
+        end
+        if (pushed < count) begin
+            fail($sformatf("found only %0d of %0d keys with both buckets full", pushed, count));
+        end
+    endfunction
+
+    // Poll the open chains until every queued request is answered, holding the response port low for the first polls
+    // with hold set, so that answered chains stay open while the later ones start
+    task automatic watch_chains(bit hold, output int most_chains);
+        logic [31:0] status;
+        int polls;
+        most_chains = 0;
+        polls = 0;
+        rsp_stall_percent = hold ? 100 : 0;
+        while (host_queue.size() > 0 || pending.size() > 0) begin
+            if (polls == 16) begin
+                rsp_stall_percent = 0;
+            end
+            polls++;
+            reg_read(REG_STATUS, status);
+            if (int'(status[28:24]) > most_chains) begin
+                most_chains = int'(status[28:24]);
+            end
+            if (status[28:24] > 16) begin
+                fail($sformatf("STATUS %h shows more than 16 chains", status));
+            end
+        end
+    endtask
+
+    // Open many chains behind a held response port, then leave the port held for the reset that follows
+    task automatic open_chains(int wanted, output int seen);
+        logic [31:0] status;
+        chain_burst(32);
+        rsp_stall_percent = 100;
+        seen = 0;
+        for (int poll = 0; poll < 40 && seen < wanted; poll++) begin
+            reg_read(REG_STATUS, status);
+            seen = int'(status[28:24]);
+        end
     endtask
 
     task automatic poll_chains(int count, output int most_chains, output int most_entries);
@@ -1678,11 +1759,27 @@ module hpu_tb;
         $display("FIGURE open_chains_max %0d", chains);
         note($sformatf("at most %0d chains open and %0d lock entries in use", chains, entries));
 
+        // Open as many chains at once as the lock table allows
+        note("32 PUTs whose buckets are both full, offered back to back, the first two times with host_rsp_ready held low");
+        latency_bound = 20000;
+        for (int i = 0; i < 3; i++) begin
+            int burst_chains;
+            chain_burst(32);
+            watch_chains(i < 2, burst_chains);
+            note($sformatf("at most %0d chains open during the burst", burst_chains));
+            chains = burst_chains > chains ? burst_chains : chains;
+        end
+        quiesce("chain bursts");
+        latency_bound = 4000;
+        audit("after the chain bursts");
+        $display("FIGURE open_chains_burst %0d", chains);
+
         // Directed chains from the model
         for (int number = 1; number <= 6; number++) begin
             run_case(number, 1'b0);
         end
         run_case(8, 1'b0);
+        run_case(9, 1'b0);
         note("chain cases again with host_rsp_ready low while the PUT and GETs of its keys finish");
         run_case(1, 1'b1);
         run_case(2, 1'b1);
@@ -1998,6 +2095,22 @@ module hpu_tb;
             note($sformatf("%0d chains open", value[28:24]));
             reset_in_traffic(8 + $urandom_range(8), 1'b0, $sformatf("core reset %0d with chains open", i));
         end
+        begin
+            int seen;
+            traffic_left = 0;
+            quiesce("before the chain burst");
+            latency_bound = 20000;
+            open_chains(12, seen);
+            note($sformatf("core reset with %0d chains open behind a held response port", seen));
+            fork
+                reset_in_traffic(8, 1'b1, "core reset with many chains open");
+                begin
+                    wait_cycles(4);
+                    rsp_stall_percent = 0;
+                end
+            join
+            latency_bound = 4000;
+        end
 
         note("core reset at the last writes of a sixteen-kick chain");
         for (int write = 14; write <= 18; write++) begin
@@ -2057,6 +2170,28 @@ module hpu_tb;
             quiesce("stalled write");
             resolve_lost();
             audit("after the stalled write");
+        end
+
+        note("core reset while a rank port holds reads back");
+        for (int rank = 0; rank < 4; rank++) begin
+            req_hold_low[rank] = 1'b1;
+            for (int i = 0; i < 8; i++) begin
+                void'(push_request(i % 4 == 3 ? OP_PUT : OP_GET, pool_key(rank), random_key()));
+            end
+            wait_cycles(30 + 4 * rank);
+            fork
+                core_reset(8, 1'b1);
+                begin
+                    wait_cycles(20);
+                    req_hold_low[rank] = 1'b0;
+                end
+            join
+            for (int i = 0; i < 4; i++) begin
+                void'(push_request(OP_GET, pool_key(rank), 0));
+            end
+            quiesce("reads held at a core reset");
+            resolve_lost();
+            audit("after reads held at a core reset");
         end
 
         note("core reset in each cycle of a register access");
@@ -2261,9 +2396,18 @@ module hpu_tb;
             fill_table(i == 2 ? 95 : 50);
             rank_mode = RANKS_RANDOM;
             set_mix(40, 50, 80, 40, 80);
-            traffic_left = 100000;
-            wait_cycles(100 + $urandom_range(400));
-            note("block reset in mid-traffic");
+            if (i == 2) begin
+                int seen;
+                latency_bound = 20000;
+                open_chains(12, seen);
+                note($sformatf("block reset with %0d chains open, just after host_rsp_ready rises", seen));
+                rsp_stall_percent = 0;
+                wait_cycles(1);
+            end else begin
+                traffic_left = 100000;
+                wait_cycles(100 + $urandom_range(400));
+                note("block reset in mid-traffic");
+            end
             fork
                 begin
                     logic [31:0] ignored;
@@ -2276,6 +2420,8 @@ module hpu_tb;
                     block_reset(8);
                 end
             join
+            rsp_stall_percent = 0;
+            latency_bound = 4000;
             after_block_reset($sformatf("block reset %0d", i));
             configure(SEED_A_RESET, SEED_B_RESET, 10);
             fill_table(40);
@@ -2299,6 +2445,19 @@ module hpu_tb;
         quiesce("stalls");
         req_stall_percent = 0;
         rsp_stall_percent = 0;
+
+        // Let slot writes be granted while the lanes have no response credit
+        note("response port held low for 150 cycles at a time under PUT and DELETE traffic");
+        set_mix(20, 60, 80, 60, 80);
+        traffic_left = 100000;
+        for (int i = 0; i < 4; i++) begin
+            rsp_stall_percent = 100;
+            wait_cycles(150);
+            rsp_stall_percent = 0;
+            wait_cycles(40);
+        end
+        traffic_left = 0;
+        quiesce("response port held");
         audit("after the stalls");
         check_counters("after the stalls");
     endtask
