@@ -99,10 +99,39 @@ module hpu_lock_table #(
     logic [LOCK_DEPTH-1:0] entry_valid_q;
     logic [25:0]           entry_q [LOCK_DEPTH];
 
-    // Chain request, captured at the port
-    logic                  chain_q;
+    // Free entries and candidate of the previous cycle, which writes their buckets at the end of this one
+    entry_mask_t           free_low_q;
+    entry_mask_t           free_high_q;
+    logic [1:0]            cand_rank_q;
+    logic [23:0]           cand_a_q;
+    logic [23:0]           cand_b_q;
+
+    // Valid entries that hold a bucket, for the checks at the end
+    function automatic entry_mask_t holders(input logic [25:0] bucket);
+        entry_mask_t found;
+        for (int entry = 0; entry < LOCK_DEPTH; entry++) begin
+            logic [25:0] held;
+            held = free_low_q[entry] ? {cand_rank_q, cand_a_q} : free_high_q[entry] ? {cand_rank_q, cand_b_q} : entry_q[entry];
+            found[entry] = entry_valid_q[entry] && held == bucket;
+        end
+        return found;
+    endfunction
+
+    // Chain request, captured at the port, compared, then decided
+    logic                  chain_compare_q;
+    logic                  chain_decide_q;
     logic [1:0]            chain_rank_q;
     logic [23:0]           chain_bucket_q;
+
+    // Request in the lock stage, with its entry hits as of the previous cycle
+    logic                    req_valid_q;
+    logic [PAYLOAD_BITS-1:0] req_payload_q;
+    logic [1:0]              req_rank_q;
+    logic [23:0]             req_bucket_a_q;
+    logic [23:0]             req_bucket_b_q;
+    logic [LOCK_DEPTH-1:0]   req_hit_q;
+    logic                    req_on_low_q;
+    logic                    req_on_high_q;
 
     // Releases, decoded one cycle ahead of use
     entry_mask_t           clear_q;
@@ -112,6 +141,7 @@ module hpu_lock_table #(
     logic [COUNT_BITS-1:0] free_q;
     logic                  free_six_q;
     logic                  free_one_q;
+
 
     // Wait buffer
     logic [WAIT_DEPTH-1:0]   wait_valid_q;
@@ -128,15 +158,19 @@ module hpu_lock_table #(
     // Capture the chain request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            chain_q <= 1'b0;
+            chain_compare_q <= 1'b0;
+            chain_decide_q  <= 1'b0;
         end else begin
-            chain_q <= chain_req_valid;
+            chain_compare_q <= chain_req_valid;
+            chain_decide_q  <= chain_compare_q;
         end
     end
 
     always_ff @(posedge clk) begin
-        chain_rank_q   <= chain_req_rank;
-        chain_bucket_q <= chain_req_bucket;
+        if (chain_req_valid) begin
+            chain_rank_q   <= chain_req_rank;
+            chain_bucket_q <= chain_req_bucket;
+        end
     end
 
     // Decode and count this cycle's releases
@@ -166,30 +200,49 @@ module hpu_lock_table #(
         end
     end
 
-    // Pick the compare port, the chain bucket when a chain asks
-    logic [1:0]  port_rank;
-    logic [23:0] port_a;
-    logic [23:0] port_b;
+    // Compare the waiting chain and the hash-stage request against every entry, a cycle ahead. Entries cleared at
+    // the end of this cycle are dropped here, and entries set at its end are added back in the next cycle. An entry
+    // set in the previous cycle still holds its old bucket, so its compare is made on the candidate register.
+    logic        chain_on_set_low;
+    logic        chain_on_set_high;
+    logic        new_on_set_low;
+    logic        new_on_set_high;
+    entry_mask_t chain_match;
+    entry_mask_t new_match;
 
-    assign port_rank = chain_q ? chain_rank_q : new_rank;
-    assign port_a    = chain_q ? chain_bucket_q : new_bucket_a;
-    assign port_b    = new_bucket_b;
-
-    // Compare both port buckets against every entry
-    entry_mask_t hit_a;
-    entry_mask_t hit_b;
-    logic        locked_a;
-    logic        locked_b;
+    assign chain_on_set_low  = {cand_rank_q, cand_a_q} == {chain_rank_q, chain_bucket_q};
+    assign chain_on_set_high = {cand_rank_q, cand_b_q} == {chain_rank_q, chain_bucket_q};
+    assign new_on_set_low    = cand_rank_q == new_rank && (cand_a_q == new_bucket_a || cand_a_q == new_bucket_b);
+    assign new_on_set_high   = cand_rank_q == new_rank && (cand_b_q == new_bucket_a || cand_b_q == new_bucket_b);
 
     always_comb begin
         for (int entry = 0; entry < LOCK_DEPTH; entry++) begin
-            hit_a[entry] = entry_valid_q[entry] && entry_q[entry] == {port_rank, port_a};
-            hit_b[entry] = entry_valid_q[entry] && entry_q[entry] == {port_rank, port_b};
+            logic kept;
+            logic chain_on_stored;
+            logic new_on_stored;
+            kept            = entry_valid_q[entry] && !clear_q[entry];
+            chain_on_stored = entry_q[entry] == {chain_rank_q, chain_bucket_q};
+            new_on_stored   = entry_q[entry] == {new_rank, new_bucket_a} || entry_q[entry] == {new_rank, new_bucket_b};
+            chain_match[entry] = kept && (free_low_q[entry]  ? chain_on_set_low
+                                        : free_high_q[entry] ? chain_on_set_high
+                                        : chain_on_stored);
+            new_match[entry]   = kept && (free_low_q[entry]  ? new_on_set_low
+                                        : free_high_q[entry] ? new_on_set_high
+                                        : new_on_stored);
         end
     end
 
-    assign locked_a = |hit_a;
-    assign locked_b = |hit_b;
+    // Add last cycle's sets to the registered hits
+    entry_mask_t chain_hit_q;
+    logic        chain_on_set_q;
+    logic        chain_locked;
+    entry_mask_t req_hit;
+    logic        req_locked;
+
+    assign chain_locked = |chain_hit_q || chain_on_set_q;
+
+    assign req_hit    = req_hit_q | (req_on_low_q ? free_low_q : '0) | (req_on_high_q ? free_high_q : '0);
+    assign req_locked = |req_hit;
 
     // Find the two free entries to allocate
     entry_mask_t free_low;
@@ -198,23 +251,33 @@ module hpu_lock_table #(
     assign free_low  = lowest_one(~entry_valid_q);
     assign free_high = highest_one(~entry_valid_q);
 
-    // Compare both port buckets against every wait-buffer bucket
-    logic [WAIT_DEPTH-1:0] port_on_a;
-    logic [WAIT_DEPTH-1:0] port_on_b;
+    // Compare the hash-stage request and the waiting chain against every wait-buffer bucket, a cycle ahead
+    logic [WAIT_DEPTH-1:0] new_on_a;
+    logic [WAIT_DEPTH-1:0] new_on_b;
     logic [WAIT_DEPTH-1:0] chain_on_wait;
-    logic                  wait_hit;
 
     always_comb begin
         for (int slot = 0; slot < WAIT_DEPTH; slot++) begin
-            logic same_rank;
-            same_rank = wait_valid_q[slot] && wait_rank_q[slot] == port_rank;
-            port_on_a[slot] = same_rank && (wait_bucket_a_q[slot] == port_a || wait_bucket_a_q[slot] == port_b);
-            port_on_b[slot] = same_rank && (wait_bucket_b_q[slot] == port_a || wait_bucket_b_q[slot] == port_b);
-            chain_on_wait[slot] = same_rank && (wait_bucket_a_q[slot] == port_a || wait_bucket_b_q[slot] == port_a);
+            logic new_rank_same;
+            logic chain_rank_same;
+            new_rank_same   = wait_valid_q[slot] && wait_rank_q[slot] == new_rank;
+            chain_rank_same = wait_valid_q[slot] && wait_rank_q[slot] == chain_rank_q;
+            new_on_a[slot] = new_rank_same
+                          && (wait_bucket_a_q[slot] == new_bucket_a || wait_bucket_a_q[slot] == new_bucket_b);
+            new_on_b[slot] = new_rank_same
+                          && (wait_bucket_b_q[slot] == new_bucket_a || wait_bucket_b_q[slot] == new_bucket_b);
+            chain_on_wait[slot] = chain_rank_same
+                               && (wait_bucket_a_q[slot] == chain_bucket_q || wait_bucket_b_q[slot] == chain_bucket_q);
         end
     end
 
-    assign wait_hit = |(port_on_a | port_on_b);
+    // Wait-buffer slots whose buckets the request and the chain use in this cycle
+    logic [WAIT_DEPTH-1:0] req_on_a_q;
+    logic [WAIT_DEPTH-1:0] req_on_b_q;
+    logic [WAIT_DEPTH-1:0] chain_on_wait_q;
+    logic                  wait_hit;
+
+    assign wait_hit = |(req_on_a_q | req_on_b_q);
 
     // Choose the oldest ready wait-buffer entry
     logic [WAIT_DEPTH-1:0] wait_ready;
@@ -234,25 +297,59 @@ module hpu_lock_table #(
         end
     end
 
-    assign wait_go = !chain_q && |wait_ready;
+    assign wait_go = !chain_decide_q && |wait_ready;
 
-    // Take a new request only in a cycle with no chain request and no wait-buffer dispatch, while a wait slot is free
-    // and its lane has a context credit. Otherwise the hash stage holds it. No entry is then set in the cycle a
-    // request enters the wait buffer, so its blocking mask from this cycle's compare is complete, and a request held
-    // for credit keeps every later one behind it.
+    // Take the request only in a cycle with no chain decision and no wait-buffer dispatch, while a wait slot is free
+    // and its lane has a context credit. Otherwise it stays in the lock stage. No entry is then set in the cycle a
+    // request enters the wait buffer, so its blocking mask from this cycle's hits is complete, and a request held
+    // for credit keeps every later one behind it. The next request moves up under the same rule, also into an
+    // empty stage, so that only the request itself can set entries in a cycle that loads the next one.
     logic wait_full;
-    logic new_go;
-    logic new_wait;
+    logic req_load;
+    logic req_taken;
+    logic req_go;
+    logic req_wait;
 
     assign wait_full = &wait_valid_q;
-    assign new_taken = new_valid && !chain_q && !wait_go && !wait_full && lane_room[new_rank];
-    assign new_go    = new_taken && !locked_a && !locked_b && !wait_hit && free_six_q;
-    assign new_wait  = new_taken && !new_go;
+    assign req_load  = !chain_decide_q && !wait_go && (!req_valid_q || (!wait_full && lane_room[req_rank_q]));
+    assign req_taken = req_valid_q && req_load;
+    assign req_go    = req_taken && !req_locked && !wait_hit && free_six_q;
+    assign req_wait  = req_taken && !req_go;
+    assign new_taken = new_valid && req_load;
 
     // Decide the chain request
     logic chain_grant;
 
-    assign chain_grant = chain_q && !locked_a && free_one_q;
+    assign chain_grant = chain_decide_q && !chain_locked && free_one_q;
+
+    // Load the next request with its hits, or keep this one with its hits brought up to date
+    logic req_clock;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            req_valid_q <= 1'b0;
+        end else if (req_load) begin
+            req_valid_q <= new_valid;
+        end
+    end
+
+    hpu_clock_gate u_req_gate (
+        .clk      (clk),
+        .enable   (new_taken),
+        .test_mode(test_mode),
+        .gated_clk(req_clock)
+    );
+
+    always_ff @(posedge req_clock) begin
+        req_payload_q  <= {new_key, new_value, new_opcode, new_tag};
+        req_rank_q     <= new_rank;
+        req_bucket_a_q <= new_bucket_a;
+        req_bucket_b_q <= new_bucket_b;
+    end
+
+    always_ff @(posedge clk) begin
+        req_hit_q <= req_load ? new_match : req_hit & ~clear_q;
+    end
 
     // Select the candidate that sets entries
     logic [1:0]              cand_rank;
@@ -261,10 +358,10 @@ module hpu_lock_table #(
     logic [PAYLOAD_BITS-1:0] cand_payload;
 
     always_comb begin
-        cand_rank    = new_rank;
-        cand_a       = new_bucket_a;
-        cand_b       = new_bucket_b;
-        cand_payload = {new_key, new_value, new_opcode, new_tag};
+        cand_rank    = req_rank_q;
+        cand_a       = req_bucket_a_q;
+        cand_b       = req_bucket_b_q;
+        cand_payload = req_payload_q;
         for (int slot = 0; slot < WAIT_DEPTH; slot++) begin
             if (wait_select[slot]) begin
                 cand_rank    = wait_rank_q[slot];
@@ -273,19 +370,28 @@ module hpu_lock_table #(
                 cand_payload = wait_payload_q[slot];
             end
         end
-        if (chain_q) begin
+        if (chain_decide_q) begin
             cand_rank = chain_rank_q;
             cand_a    = chain_bucket_q;
         end
     end
 
-    // Write the free entries with the candidate, whether or not they are set
+    // Register the candidate and the free entries, so that no late net drives every entry
+    always_ff @(posedge clk) begin
+        cand_rank_q <= cand_rank;
+        cand_a_q    <= cand_a;
+        cand_b_q    <= cand_b;
+        free_low_q  <= free_low;
+        free_high_q <= free_high;
+    end
+
+    // Write last cycle's free entries with its candidate, whether or not they were set
     for (genvar entry = 0; entry < LOCK_DEPTH; entry++) begin : gen_entry
         logic entry_clock;
 
         hpu_clock_gate u_gate (
             .clk      (clk),
-            .enable   (free_low[entry] | free_high[entry]),
+            .enable   (free_low_q[entry] | free_high_q[entry]),
             .test_mode(test_mode),
             .gated_clk(entry_clock)
         );
@@ -293,7 +399,7 @@ module hpu_lock_table #(
         logic [25:0] stored_q;
 
         always_ff @(posedge entry_clock) begin
-            stored_q <= free_low[entry] ? {cand_rank, cand_a} : {cand_rank, cand_b};
+            stored_q <= free_low_q[entry] ? {cand_rank_q, cand_a_q} : {cand_rank_q, cand_b_q};
         end
 
         assign entry_q[entry] = stored_q;
@@ -303,8 +409,8 @@ module hpu_lock_table #(
     logic set_low;
     logic set_high;
 
-    assign set_low  = chain_grant | wait_go | new_go;
-    assign set_high = wait_go | new_go;
+    assign set_low  = chain_grant | wait_go | req_go;
+    assign set_high = wait_go | req_go;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -312,6 +418,26 @@ module hpu_lock_table #(
         end else begin
             entry_valid_q <= (entry_valid_q & ~clear_q) | (set_low ? free_low : '0) | (set_high ? free_high : '0);
         end
+    end
+
+    // Match this cycle's sets against the waiting chain and the next cycle's request. A cycle that loads the next
+    // request sets only the present request's entries, and a cycle that keeps it sets only a chain's or a
+    // wait-buffer entry's, so every compare runs on flops and the set decision only gates the result.
+    logic new_on_req_a;
+    logic new_on_req_b;
+    logic chain_on_req;
+
+    assign new_on_req_a = new_rank == req_rank_q && (req_bucket_a_q == new_bucket_a || req_bucket_a_q == new_bucket_b);
+    assign new_on_req_b = new_rank == req_rank_q && (req_bucket_b_q == new_bucket_a || req_bucket_b_q == new_bucket_b);
+    assign chain_on_req = chain_rank_q == req_rank_q
+                       && (chain_bucket_q == req_bucket_a_q || chain_bucket_q == req_bucket_b_q);
+
+    always_ff @(posedge clk) begin
+        chain_hit_q    <= chain_match;
+        chain_on_set_q <= (req_go && chain_on_req) || (wait_go && |(wait_select & chain_on_wait));
+        req_on_low_q   <= req_load ? req_go && new_on_req_a
+                                   : (chain_grant && chain_on_req) || (wait_go && |(wait_select & req_on_a_q));
+        req_on_high_q  <= req_load ? req_go && new_on_req_b : wait_go && |(wait_select & req_on_b_q);
     end
 
     // Count free entries ahead, without an adder after the late set decision
@@ -337,7 +463,7 @@ module hpu_lock_table #(
             chain_rsp_valid   <= 1'b0;
             chain_rsp_granted <= 1'b0;
         end else begin
-            chain_rsp_valid   <= chain_q;
+            chain_rsp_valid   <= chain_decide_q;
             chain_rsp_granted <= chain_grant;
         end
     end
@@ -347,12 +473,12 @@ module hpu_lock_table #(
     end
 
     // Hand the candidate to dispatch
-    assign disp_load  = wait_go | new_taken;
-    assign disp_push  = wait_go | new_go;
+    assign disp_load  = wait_go | req_taken;
+    assign disp_push  = wait_go | req_go;
     assign disp_lane  = cand_rank;
     assign disp_data  = {cand_payload, cand_a, cand_b, encode(free_low), encode(free_high)};
 
-    // Place the new request in the first free wait slot
+    // Place the request in the first free wait slot
     logic [WAIT_DEPTH-1:0] wait_slot;
     logic                  wait_slot_seen;
 
@@ -364,11 +490,25 @@ module hpu_lock_table #(
         end
     end
 
+    // Carry the wait-buffer hits into the next cycle. Only the request can enter in a cycle that loads the next
+    // request, and only a wait-buffer entry can leave in a cycle that keeps it.
+    logic [WAIT_DEPTH-1:0] leaving;
+    logic [WAIT_DEPTH-1:0] entering;
+
+    assign leaving  = wait_go ? wait_select : '0;
+    assign entering = req_wait ? wait_slot : '0;
+
+    always_ff @(posedge clk) begin
+        req_on_a_q      <= req_load ? new_on_a | (new_on_req_a ? entering : '0) : req_on_a_q & ~leaving;
+        req_on_b_q      <= req_load ? new_on_b | (new_on_req_b ? entering : '0) : req_on_b_q & ~leaving;
+        chain_on_wait_q <= (chain_on_wait & ~leaving) | (chain_on_req ? entering : '0);
+    end
+
     // Form the mask of a request entering the wait buffer
     entry_mask_t enter_mask;
     logic        enter_blocked;
 
-    assign enter_mask    = (hit_a | hit_b) & ~clear_q;
+    assign enter_mask    = req_hit & ~clear_q;
     assign enter_blocked = |enter_mask;
 
     for (genvar slot = 0; slot < WAIT_DEPTH; slot++) begin : gen_wait
@@ -376,7 +516,7 @@ module hpu_lock_table #(
 
         hpu_clock_gate u_gate (
             .clk      (clk),
-            .enable   (new_taken & wait_slot[slot]),
+            .enable   (req_taken & wait_slot[slot]),
             .test_mode(test_mode),
             .gated_clk(payload_clock)
         );
@@ -387,10 +527,10 @@ module hpu_lock_table #(
         logic [23:0]             bucket_b_q;
 
         always_ff @(posedge payload_clock) begin
-            payload_q  <= {new_key, new_value, new_opcode, new_tag};
-            rank_q     <= new_rank;
-            bucket_a_q <= new_bucket_a;
-            bucket_b_q <= new_bucket_b;
+            payload_q  <= req_payload_q;
+            rank_q     <= req_rank_q;
+            bucket_a_q <= req_bucket_a_q;
+            bucket_b_q <= req_bucket_b_q;
         end
 
         assign wait_payload_q[slot]  = payload_q;
@@ -404,22 +544,22 @@ module hpu_lock_table #(
         logic        older_takes_b;
         entry_mask_t set_on_slot;
 
-        assign wait_enter    = new_wait & wait_slot[slot];
+        assign wait_enter    = req_wait & wait_slot[slot];
         assign older_takes_a = wait_go & |(wait_select & wait_after_a_q[slot]);
         assign older_takes_b = wait_go & |(wait_select & wait_after_b_q[slot]);
-        assign set_on_slot   = ((chain_grant & chain_on_wait[slot]) | older_takes_a ? free_low : '0)
+        assign set_on_slot   = ((chain_grant & chain_on_wait_q[slot]) | older_takes_a ? free_low : '0)
                              | (older_takes_b ? free_high : '0);
 
-        // Keep the OR of the mask in a flop, off the path that picks the candidate. A slot offered to the new request
+        // Keep the OR of the mask in a flop, off the path that picks the candidate. A slot offered to the request
         // takes its mask even when the request dispatches instead, because the slot stays free then.
         logic        offered;
         entry_mask_t mask_d;
         logic        blocked_d;
 
-        assign offered   = new_taken & wait_slot[slot];
+        assign offered   = req_taken & wait_slot[slot];
         assign mask_d    = offered ? enter_mask : (wait_mask_q[slot] & ~clear_q) | set_on_slot;
         assign blocked_d = offered ? enter_blocked
-                                   : |(wait_mask_q[slot] & ~clear_q) | (chain_grant & chain_on_wait[slot]) | older_takes_a
+                                   : |(wait_mask_q[slot] & ~clear_q) | (chain_grant & chain_on_wait_q[slot]) | older_takes_a
                                      | older_takes_b;
 
         always_ff @(posedge clk) begin
@@ -444,11 +584,11 @@ module hpu_lock_table #(
                 wait_older_q[slot]   <= '0;
                 wait_after_a_q[slot] <= '0;
                 wait_after_b_q[slot] <= '0;
-            end else if (new_taken && wait_slot[slot]) begin
+            end else if (req_taken && wait_slot[slot]) begin
                 wait_older_q[slot]   <= wait_valid_q;
-                wait_after_a_q[slot] <= port_on_a;
-                wait_after_b_q[slot] <= port_on_b;
-            end else if (new_taken) begin
+                wait_after_a_q[slot] <= req_on_a_q;
+                wait_after_b_q[slot] <= req_on_b_q;
+            end else if (req_taken) begin
                 wait_older_q[slot]   <= wait_older_q[slot] & ~wait_slot;
                 wait_after_a_q[slot] <= wait_after_a_q[slot] & ~wait_slot;
                 wait_after_b_q[slot] <= wait_after_b_q[slot] & ~wait_slot;
@@ -461,13 +601,13 @@ module hpu_lock_table #(
         if (!rst_n) begin
             wait_pulse <= 1'b0;
         end else begin
-            wait_pulse <= new_wait;
+            wait_pulse <= req_wait;
         end
     end
 
     assign entries_in_use = DEPTH_COUNT - free_q;
     assign wait_entries   = 3'(wait_valid_q[0]) + 3'(wait_valid_q[1]) + 3'(wait_valid_q[2]) + 3'(wait_valid_q[3]);
-    assign empty          = free_q == DEPTH_COUNT && wait_valid_q == '0;
+    assign empty          = !req_valid_q && free_q == DEPTH_COUNT && wait_valid_q == '0;
 
     // Check the table bookkeeping
     assert property (@(posedge clk) disable iff (!rst_n) (clear_q & ~entry_valid_q) == '0)
@@ -480,10 +620,39 @@ module hpu_lock_table #(
         else $error("dispatch without six free entries");
     assert property (@(posedge clk) disable iff (!rst_n) !(disp_push) || (lane_room[disp_lane]))
         else $error("dispatch to a lane without a context credit");
-    assert property (@(posedge clk) disable iff (!rst_n) !(new_wait) || (!set_low && !set_high))
+    assert property (@(posedge clk) disable iff (!rst_n) !(req_wait) || (!set_low && !set_high))
         else $error("entry set in the cycle a request entered the wait buffer");
-    assert property (@(posedge clk) disable iff (!rst_n) !(chain_req_valid) || (!chain_q))
+    assert property (@(posedge clk) disable iff (!rst_n) !(chain_req_valid) || (!chain_compare_q && !chain_decide_q))
         else $error("second chain request before the answer");
+
+    // Check the hits formed a cycle ahead against a compare with this cycle's entries
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(req_valid_q) || (req_hit == (holders({req_rank_q, req_bucket_a_q}) | holders({req_rank_q, req_bucket_b_q}))))
+        else $error("lock-stage request hits differ from the entries");
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(chain_decide_q) || (chain_locked == |holders({chain_rank_q, chain_bucket_q})))
+        else $error("chain hit differs from the entries");
+
+    // Check the wait-buffer hits carried from the previous cycle against a compare with this cycle's slots
+    function automatic logic [WAIT_DEPTH-1:0] slots_on(input logic [1:0] rank, input logic [23:0] first,
+                                                       input logic [23:0] second, input logic side_b);
+        logic [WAIT_DEPTH-1:0] found;
+        for (int slot = 0; slot < WAIT_DEPTH; slot++) begin
+            logic [23:0] bucket;
+            bucket = side_b ? wait_bucket_b_q[slot] : wait_bucket_a_q[slot];
+            found[slot] = wait_valid_q[slot] && wait_rank_q[slot] == rank && (bucket == first || bucket == second);
+        end
+        return found;
+    endfunction
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(req_valid_q) || (req_on_a_q == slots_on(req_rank_q, req_bucket_a_q, req_bucket_b_q, 1'b0)
+                                        && req_on_b_q == slots_on(req_rank_q, req_bucket_a_q, req_bucket_b_q, 1'b1)))
+        else $error("lock-stage request wait-buffer hits differ from the slots");
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(chain_decide_q) || (chain_on_wait_q == (slots_on(chain_rank_q, chain_bucket_q, chain_bucket_q, 1'b0)
+                                                               | slots_on(chain_rank_q, chain_bucket_q, chain_bucket_q, 1'b1))))
+        else $error("chain wait-buffer hits differ from the slots");
 
     if (LOCK_DEPTH < 48) begin : gen_mask_check
         assert property (@(posedge clk) disable iff (!rst_n) !(engine_release_valid) || (engine_release_mask[47:LOCK_DEPTH] == '0))
