@@ -220,16 +220,22 @@ Lock stage
 The lock table has ``LOCK_DEPTH`` entries of {valid, rank, bucket}. It makes
 one check and set a cycle. The candidates, in priority order, are the engine's
 chain request, the oldest ready wait-buffer entry and the new request from the
-hash stage. Every candidate compares against the flops of this cycle, so a
-request in cycle t sees every entry set or cleared in cycle t-1. Release
-pulses are decoded into a clear mask in a register and applied in the cycle
-after they arrive.
+hash stage. A request in cycle t sees every entry set or cleared in cycle t-1.
+The 36 compares of a 26-bit bucket are too slow to sit in front of the
+decision, so each candidate is compared a cycle ahead, while it waits in its
+register (the hash-stage register for a new request, a port register for a
+chain request), and the registered hits are corrected in the deciding cycle
+by the entries cleared and the at most two entries set in between. The
+candidate's buckets are written into the entries from a register one cycle
+after the decision, and a compare against an entry set in that cycle uses the
+register. Release pulses are decoded into a clear mask in a register and
+applied in the cycle after they arrive.
 
 * A dispatch sets two entries and is made only with at least 6 entries free
   before it, so that 4 stay free for chains. Bucket A takes the lowest free
   entry and bucket B the highest.
-* The chain request is captured at the port and checked in the next cycle. It
-  sets one entry and needs one free entry. It is refused if its bucket matches
+* The chain request is captured at the port, compared in the next cycle and
+  decided in the cycle after. It sets one entry and needs one free entry. It is refused if its bucket matches
   any valid entry, the chain's own included. The answer (granted with the
   entry id, or refused) is registered and returned in the cycle after the
   check. A refused chain request still takes the cycle.
@@ -1069,7 +1075,7 @@ that a state does not expect is an error.
 The lock-stage model runs cycle by cycle. Every check reads the state at the
 start of the cycle, and all sets and clears are applied together at its end.
 It contains the lock table, the wait buffer with a blocking mask for each
-entry, the hash-stage register, the chain port answered in the same cycle,
+entry, the hash-stage register, the chain port answered in the cycle it is decided,
 dispatched requests that release both entries at any later cycle, and one
 chain that is handed a request's two entries and asks for further buckets. It
 follows the implemented entry rule: a new request is taken only in a cycle
