@@ -1089,6 +1089,115 @@ module hpu_tb;
                        100 * placed / (4 * SLOTS * (1 << cfg_table_bits))));
     endfunction
 
+    // Directed chain set-up. Bucket numbers in avoided are kept out of later choices on every rank.
+    bit avoided [logic [23:0]];
+    logic [63:0] refused_puts [$];
+
+    function automatic void store_key(int rank, logic [23:0] bucket, int slot, logic [63:0] key);
+        logic [63:0] value;
+        value = random_key();
+        store_slot(rank, bucket, slot, key, value);
+        shadow[key] = value;
+        key_pool[rank].push_back(key);
+    endfunction
+
+    // Find a new key of the rank with one bucket at bucket, and with avoid set its other bucket outside avoided
+    function automatic logic [63:0] key_with_bucket(int rank, logic [23:0] bucket, bit avoid);
+        for (int tries = 0; tries < 200000; tries++) begin
+            logic [63:0] key;
+            place_t place;
+            key = new_key(rank);
+            place = place_of(key);
+            if (place.bucket_a == bucket && !(avoid && avoided.exists(place.bucket_b))) begin
+                return key;
+            end
+            if (place.bucket_b == bucket && !(avoid && avoided.exists(place.bucket_a))) begin
+                return key;
+            end
+        end
+        fail($sformatf("no key found for bucket %0d of rank %0d", bucket, rank));
+        return 64'd0;
+    endfunction
+
+    function automatic void fill_bucket(int rank, logic [23:0] bucket);
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            if (slot_key(bucket_data(rank, bucket), slot) == 64'd0) begin
+                store_key(rank, bucket, slot, key_with_bucket(rank, bucket, 1'b0));
+            end
+        end
+    endfunction
+
+    // Set up PUTs of new keys whose buckets are full and whose victim in slot 0 of bucket A has bucket B as its
+    // other bucket, so that each chain is refused at its first lock and holds only its own two entries
+    function automatic void refused_chains(int count, int ranks);
+        logic [63:0] first [bit [49:0]];
+        int tries;
+        refused_puts.delete();
+        tries = 0;
+        while (refused_puts.size() < count && tries < 200000) begin
+            logic [63:0] key;
+            place_t place;
+            bit [49:0] pair;
+            tries++;
+            key = random_key();
+            if (key == 0 || shadow.exists(key) || allowed.exists(key)) begin
+                continue;
+            end
+            place = place_of(key);
+            if (int'(place.rank) >= ranks || avoided.exists(place.bucket_a) || avoided.exists(place.bucket_b)) begin
+                continue;
+            end
+            pair = {place.rank, place.bucket_a < place.bucket_b ? {place.bucket_a, place.bucket_b} : {place.bucket_b, place.bucket_a}};
+            if (!first.exists(pair)) begin
+                first[pair] = key;
+                continue;
+            end
+            store_key(int'(place.rank), place.bucket_a, 0, first[pair]);
+            fill_bucket(int'(place.rank), place.bucket_a);
+            fill_bucket(int'(place.rank), place.bucket_b);
+            avoided[place.bucket_a] = 1'b1;
+            avoided[place.bucket_b] = 1'b1;
+            refused_puts.push_back(key);
+            first.delete(pair);
+        end
+        if (refused_puts.size() < count) begin
+            fail($sformatf("found only %0d of %0d keys for refused chains", refused_puts.size(), count));
+        end
+    endfunction
+
+    // Set up a PUT whose chain moves the key in slot 0 of bucket A to its other bucket (chain_second). With kicks 2
+    // that bucket is full and its slot 1 key (chain_mover) moves on to an empty bucket, so the chain ends INSERTED
+    // after that many kicks.
+    logic [23:0] chain_second;
+    logic [63:0] chain_mover;
+
+    function automatic logic [63:0] kick_chain(int rank, int kicks);
+        logic [63:0] key;
+        logic [63:0] victim;
+        place_t place;
+        do begin
+            key = new_key(rank);
+            place = place_of(key);
+        end while (avoided.exists(place.bucket_a) || avoided.exists(place.bucket_b));
+        avoided[place.bucket_a] = 1'b1;
+        avoided[place.bucket_b] = 1'b1;
+        victim = key_with_bucket(rank, place.bucket_a, 1'b1);
+        chain_second = place_of(victim).bucket_a == place.bucket_a ? place_of(victim).bucket_b : place_of(victim).bucket_a;
+        avoided[chain_second] = 1'b1;
+        store_key(rank, place.bucket_a, 0, victim);
+        fill_bucket(rank, place.bucket_a);
+        fill_bucket(rank, place.bucket_b);
+        chain_mover = 64'd0;
+        if (kicks == 2) begin
+            chain_mover = key_with_bucket(rank, chain_second, 1'b1);
+            avoided[place_of(chain_mover).bucket_a] = 1'b1;
+            avoided[place_of(chain_mover).bucket_b] = 1'b1;
+            store_key(rank, chain_second, 1, chain_mover);
+            fill_bucket(rank, chain_second);
+        end
+        return key;
+    endfunction
+
     // Every key of the shadow map is in exactly one of its buckets with its value, and nothing else is stored
     function automatic void audit_body(string where);
         int stored;
@@ -1698,6 +1807,48 @@ module hpu_tb;
         end
     endtask
 
+    // Hold host_rsp_ready low behind answers of lane 3, so that no engine answer can leave and every chain stays open.
+    // Lane 3 then keeps its hand-offs, so the chains must be on other ranks.
+    task automatic block_responses();
+        rsp_stall_percent = 100;
+        for (int i = 0; i < 6; i++) begin
+            void'(push_request(OP_GET, new_key(3), 0));
+        end
+        wait_cycles(100);
+    endtask
+
+    task automatic count_chains(int wanted, output int most_chains);
+        logic [31:0] status;
+        most_chains = 0;
+        for (int poll = 0; poll < 60 && most_chains < wanted; poll++) begin
+            reg_read(REG_STATUS, status);
+            if (int'(status[28:24]) > most_chains) begin
+                most_chains = int'(status[28:24]);
+            end
+            if (status[28:24] > 16) begin
+                fail($sformatf("STATUS %h shows more than 16 chains", status));
+            end
+        end
+    endtask
+
+    function automatic bit bucket_read(int rank, logic [23:0] bucket);
+        foreach (read_log[rank][i]) begin
+            if (read_log[rank][i] == bucket) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void expect_answer(int tag, logic [2:0] status, int kicks, string what);
+        if (!answers.exists(tag)) begin
+            fail($sformatf("%s: tag %0d got no answer", what, tag));
+        end else if (answers[tag].status != status || int'(answers[tag].kicks) != kicks) begin
+            fail($sformatf("%s: tag %0d answered %s after %0d kicks, expected %s after %0d", what, tag,
+                           status_name(answers[tag].status), answers[tag].kicks, status_name(status), kicks));
+        end
+    endfunction
+
     // Open many chains behind a held response port, then leave the port held for the reset that follows
     task automatic open_chains(int wanted, output int seen);
         logic [31:0] status;
@@ -1773,6 +1924,74 @@ module hpu_tb;
         latency_bound = 4000;
         audit("after the chain bursts");
         $display("FIGURE open_chains_burst %0d", chains);
+
+        // Fill every chain record with chains that hold two entries each
+        begin
+            int tags [16];
+            int most;
+            note("16 PUTs whose chains are refused at their first lock, offered while no engine answer can leave");
+            configure(SEED_A_RESET, SEED_B_RESET, 6);
+            avoided.delete();
+            refused_chains(16, 2);
+            latency_bound = 20000;
+            block_responses();
+            foreach (refused_puts[i]) begin
+                tags[i] = push_request(OP_PUT, refused_puts[i], random_key());
+            end
+            count_chains(16, most);
+            $display("FIGURE open_chains_held %0d", most);
+            note($sformatf("at most %0d chains open with the response port held", most));
+            rsp_stall_percent = 0;
+            quiesce("refused chains");
+            foreach (tags[i]) begin
+                expect_answer(tags[i], ST_BUSY, 1, "chain refused on its own bucket B");
+            end
+            audit("after the refused chains");
+
+            // A chain in a high record needs the sequencer to wrap round to it for its second read
+            note("two-kick chain in record 10 behind ten open chains, with GETs of its second victim during the chain");
+            begin
+                logic [63:0] put;
+                logic [23:0] second;
+                logic [63:0] mover;
+                int tag;
+                int waited;
+                put = kick_chain(2, 2);
+                second = chain_second;
+                mover = chain_mover;
+                block_responses();
+                for (int i = 0; i < 10; i++) begin
+                    tags[i] = push_request(OP_PUT, refused_puts[i], random_key());
+                end
+                count_chains(10, most);
+                if (most < 10) begin
+                    fail($sformatf("only %0d chains open before the two-kick chain", most));
+                end
+                read_log[2].delete();
+                tag = push_request(OP_PUT, put, random_key());
+                waited = 0;
+                while (!bucket_read(2, second) && waited < 4000) begin
+                    @(tick);
+                    waited++;
+                end
+                if (waited >= 4000) begin
+                    fail("the two-kick chain never read its second bucket");
+                end
+                for (int i = 0; i < 24; i++) begin
+                    void'(push_request(OP_GET, mover, 0));
+                    wait_cycles(2);
+                end
+                wait_cycles(300);
+                rsp_stall_percent = 0;
+                quiesce("two-kick chain");
+                for (int i = 0; i < 10; i++) begin
+                    expect_answer(tags[i], ST_BUSY, 1, "chain refused on its own bucket B");
+                end
+                expect_answer(tag, ST_INSERTED, 2, "two-kick chain in record 10");
+                audit("after the two-kick chain");
+            end
+            latency_bound = 4000;
+        end
 
         // Directed chains from the model
         for (int number = 1; number <= 6; number++) begin
@@ -1852,6 +2071,37 @@ module hpu_tb;
             latency_bound = 4000;
         end
         audit("after the polled keys");
+
+        // Hold bucket A of a PUT behind a held rank port, so that a GET on it waits for its bucket B alone
+        note("GET on bucket A of a GET that waits for its bucket B, offered while a rank port is held");
+        for (int rank = 0; rank < 4; rank++) begin
+            logic [63:0] first;
+            logic [63:0] second;
+            logic [63:0] third;
+            place_t place;
+            place_t waiting;
+            first = new_key(rank);
+            place = place_of(first);
+            do begin
+                second = new_key(rank);
+                waiting = place_of(second);
+            end while (waiting.bucket_b != place.bucket_a || waiting.bucket_a == place.bucket_b);
+            do begin
+                third = new_key(rank);
+            end while (place_of(third).bucket_b != waiting.bucket_a || place_of(third).bucket_a == place.bucket_a
+                       || place_of(third).bucket_a == place.bucket_b);
+            req_hold_low[rank] = 1'b1;
+            wait_cycles(2);
+            void'(push_request(OP_PUT, first, random_key()));
+            wait_cycles(30);
+            void'(push_request(OP_GET, second, 0));
+            wait_cycles(rank == 0 ? 0 : 4 * rank);
+            void'(push_request(OP_GET, third, 0));
+            wait_cycles(60);
+            req_hold_low[rank] = 1'b0;
+            quiesce("bucket A of a waiting GET");
+        end
+        audit("after the waiting GETs");
 
         // A chain lock and a new request on one bucket, in every relative cycle of a window
         note("chain into a bucket against a new key of that bucket, offsets 20 to 140 cycles");
@@ -1963,6 +2213,23 @@ module hpu_tb;
         quiesce("other seeds");
         audit("other seeds");
         check_counters("other seeds");
+
+        // Every seed bit must reach the bucket bits that only the largest table uses
+        for (int i = 0; i < 2; i++) begin
+            logic [31:0] seed_a;
+            logic [31:0] seed_b;
+            seed_a = i == 0 ? 32'h3C6EF372 : $urandom;
+            seed_b = i == 0 ? 32'hA54FF53A : $urandom;
+            note($sformatf("table of 24 bits with seeds %h and %h", seed_a, seed_b));
+            configure(seed_a, seed_b, 24);
+            for (int k = 0; k < 64; k++) begin
+                void'(place_backdoor(new_key(-1), random_key()));
+            end
+            run_traffic(200);
+            quiesce("largest table");
+            audit("largest table");
+        end
+        check_counters("largest table");
 
         note("counter clear");
         reg_write_word(REG_CONTROL, 32'h3);
@@ -2170,6 +2437,57 @@ module hpu_tb;
             quiesce("stalled write");
             resolve_lost();
             audit("after the stalled write");
+        end
+
+        // Lane reads queued behind the held port fill its stage, so the chain's placement write cannot be granted
+        // until the port is released. A chain answered before then would lose that write in the core reset.
+        note("chain placement write behind lane reads at a held rank port, then a core reset");
+        configure(32'h3C6EF372, 32'hA54FF53A, 6);
+        for (int rank = 0; rank < 3; rank++) begin
+            logic [63:0] put;
+            logic [23:0] second;
+            int tag;
+            int waited;
+            avoided.delete();
+            clear_table();
+            put = kick_chain(rank, 1);
+            second = chain_second;
+            read_log[rank].delete();
+            tag = push_request(OP_PUT, put, random_key());
+            for (int i = 0; i < 80; i++) begin
+                logic [63:0] key;
+                do begin
+                    key = new_key(rank);
+                end while (avoided.exists(place_of(key).bucket_a) || avoided.exists(place_of(key).bucket_b));
+                void'(push_request(OP_GET, key, 0));
+            end
+            waited = 0;
+            while (!bucket_read(rank, second) && waited < 4000) begin
+                @(tick);
+                waited++;
+            end
+            if (waited >= 4000) begin
+                fail($sformatf("rank %0d: the chain never read its second bucket", rank));
+            end
+            req_hold_low[rank] = 1'b1;
+            wait_cycles(100);
+            if (answers.exists(tag)) begin
+                note($sformatf("rank %0d held, chain answered %s", rank, status_name(answers[tag].status)));
+            end else begin
+                note($sformatf("rank %0d held, chain not answered", rank));
+            end
+            fork
+                core_reset(10, 1'b1);
+                begin
+                    wait_cycles(30);
+                    req_hold_low[rank] = 1'b0;
+                end
+            join
+            wait_cycles(2);
+            void'(push_request(OP_GET, put, 0));
+            quiesce("chain write held");
+            resolve_lost();
+            audit("after the held chain write");
         end
 
         note("core reset while a rank port holds reads back");
