@@ -3,6 +3,9 @@
 if {![info exists clk_period]} {
     set clk_period 1111.0
 }
+if {![info exists scan_shift]} {
+    set scan_shift 0
+}
 set mgmt_period 10000.0
 
 # Clocks
@@ -25,29 +28,39 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set mgmt [at_mean_arrival mgmt_clk]
 
+# Give a port its functional budget, or half the period in scan shift, where every port shifts at 100 MHz
+proc port_budget {functional} {
+    if {$::scan_shift} {
+        return [expr {0.5 * $::clk_period}]
+    }
+    return $functional
+}
+
 # Host port on the west edge
 set host_inputs [get_ports {host_req_valid host_req_data[*] host_rsp_ready}]
 set host_outputs [get_ports {host_req_ready host_rsp_valid host_rsp_data[*]}]
-set_input_delay {*}$core -max 500 $host_inputs
+set_input_delay {*}$core -max [port_budget 500] $host_inputs
 set_input_delay {*}$core -min 0 $host_inputs
-set_output_delay {*}$core -max 500 $host_outputs
+set_output_delay {*}$core -max [port_budget 500] $host_outputs
 set_output_delay {*}$core -min 0 $host_outputs
 
 # Rank memory ports on the south edge
+# The port registers are closed against B0's budget of 555 ps from the start, which covers A0's 445 ps, so that
+# the B0 revision needs no new flops.
 set rank_inputs [get_ports {rank*_req_ready rank*_rd_valid rank*_rd_data[*]}]
 set rank_outputs [get_ports {rank*_req_valid rank*_req_write rank*_req_addr[*] rank*_req_wdata[*] rank*_req_wstrb[*]
     rank*_rd_ready}]
-set_input_delay {*}$core -max 445 $rank_inputs
+set_input_delay {*}$core -max [port_budget 555] $rank_inputs
 set_input_delay {*}$core -min 0 $rank_inputs
-set_output_delay {*}$core -max 445 $rank_outputs
+set_output_delay {*}$core -max [port_budget 555] $rank_outputs
 set_output_delay {*}$core -min 0 $rank_outputs
 
 # Pass-through bus, in on the east edge and out on the west
 set pass_inputs [get_ports {pt_in_valid pt_in_data[*]}]
 set pass_outputs [get_ports {pt_out_valid pt_out_data[*]}]
-set_input_delay {*}$core -max 390 $pass_inputs
+set_input_delay {*}$core -max [port_budget 390] $pass_inputs
 set_input_delay {*}$core -min 0 $pass_inputs
-set_output_delay {*}$core -max 390 $pass_outputs
+set_output_delay {*}$core -max [port_budget 390] $pass_outputs
 set_output_delay {*}$core -min 0 $pass_outputs
 
 # Register port in the management clock, half its period

@@ -4,4 +4,5 @@
 set_case_analysis 1 [get_ports test_mode]
 
 set clk_period 10000.0
+set scan_shift 1
 source [file join [file dirname [file normalize [info script]]] achillea_hpu.sdc]

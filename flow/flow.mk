@@ -4,7 +4,8 @@ FLOW_MK     := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(dir $(FLOW_MK))..)
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_LEVELS  = probe_lane insert_engine achillea_hpu
-FLOW_STAGES  = synth floorplan macros pins taps pdn scan place
+FLOW_STAGES  = synth floorplan macros pins taps pdn scan place views
+PARTITION_LEVELS = probe_lane insert_engine
 
 # Level targets such as probe_lane-place
 FLOW_TARGETS = $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(level)-$(stage)))
@@ -12,6 +13,10 @@ FLOW_TARGETS = $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(l
 .PHONY: $(FLOW_TARGETS) flow-check-bad
 $(FLOW_TARGETS):
 	$(MAKE) -f $(FLOW_MK) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+# The top's layout stages read the partitions' views, so those are brought up to date first. Its synthesis
+# keeps the partitions as black boxes and needs none.
+$(filter-out achillea_hpu-synth,$(filter achillea_hpu-%,$(FLOW_TARGETS))): $(addsuffix -views,$(PARTITION_LEVELS))
 
 # Show that the floorplan check and the stage checks reject a bad lane, each for the faults planted for it
 FLOORPLAN_FAULTS = utilization keep-out "macro orientation" "pin side" chains
@@ -51,9 +56,14 @@ export PNR_DONT_USE = $(filter-out SDF*,$(SYNTH_DONT_USE))
 
 # Liberty for the stages after synthesis
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ifneq ($(PARTITION_LIBS),)
+SLOW_LIB_FILES += $(PARTITION_LIBS)
+endif
 
 export FLOW_SDC ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
 export SCAN_CHAINS ?= 2
+export SCAN_GROUPS ?=
+export PLACE_REGIONS ?=
 
 # Stage order and scripts
 PREVIOUS_floorplan = synth
@@ -63,13 +73,13 @@ PREVIOUS_taps      = pins
 PREVIOUS_pdn       = taps
 PREVIOUS_scan      = pdn
 PREVIOUS_place     = scan
-floorplan_SCRIPT   = floorplan.tcl
-macros_SCRIPT      = macro_place.tcl
-pins_SCRIPT        = pins.tcl
-taps_SCRIPT        = tapcell.tcl
-pdn_SCRIPT         = pdn.tcl
-scan_SCRIPT        = scan_swap.tcl
-place_SCRIPT       = global_place.tcl
+floorplan_SCRIPT  ?= floorplan.tcl
+macros_SCRIPT     ?= macro_place.tcl
+pins_SCRIPT       ?= pins.tcl
+taps_SCRIPT       ?= tapcell.tcl
+pdn_SCRIPT        ?= pdn.tcl
+scan_SCRIPT       ?= scan_swap.tcl
+place_SCRIPT      ?= global_place.tcl
 
 # Stage keys
 # Each stage's output sits in a folder named after a hash of its inputs' content and settings, chained through the
@@ -85,27 +95,33 @@ COMMON_FILES    = $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl
 synth_SETTINGS     = DESIGN_NAME VERILOG_FILES ASAP7_USE_VT CORNER ADDER_MAP_FILE ABC_CLOCK_PERIOD_IN_PS ABC_AREA \
                      SYNTH_ARGS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_BLACKBOXES ADDITIONAL_LIBS SYNTH_DONT_USE
 synth_FILES        = $(VERILOG_FILES) $(SYNTH_CANONICALIZE_TCL) $(SDC_FILE)
-floorplan_SETTINGS = $(COMMON_SETTINGS) DIE_HEIGHT DIE_WIDTH CORE_MARGIN CORE_UTILIZATION
-floorplan_FILES    = $(COMMON_FILES) $(FLOW_SCRIPTS)/floorplan.tcl
+# A level that holds partitions reads their views, and their content joins its keys from the floorplan on
+PARTITION_VIEWS    = $(PARTITION_LEFS) $(PARTITION_LIBS)
+
+floorplan_SETTINGS = $(COMMON_SETTINGS) DIE_HEIGHT DIE_WIDTH CORE_MARGIN CORE_UTILIZATION $(floorplan_OWN_SETTINGS)
+floorplan_FILES    = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(floorplan_SCRIPT) $(PARTITION_VIEWS)
 macros_SETTINGS    = $(COMMON_SETTINGS) MACRO_KEEPOUT STAGING_CHANNEL STAGING_ROW_GAP STAGING_SOUTH CONTEXT_GAP \
                      STACK_GAP
-macros_FILES       = $(COMMON_FILES) $(FLOW_SCRIPTS)/macro_place.tcl
+macros_FILES       = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(macros_SCRIPT)
 pins_SETTINGS      = $(COMMON_SETTINGS) PIN_LAYERS MEMORY_PIN_SPAN
-pins_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/pins.tcl
+pins_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(pins_SCRIPT) $(FLOW_SCRIPTS)/pin_rows.tcl
 taps_SETTINGS      = $(COMMON_SETTINGS) TAP_CELL_NAME MACRO_KEEPOUT TAP_DISTANCE
-taps_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/tapcell.tcl
-pdn_SETTINGS       = $(COMMON_SETTINGS) PDN_STRAP_PITCH MACRO_KEEPOUT
-pdn_FILES          = $(COMMON_FILES) $(FLOW_SCRIPTS)/pdn.tcl
+taps_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(taps_SCRIPT)
+pdn_SETTINGS       = $(COMMON_SETTINGS) PDN_STRAP_PITCH MACRO_KEEPOUT $(pdn_OWN_SETTINGS)
+pdn_FILES          = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(pdn_SCRIPT)
 scan_SETTINGS      = $(COMMON_SETTINGS)
-scan_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/scan_swap.tcl
-place_SETTINGS     = $(COMMON_SETTINGS) PLACE_DENSITY SCAN_CHAINS FLOW_SDC
-place_FILES        = $(COMMON_FILES) $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl \
+scan_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(scan_SCRIPT)
+place_SETTINGS     = $(COMMON_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_GROUPS PLACE_REGIONS FLOW_SDC $(place_OWN_SETTINGS)
+place_FILES        = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(place_SCRIPT) $(FLOW_SCRIPTS)/scan_stitch.tcl \
                      $(FLOW_SCRIPTS)/report_place.tcl $(FLOW_SCRIPTS)/save_image.tcl \
-                     $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+                     $(if $(PLACE_REGIONS),$(FLOW_SCRIPTS)/$(PLACE_REGIONS)) \
                      $(wildcard $(PROJECT_DIR)/constraints/$(DESIGN_NAME)*.sdc $(PROJECT_DIR)/constraints/hpu_partition.sdc)
+views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS
+views_FILES        = $(FLOW_SCRIPTS)/write_views.tcl
+PREVIOUS_views     = place
 
 KEY_synth := $(call stage_key,$(TOOL_VERSIONS) $(call setting_values,$(synth_SETTINGS)),$(synth_FILES))
-$(foreach stage,floorplan macros pins taps pdn scan place,\
+$(foreach stage,floorplan macros pins taps pdn scan place views,\
   $(eval KEY_$(stage) := $(call stage_key,$(KEY_$(PREVIOUS_$(stage))) $(call setting_values,$($(stage)_SETTINGS)),$($(stage)_FILES))))
 
 stage_dir = $(BUILD_DIR)/$(1)-$(KEY_$(1))
@@ -169,6 +185,37 @@ $(1): synth $(call stage_dir,$(1))/$(1).odb
 	$(if $(filter place,$(1)),mkdir -p $(PROJECT_DIR)/build/$(LEVEL) && ln -sfn ../flow/$(LEVEL)/place-$(KEY_place)/place.odb $(PROJECT_DIR)/build/$(LEVEL)/place.odb)
 endef
 $(foreach stage,floorplan macros pins taps pdn scan place,$(eval $(call openroad_stage,$(stage))))
+
+# Abstract views for the level above
+# Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets
+# the slow corner's clock-to-output. The LEF is moved in last and marks the set complete.
+VIEW_CORNERS      = slow typical fast
+slow_VIEW_LIBS    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+typical_VIEW_LIBS = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+fast_VIEW_LIBS    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+VIEWS_LEF         = $(call stage_dir,views)/$(DESIGN_NAME).lef
+
+$(VIEWS_LEF): | $(call stage_dir,place)/place.odb
+	@echo "== $(LEVEL): views, key $(KEY_views)"
+	mkdir -p $(@D)
+	@cd $(@D) && for corner in $(VIEW_CORNERS); do \
+	    echo "== $(LEVEL): $$corner view"; \
+	    case $$corner in \
+	        slow) libs='$(slow_VIEW_LIBS)' ;; \
+	        typical) libs='$(typical_VIEW_LIBS)' ;; \
+	        fast) libs='$(fast_VIEW_LIBS)' ;; \
+	    esac; \
+	    VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" STAGE_INPUT=$(call stage_dir,place)/place.odb STAGE_DIR=$(@D) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(FLOW_SCRIPTS)/write_views.tcl \
+	        > views_$$corner.log 2>&1 || { tail -30 views_$$corner.log; exit 1; }; \
+	    grep -E "^(Wrote|View)" views_$$corner.log; \
+	done
+	mv $(@D)/$(DESIGN_NAME).tmp.lef $@
+
+views: place $(VIEWS_LEF)
+	ln -sfn views-$(KEY_views) $(BUILD_DIR)/views
+	mkdir -p $(PROJECT_DIR)/build/$(LEVEL)
+	ln -sfn ../flow/$(LEVEL)/views-$(KEY_views) $(PROJECT_DIR)/build/$(LEVEL)/views
 
 .PHONY: open
 # Open a stage's database with the flow's settings, for example STAGE=place SCRIPT=my.tcl

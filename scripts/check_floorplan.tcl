@@ -21,7 +21,8 @@ set targets {
         }
     }
     achillea_hpu {
-        max_layer M7 supply_layer M7 chains 16 slvt_pct 35
+        max_layer M7 supply_layer M7 chains 16 slvt_pct 35 max_channel 12
+        partition_chains {0 1 2 3 4 5 6 7 8 9} balanced_chains {10 11 12 13 14}
         pins {
             rank*       {south {M5 M7}}
             pt_in_*     {east {M4 M6}}
@@ -219,6 +220,101 @@ switch $design {
                 fault "macro orientation: [$inst getName] is [$inst getOrient], its pin sides need R0"
             }
         }
+
+        # Channels between neighbouring partitions
+        set partitions [lmap name $order {$block findInst $name}]
+        set widths {}
+        foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+            lappend widths [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+        }
+        if {[tcl::mathfunc::max {*}$widths] > [dict get $target max_channel]} {
+            fault "channels: widths $widths um, the limit is [dict get $target max_channel] um"
+        } else {
+            pass "channels $widths um"
+        }
+
+        # Pass-through stage one east of the last partition, stage two north of the first one's west end
+        set first [[lindex $partitions 0] getBBox]
+        set last [[lindex $partitions end] getBBox]
+        set reach [expr {$::env(PASS_WEST_REACH) * $dbu}]
+        set strays {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set box [$inst getBBox]
+            if {[string first u_pass_through.u_stage_east. $name] == 0 && [$box xMin] < [$last xMax]} {
+                lappend strays $name
+            }
+            if {[string first u_pass_through.u_stage_west. $name] == 0 &&
+                ([$box yMin] < [$first yMax] || [$box xMax] > [$first xMin] + $reach)} {
+                lappend strays $name
+            }
+        }
+        if {[llength $strays]} {
+            fault "pass-through: [llength $strays] stage cells out of their corner, such as [lindex $strays 0]"
+        } else {
+            pass "pass-through stage one at the east edge, stage two in the north-west corner"
+        }
+
+        # Each rank arbiter's flops in the south strip below its lane
+        foreach rank {0 1 2 3} {
+            set lane [[$block findInst u_lane$rank] getBBox]
+            set flops 0
+            set outside 0
+            foreach inst [$block getInsts] {
+                if {[string first u_rank_arbiter$rank. [$inst getName]] != 0} continue
+                if {![string match SDFH* [[$inst getMaster] getName]]} continue
+                incr flops
+                set box [$inst getBBox]
+                if {[$box yMin] > [$lane yMin] || [$box xMax] < [$lane xMin] - 12 * $dbu ||
+                    [$box xMin] > [$lane xMax] + 12 * $dbu} {
+                    incr outside
+                }
+            }
+            if {$flops == 0 || $outside > $flops / 20} {
+                fault "rank arbiter: $outside of $flops flops of u_rank_arbiter$rank lie outside the strip below u_lane$rank"
+            } else {
+                pass "u_rank_arbiter$rank: $outside of $flops flops outside the strip below u_lane$rank"
+            }
+        }
+
+        # Report the utilization of the top's regions, counting cell centres
+        set row_south [$first yMin]
+        set row_north [$first yMax]
+        set regions [dict create]
+        dict set regions front_end [list [$core xMin] [$core yMin] [$first xMin] [$core yMax]]
+        dict set regions south_strip [list [$first xMin] [$core yMin] [$last xMax] $row_south]
+        dict set regions north_spine [list [$first xMin] $row_north [$last xMax] [$core yMax]]
+        dict set regions east_strip [list [$last xMax] [$core yMin] [$core xMax] [$core yMax]]
+        set channel_area 0
+        foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+            set channel_area [expr {$channel_area + double([[$east getBBox] xMin] - [[$west getBBox] xMax]) * ($row_north - $row_south)}]
+        }
+        set used [dict create front_end 0.0 south_strip 0.0 north_spine 0.0 east_strip 0.0 channels 0.0]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set area [expr {double([$master getWidth]) * [$master getHeight]}]
+            set where channels
+            dict for {name bounds} $regions {
+                lassign $bounds x_min y_min x_max y_max
+                if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+                    set where $name
+                    break
+                }
+            }
+            dict set used $where [expr {[dict get $used $where] + $area}]
+        }
+        dict for {name bounds} $regions {
+            lassign $bounds x_min y_min x_max y_max
+            puts [format "info region %-12s %8.1f um2 of cells in %8.1f um2, %4.1f%%" $name [expr {[dict get $used $name] / $dbu / $dbu}] \
+                [expr {double($x_max - $x_min) * ($y_max - $y_min) / $dbu / $dbu}] \
+                [expr {100.0 * [dict get $used $name] / (double($x_max - $x_min) * ($y_max - $y_min))}]]
+        }
+        puts [format "info region %-12s %8.1f um2 of cells in %8.1f um2, %4.1f%%" channels [expr {[dict get $used channels] / $dbu / $dbu}] \
+            [expr {$channel_area / $dbu / $dbu}] [expr {100.0 * [dict get $used channels] / $channel_area}]]
     }
 }
 
@@ -280,11 +376,37 @@ if {$design eq "achillea_hpu"} {
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[edge_of $box] eq "north" && [$box xMax] < [$die xMin] + 160 * $dbu} {
+                if {[edge_of $box] eq "north" && [$box xMin] < [$die xMin] + 160 * $dbu} {
                     fault "pin side: [$bterm getName] stands in the north edge's west 160 um"
                 }
             }
         }
+    }
+
+    # Each rank's port below its lane, and the scan ports on the north edge's east half
+    set misplaced 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if {$box eq ""} continue
+        if {[regexp {^rank(\d)_} $name -> rank]} {
+            set lane [[$block findInst u_lane$rank] getBBox]
+            if {[$box xMin] < [$lane xMin] || [$box xMax] > [$lane xMax]} {
+                if {[incr misplaced] <= 5} {
+                    fault "pin side: $name is not below u_lane$rank"
+                }
+            }
+        }
+        if {[string match scan_* $name] || $name eq "test_mode"} {
+            if {[$box xMin] < ([$die xMin] + [$die xMax]) / 2} {
+                if {[incr misplaced] <= 5} {
+                    fault "pin side: $name is not on the north edge's east half"
+                }
+            }
+        }
+    }
+    if {$misplaced == 0} {
+        pass "rank ports below their lanes, scan ports on the north edge's east half"
     }
 }
 
@@ -336,6 +458,9 @@ proc next_input {net} {
         if {$pin eq "SI"} {
             return [list flop $inst]
         }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+            return [list partition [list $inst $index]]
+        }
         if {[string match BUF* $master] && $pin eq "A"} {
             set found [next_input [[$inst findITerm Y] getNet]]
             if {[lindex $found 0] ne "none"} {
@@ -353,7 +478,8 @@ proc next_input {net} {
 
 set chain_count [dict get $target chains]
 set on_chain [dict create]
-set lengths {}
+set lengths [dict create]
+set crossings [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {
@@ -363,6 +489,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [$port getNet]
     set length 0
     set ending ""
+    dict set crossings $chain {}
     while {1} {
         lassign [next_input $net] kind item
         if {$kind eq "flop"} {
@@ -377,6 +504,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 fault "chains: chain $chain stops at [$item getName], whose QN drives nothing"
                 break
             }
+        } elseif {$kind eq "partition"} {
+            # Continue from the partition's scan output of the same index
+            lassign $item inst index
+            dict lappend crossings $chain "[$inst getName]/$index"
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+            if {$net eq "NULL"} {
+                fault "chains: chain $chain stops at [$inst getName], whose scan_out\[$index\] drives nothing"
+                break
+            }
         } else {
             set ending $item
             break
@@ -385,7 +521,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$ending ne "scan_out\[$chain\]"} {
         fault "chains: chain $chain ends at '$ending' after $length flops, not at scan_out\[$chain\]"
     }
-    lappend lengths $length
+    dict set lengths $chain $length
+}
+
+# Chains that a level leaves to its partitions cross exactly one partition and no flop of the level
+if {[dict exists $target partition_chains]} {
+    set crossed {}
+    foreach chain [dict get $target partition_chains] {
+        set through [dict get $crossings $chain]
+        if {[llength $through] != 1 || [dict get $lengths $chain] != 0} {
+            fault "chains: chain $chain crosses {$through} and [dict get $lengths $chain] top flops, the floorplan has one partition"
+        }
+        lappend crossed {*}$through
+    }
+    if {[llength [lsort -unique $crossed]] != [llength $crossed]} {
+        fault "chains: two chains cross the same partition chain"
+    }
 }
 
 set excluded {}
@@ -414,11 +565,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 + [tcl::mathfunc::max {*}$lengths] / 10} {
-    fault "chains: lengths $lengths are unbalanced"
+set balanced [dict keys $lengths]
+if {[dict exists $target balanced_chains]} {
+    set balanced [dict get $target balanced_chains]
 }
-if {$stray == 0 && [llength $lengths] == $chain_count} {
-    pass "$chain_count scan chains of $lengths flops"
+set balanced_lengths [lmap chain $balanced {
+    if {![dict exists $lengths $chain]} continue
+    dict get $lengths $chain
+}]
+if {[llength $balanced_lengths] && [tcl::mathfunc::max {*}$balanced_lengths] - [tcl::mathfunc::min {*}$balanced_lengths] > 1 + [tcl::mathfunc::max {*}$balanced_lengths] / 10} {
+    fault "chains: lengths $balanced_lengths of chains $balanced are unbalanced"
+}
+if {$stray == 0 && [dict size $lengths] == $chain_count} {
+    pass "$chain_count scan chains of [dict values $lengths] flops"
 }
 
 # Share of SLVT cells

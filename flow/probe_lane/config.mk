@@ -17,6 +17,8 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_scan_exclude.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER                 = WC
+# LVT, named first, gives the flops and clock buffers, and RVT the rest. SLVT is left out, because the
+# partition closes timing at placement without it.
 export ASAP7_USE_VT           = LVT RVT
 export ADDER_MAP_FILE         =
 export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \

@@ -9,8 +9,20 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Buffer the ports so that the level above sees one known driver and load
 buffer_ports
 
+# Fence the cells that the level keeps in regions of their own
+if {$::env(PLACE_REGIONS) ne ""} {
+    source $::env(FLOW_SCRIPTS)/$::env(PLACE_REGIONS)
+}
+
 # Place by timing and congestion
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Free the cells that the level held in place, so that repair can size them
+if {[info exists held_cells]} {
+    foreach inst $held_cells {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Join the scan chains by location
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -36,48 +36,70 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 
-# Give each chain an equal vertical strip
-# A strip is walked south along its outer half and back north along its inner half, so that both ends of the
-# chain lie near the north edge, where the scan ports are.
-set chain_count $::env(SCAN_CHAINS)
-set per_chain [expr {int(ceil(double([llength $flops]) / $chain_count))}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set west [lrange $strip 0 [expr {$half - 1}]]
-    set east [lrange $strip $half end]
-    if {2 * $chain < $chain_count} {
-        set order [concat [serpentine $west 1] [serpentine $east 0]]
-    } else {
-        set order [concat [serpentine $east 1] [serpentine $west 0]]
+# Split the flops into groups of chains
+# SCAN_GROUPS gives each group as a clock, its first chain and its number of chains, so that no chain mixes
+# clocks. Without it, every scan flop goes to chains 0 to SCAN_CHAINS - 1.
+if {$::env(SCAN_GROUPS) eq ""} {
+    set groups [list {} 0 $::env(SCAN_CHAINS)]
+} else {
+    set groups $::env(SCAN_GROUPS)
+}
+foreach {clock first chain_count} $groups {
+    set members $flops
+    if {$clock ne ""} {
+        set clocked [dict create]
+        foreach register [all_registers -clock $clock -edge_triggered] {
+            dict set clocked [[sta::sta_to_db_inst $register] getName] 1
+        }
+        set members [lmap flop $flops {
+            if {![dict exists $clocked [[lindex $flop 0] getName]]} continue
+            set flop
+        }]
     }
 
-    # Join each flop's scan input to the output of the one before
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set index 0
-    foreach flop $order {
-        set inst [lindex $flop 0]
-        [$inst findITerm SI] connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${chain}_$index"]
-            $output connect $previous
+    # Give each chain an equal vertical strip
+    # A strip is walked south along its outer half and back north along its inner half, so that both ends of the
+    # chain lie near the north edge, where the scan ports are.
+    set per_chain [expr {int(ceil(double([llength $members]) / $chain_count))}]
+    for {set strip_index 0} {$strip_index < $chain_count} {incr strip_index} {
+        set chain [expr {$first + $strip_index}]
+        set strip [lrange $members [expr {$strip_index * $per_chain}] [expr {($strip_index + 1) * $per_chain - 1}]]
+        set half [expr {[llength $strip] / 2}]
+        set west [lrange $strip 0 [expr {$half - 1}]]
+        set east [lrange $strip $half end]
+        if {2 * $strip_index < $chain_count} {
+            set order [concat [serpentine $west 1] [serpentine $east 0]]
+        } else {
+            set order [concat [serpentine $east 1] [serpentine $west 0]]
         }
-        incr index
-    }
 
-    # Move the scan output from the tie cell that the RTL left on it to the last flop
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$port getNet]
-    $port connect $previous
-    set drivers [$tied getITerms]
-    if {[llength $drivers] == 1 && [llength [$tied getBTerms]] == 0} {
-        set tie [[lindex $drivers 0] getInst]
-        if {[string match TIELO* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tied
+        # Join each flop's scan input to the output of the one before
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set index 0
+        foreach flop $order {
+            set inst [lindex $flop 0]
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain_${chain}_$index"]
+                $output connect $previous
+            }
+            incr index
         }
+
+        # Move the scan output from the tie cell that the RTL left on it to the last flop
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tied [$port getNet]
+        $port connect $previous
+        set drivers [$tied getITerms]
+        if {[llength $drivers] == 1 && [llength [$tied getBTerms]] == 0} {
+            set tie [[lindex $drivers 0] getInst]
+            if {[string match TIELO* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $tied
+            }
+        }
+        puts "Scan chain $chain: [llength $order] flops"
     }
-    puts "Scan chain $chain: [llength $order] flops"
 }

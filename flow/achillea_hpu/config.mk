@@ -1,0 +1,79 @@
+# Achillea-HPU top level
+
+export DESIGN_NAME = achillea_hpu
+export PLATFORM    = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+
+# Synthesis
+# The partitions are black boxes here. The front end still elaborates their RTL, which needs the SRAMs inside
+# them as Liberty cells.
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export ADDITIONAL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram_32x46.lib \
+                             fakeram_256x128.lib fakeram7_256x34.lib)
+export SYNTH_BLACKBOXES       = probe_lane insert_engine
+export SDC_FILE               = $(PROJECT_DIR)/constraints/achillea_hpu_func.sdc
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/scripts/synth_scan_exclude.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER                 = WC
+# LVT, named first, gives the flops and clock buffers, and RVT the rest. SLVT is left out.
+export ASAP7_USE_VT           = LVT RVT
+export ADDER_MAP_FILE         =
+
+# Cell views
+# The platform adds the second Vt's LEF to this list.
+export ADDITIONAL_LEFS =
+
+# Partition views
+# Written from each partition's placed database, slow corner for the flow
+export PARTITION_LEFS = $(PROJECT_DIR)/build/probe_lane/views/probe_lane.lef \
+                        $(PROJECT_DIR)/build/insert_engine/views/insert_engine.lef
+export PARTITION_LIBS = $(PROJECT_DIR)/build/probe_lane/views/probe_lane_slow.lib \
+                        $(PROJECT_DIR)/build/insert_engine/views/insert_engine_slow.lib
+
+# Floorplan
+# The partition row takes its height from the partitions. Strips and channels are rounded to the grid on which
+# the partitions stand.
+floorplan_SCRIPT   = top_floorplan.tcl
+floorplan_OWN_SETTINGS = FRONT_END_WIDTH CHANNEL_WIDTH EAST_STRIP_WIDTH SOUTH_STRIP_HEIGHT NORTH_SPINE_HEIGHT
+export CORE_MARGIN        = 1.08
+export FRONT_END_WIDTH    = 32
+export CHANNEL_WIDTH      = 8
+export EAST_STRIP_WIDTH   = 8
+export SOUTH_STRIP_HEIGHT = 12
+export NORTH_SPINE_HEIGHT = 12
+
+# Partitions
+macros_SCRIPT = top_partitions.tcl
+export MACRO_KEEPOUT = 1.08
+
+# Pins
+pins_SCRIPT = top_pins.tcl
+
+# Taps and power grid
+# M3 and M5 straps repeat the partitions' pitch in the top's own rows. M6 and M7 straps cover the die.
+export TAP_DISTANCE      = 25
+pdn_SCRIPT        = top_pdn.tcl
+pdn_OWN_SETTINGS  = UPPER_STRAP_PITCH UPPER_STRAP_WIDTH
+export PDN_STRAP_PITCH   = 5.4
+export UPPER_STRAP_PITCH = 10.8
+export UPPER_STRAP_WIDTH = 0.544
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+# Chains 0 to 9 run through the partitions and are joined in the RTL. The top's own flops take chains 10 to 14
+# in the core clock and chain 15 in the management clock.
+export SCAN_CHAINS = 16
+export SCAN_GROUPS = clk 10 5 mgmt_clk 15 1
+
+# Placement
+export FLOW_SDC           = $(PROJECT_DIR)/constraints/achillea_hpu.sdc
+export PLACE_REGIONS      = top_regions.tcl
+place_OWN_SETTINGS = PASS_WEST_REACH
+export PASS_WEST_REACH    = 40
+export PLACE_DENSITY      = 0.60
+export NUM_CORES          = 6

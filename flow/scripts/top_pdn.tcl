@@ -1,0 +1,43 @@
+# Top power grid
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The top's own rows in the strips, the channels and the front end get the partitions' rails and M3 and M5
+# straps. M6 and M7 straps cover the whole die, pass over the partitions and carry the supply pins on M7.
+set pitch $::env(PDN_STRAP_PITCH)
+set upper_pitch $::env(UPPER_STRAP_PITCH)
+set upper_width $::env(UPPER_STRAP_WIDTH)
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.126 -pitch $pitch -offset 0.991
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.096 -pitch $pitch -offset 0.976
+add_pdn_stripe -grid core -layer M6 -width $upper_width -spacing 0.256 -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $upper_width -spacing 0.256 -pitch $upper_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the M6 to M7 cuts to the V6 spacing rule, which the default array breaks
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# Partition grid
+# Each partition brings its supply on M5 straps over its whole height. The top's M6 straps cross them, so a via
+# between the two is all that they need.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {probe_lane insert_engine} \
+    -halo [lrepeat 4 $::env(MACRO_KEEPOUT)]
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+
+check_supplies
+
+write_db $::env(STAGE_OUTPUT)
