@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is setup slack at the slow corner with
+5% OCV and 33 ps uncertainty, from placement parasitics and ideal clocks, in the functional mode. Hold, overflow and
+DRC are not measured before clock tree synthesis and routing. The place stage key names the run's folder under
+``build/flow/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run (stage key)
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - insert_engine
+     - place 026db091 (first RTL)
+     - before 8bb1f45
+     - global placement
+     - -465.4
+     - -13,460
+     - not run
+     - not run
+     - not run
+     - 2,760
+     - ``placement.rst``
+   * - insert_engine
+     - place 17d5dbc1
+     - 7a753e5
+     - global placement
+     - 0 (worst +54.3)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,561
+     - ``placement.rst``
+   * - probe_lane
+     - place ea932fea
+     - 7a753e5
+     - global placement
+     - 0 (worst +1.0)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,588
+     - ``placement.rst``
+   * - achillea_hpu
+     - place 4b0aca06
+     - before 00789c5
+     - global placement
+     - -580.1
+     - -207,349
+     - not run
+     - not run
+     - not run
+     -
+     - ``top_placement.rst``
+   * - achillea_hpu
+     - place 8a6cf0ea
+     - 4a94edf
+     - global placement
+     - -1,302.2
+     - -678,529
+     - not run
+     - not run
+     - not run
+     - 11,699
+     - ``top_placement.rst``
