@@ -651,18 +651,19 @@ raise the figure above 2.0.
      - Figure
      - Notes
    * - test=workload, seed 1
-     - 2.009
-     - 3,200 responses in 6,429 cycles. Every rank port returns a beat in
-       every cycle of the window. Lock entries in use: mean 30.9, most 32.
+     - 2.010
+     - 3,200 responses in 6,433 cycles. The rank ports return a beat in 99%
+       to 100% of the cycles of the window. Lock entries in use: mean 30.6,
+       most 32.
    * - test=random, seed 2
-     - 2.331
-     - No limit. Rank ports busy 80% to 88%.
+     - 2.320
+     - No limit. Rank ports busy 78% to 90%.
    * - test=reuse, seed 4
-     - 2.842
+     - 2.896
      - No limit. A quarter of the requests on one of 8 keys.
 
-The figures come from the sign-off bench run on commit 3c4c08c at depth 36.
-The workload run misses its goal of 2.0 by 0.45%, and the throughput target
+The figures come from the sign-off bench run on commit 4a94edf at depth 36.
+The workload run misses its goal of 2.0 by 0.5%, and the throughput target
 stays open. The rank ports are saturated, so the lock table no longer limits
 the rate. The beats that remain are taken by the engine's bucket reads for the
 chains that a half-full table produces. Runs at depths 30 to 48 are in
@@ -1000,7 +1001,7 @@ prints ``FIGURE hit_latency_cycles``.
    * - workload
      - 1
      - 4,000 requests through ranks 0 to 3 in turn, 60/30/10 mix
-     - passes its checks, 2.067 cycles a probe against 2.0 (open)
+     - passes its checks, 2.010 cycles a probe against 2.0 (open)
    * - latency
      - 1
      - GETs sent alone
