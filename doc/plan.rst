@@ -1038,7 +1038,7 @@ prints ``FIGURE hit_latency_cycles``.
      - 8
      - management resets in mid-traffic and in each cycle of a register
        access, then a core reset under traffic
-     - fails (open)
+     - passes
    * - block_reset
      - 9
      - block resets in mid-traffic
@@ -1052,11 +1052,34 @@ prints ``FIGURE hit_latency_cycles``.
      - each reset at its minimum length, from a random state
      - passes
 
-The mgmt_reset run fails at the register port in the first ``mgmt_clk`` edges
-of a management reset, where the port still follows its retimed reset. It
-stays open until it passes against Achillea-HPU interface, Management reset.
-Its other cases (C4 of Achillea-HPU design review) are therefore not yet
-shown.
+Every run passes on commit 4a94edf, with 13.5 s of simulation for the twelve
+runs together. The sign-off bench is built without assertions, so the RTL's own
+assertions are not checked there. They were run in separate builds with
+assertions on for part of the runs only.
+
+Mutants and coverage
+--------------------
+
+In the CI run of commit 4a94edf the benches catch 27 of 30 mutants over all
+modules at the top level, 27 of 30 in ``probe_lane`` and 26 of 30 in
+``insert_engine``, and at least 17 of 20 in control logic at every level.
+Coverage of lines and branches is above 98% at every level (bench runs of the
+same RTL). The survivors and why the bench does not see them:
+
+* Top: the hand-off merge's last-served pointer (two mutants) only changes an
+  order the specification leaves free. The engine's answer-in-flight flag is
+  redundant with its response credit count, so forcing it changes nothing. An
+  empty request vector into the response arbiter's round-robin state changes
+  only the order of later picks. ``reg_rdata`` captured one edge later holds
+  the same value at the edge where ``reg_ack`` rises.
+* ``probe_lane``: two contexts sharing a payload row need 17 waiting contexts,
+  which the lock table never allows (at most 16). Staged beats live about four
+  cycles, so contexts 16 apart never meet in a staging macro. An output bit
+  forced while its valid is low is not passed on. A reset bit that clears
+  itself within any reset of two cycles or more.
+* ``insert_engine``: a seed tap of a CRC bit that nothing reads, and chain
+  record state bits that are only reached with more chains open than the runs
+  hold at once, or whose wrong value is cleared before it is used.
 
 Protocol models
 ---------------
