@@ -1063,8 +1063,9 @@ Mutants and coverage
 In the CI run of commit 4a94edf the benches catch 27 of 30 mutants over all
 modules at the top level, 27 of 30 in ``probe_lane`` and 26 of 30 in
 ``insert_engine``, and at least 17 of 20 in control logic at every level.
-Coverage of lines and branches is above 98% at every level (bench runs of the
-same RTL). The survivors and why the bench does not see them:
+Coverage of lines and branches is 99.8% and 99.5% at the top, 100% and 100% in
+``probe_lane`` and 99.5% and 98.5% in ``insert_engine`` (``signoff run --only
+coverage`` on commit 4a94edf). The survivors and why the bench does not see them:
 
 * Top: the hand-off merge's last-served pointer (two mutants) only changes an
   order the specification leaves free. The engine's answer-in-flight flag is
