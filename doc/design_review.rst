@@ -315,7 +315,8 @@ open otherwise, with the reason.
      - serious
      - The engine's memory port pins move to its south edge, next to the south strip.
      - Engine floorplan and the floorplan check.
-     - open: pins still on the north edge
+     - done: the engine's pin stage puts the memory port on its south edge
+       (place run 17d5dbc1); the plan now says so
    * - D4
      - The plan gave the lock depth as 32. At 36, (36 - 4) / 2 = 16 PUTs can hold entries, which is every chain record; from 38 more PUTs could hold entries than there are records.
      - minor

@@ -798,6 +798,9 @@ Pins
    * - Lane memory port
      - lane south
      - M3 and M5
+   * - Engine memory port (requests, credits, read return)
+     - engine south, toward the rank arbiters
+     - M3 and M5
    * - Other lane and engine pins
      - partition north
      - M3 and M5
