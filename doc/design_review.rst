@@ -303,7 +303,8 @@ open otherwise, with the reason.
      - serious
      - The outstanding-beat count adds four when a read is granted, not when the controller takes it, so a read held in the port stage across a core reset is drained.
      - Bench run test=core_reset with ``req_ready`` held low across the reset.
-     - open: the RTL is changed and all bench runs pass, but no run yet holds a granted read in the port stage through a core reset
+     - done: the run holds granted reads in the port stage through a core
+       reset, and fails with the count taken at acceptance instead
    * - D2
      - The clock is balanced to the partitions' insertion delay. For rank 3 that is about 500 ps at SS, and with 5% OCV and the 555 ps budget of the B0 revision the output path misses by about 80 ps, with the tree frozen for B0.
      - serious

@@ -49,7 +49,7 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   set by the rank arbiters' port registers and queues, the lock table and the pass-through. The plan's figure was
   low; the level is reported as it is.
 - Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), a
-  bench case holding a granted read in the port stage through a core reset (D1), the top route's congestion (D8),
+  the top route's congestion (D8),
   and every row whose evidence is timing, layout or the workload goal.
 - Not made yet: clock trees, routing, GDS, hand-off views beyond the partitions' placed LEF and Liberty, the full
   sign-off runs, the scan shift simulation, flat timing, and the B0 revision.
