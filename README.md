@@ -48,9 +48,8 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The top's own cells are far over the plan's 16,000 (about 36,000 in a quick mapping, 44,866 in flow synthesis),
   set by the rank arbiters' port registers and queues, the lock table and the pass-through. The plan's figure was
   low; the level is reported as it is.
-- Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), a
-  the top route's congestion (D8),
-  and every row whose evidence is timing, layout or the workload goal.
+- Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), the
+  top route's congestion (D8), and every row whose evidence is timing, layout or the workload goal.
 - Not made yet: clock trees, routing, GDS, hand-off views beyond the partitions' placed LEF and Liberty, the full
   sign-off runs, the scan shift simulation, flat timing, and the B0 revision.
 
