@@ -24,7 +24,6 @@ module hpu_handoff_merge (
     logic [3:0] pending_q;
     logic [3:0] grant;
     logic       send;
-    logic [3:0] chosen_q;
 
     for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
         always_ff @(posedge clk) begin
@@ -39,7 +38,7 @@ module hpu_handoff_merge (
 
         assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid[lane]) || (!pending_q[lane]))
             else $error("hand-off arrived without a credit");
-        assert property (@(posedge clk) disable iff (!rst_n) !(pending_q[lane] || chosen_q[lane]) || ($stable(lane_data[lane])))
+        assert property (@(posedge clk) disable iff (!rst_n) !(pending_q[lane]) || ($stable(lane_data[lane])))
             else $error("lane changed its hand-off port before the merge took it");
     end
 
@@ -75,15 +74,11 @@ module hpu_handoff_merge (
     assign send  = pending_q != '0 && credit_q != 2'd0;
     assign grant = send ? pick : '0;
 
-    // Register the grant, then capture the chosen lane's port a cycle later. The lanes' ports are far apart, so
-    // the wide select runs from a one-hot flop. The lane gets its credit back only after the capture, because it
-    // may reload its port as soon as the credit arrives.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_q    <= ENGINE_CREDITS;
             credit_in_q <= 1'b0;
             last_q      <= 3'b000;
-            chosen_q    <= '0;
             lane_credit <= '0;
             out_valid   <= 1'b0;
         end else begin
@@ -92,35 +87,35 @@ module hpu_handoff_merge (
             if (send) begin
                 last_q <= pick[2:0];
             end
-            chosen_q    <= grant;
-            lane_credit <= chosen_q;
-            out_valid   <= chosen_q != '0;
+            lane_credit <= grant;
+            out_valid   <= send;
         end
     end
 
+    // Capture the granted lane's port into the engine's input register
     logic [201:0] selected;
     logic         out_clock;
 
     always_comb begin
         selected = '0;
         for (int lane = 0; lane < 4; lane++) begin
-            selected = selected | (chosen_q[lane] ? lane_data[lane] : 202'd0);
+            selected = selected | (pick[lane] ? lane_data[lane] : 202'd0);
         end
     end
 
     hpu_clock_gate u_out_gate (
         .clk      (clk),
-        .enable   (chosen_q != '0),
+        .enable   (send),
         .test_mode(test_mode),
         .gated_clk(out_clock)
     );
 
     always_ff @(posedge out_clock) begin
         out_data <= selected;
-        out_rank <= {chosen_q[3] | chosen_q[2], chosen_q[3] | chosen_q[1]};
+        out_rank <= {pick[3] | pick[2], pick[3] | pick[1]};
     end
 
-    assign empty = pending_q == '0 && chosen_q == '0 && credit_q == ENGINE_CREDITS;
+    assign empty = pending_q == '0 && credit_q == ENGINE_CREDITS;
 
     assert property (@(posedge clk) disable iff (!rst_n) !(credit_in_q) || (credit_q != ENGINE_CREDITS || send))
         else $error("engine returned more hand-off credits than it was given");

@@ -78,18 +78,13 @@ module hpu_lock_table #(
         return index;
     endfunction
 
-    // Count set bits by a balanced tree of adders
-    function automatic logic [5:0] count_ones(input entry_mask_t bits);
-        logic [5:0] partial [LOCK_DEPTH];
+    function automatic logic [5:0] count_free(input entry_mask_t valid);
+        logic [5:0] count;
+        count = '0;
         for (int entry = 0; entry < LOCK_DEPTH; entry++) begin
-            partial[entry] = 6'(bits[entry]);
+            count = count + 6'(!valid[entry]);
         end
-        for (int span = 1; span < LOCK_DEPTH; span = span * 2) begin
-            for (int entry = 0; entry + span < LOCK_DEPTH; entry = entry + 2 * span) begin
-                partial[entry] = partial[entry] + partial[entry + span];
-            end
-        end
-        return partial[0];
+        return count;
     endfunction
 
     function automatic entry_mask_t decode(input logic [5:0] index);
@@ -138,13 +133,9 @@ module hpu_lock_table #(
     logic                    req_on_low_q;
     logic                    req_on_high_q;
 
-    // Releases, registered at the port and decoded in the next cycle
-    logic [7:0]            release_valid_q;
-    logic [7:0][5:0]       release_lock_a_q;
-    logic [7:0][5:0]       release_lock_b_q;
-    logic                  engine_release_valid_q;
-    entry_mask_t           engine_release_mask_q;
+    // Releases, decoded one cycle ahead of use
     entry_mask_t           clear_q;
+    logic [COUNT_BITS-1:0] clear_count_q;
 
     // Free entries
     logic [COUNT_BITS-1:0] free_q;
@@ -182,41 +173,30 @@ module hpu_lock_table #(
         end
     end
 
-    // Register the releases at the port. The release wires cross most of the die, and a release that takes
-    // effect a cycle later only keeps its entries held a cycle longer.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            release_valid_q        <= '0;
-            engine_release_valid_q <= 1'b0;
-        end else begin
-            release_valid_q        <= release_valid;
-            engine_release_valid_q <= engine_release_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        release_lock_a_q      <= release_lock_a;
-        release_lock_b_q      <= release_lock_b;
-        engine_release_mask_q <= engine_release_mask[LOCK_DEPTH-1:0];
-    end
-
-    // Decode the registered releases into the clear mask
-    entry_mask_t clear_d;
+    // Decode and count this cycle's releases
+    entry_mask_t           clear_d;
+    logic [COUNT_BITS-1:0] clear_count_d;
 
     always_comb begin
-        clear_d = engine_release_valid_q ? engine_release_mask_q : '0;
+        clear_d = engine_release_valid ? engine_release_mask[LOCK_DEPTH-1:0] : '0;
         for (int channel = 0; channel < 8; channel++) begin
-            if (release_valid_q[channel]) begin
-                clear_d = clear_d | decode(release_lock_a_q[channel]) | decode(release_lock_b_q[channel]);
+            if (release_valid[channel]) begin
+                clear_d = clear_d | decode(release_lock_a[channel]) | decode(release_lock_b[channel]);
             end
+        end
+        clear_count_d = '0;
+        for (int entry = 0; entry < LOCK_DEPTH; entry++) begin
+            clear_count_d = clear_count_d + COUNT_BITS'(clear_d[entry]);
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            clear_q <= '0;
+            clear_q       <= '0;
+            clear_count_q <= '0;
         end else begin
-            clear_q <= clear_d;
+            clear_q       <= clear_d;
+            clear_count_q <= clear_count_d;
         end
     end
 
@@ -252,19 +232,17 @@ module hpu_lock_table #(
         end
     end
 
-    // Add last cycle's sets to the registered hits. A set always finds a free entry, so a hit on it alone
-    // locks the request without looking at the entry mask.
+    // Add last cycle's sets to the registered hits
     entry_mask_t chain_hit_q;
     logic        chain_on_set_q;
     logic        chain_locked;
     entry_mask_t req_hit;
-    logic        req_hit_any_q;
     logic        req_locked;
 
     assign chain_locked = |chain_hit_q || chain_on_set_q;
 
     assign req_hit    = req_hit_q | (req_on_low_q ? free_low_q : '0) | (req_on_high_q ? free_high_q : '0);
-    assign req_locked = req_hit_any_q || req_on_low_q || req_on_high_q;
+    assign req_locked = |req_hit;
 
     // Find the two free entries to allocate
     entry_mask_t free_low;
@@ -370,8 +348,7 @@ module hpu_lock_table #(
     end
 
     always_ff @(posedge clk) begin
-        req_hit_q     <= req_load ? new_match : req_hit & ~clear_q;
-        req_hit_any_q <= req_load ? |new_match : |(req_hit & ~clear_q);
+        req_hit_q <= req_load ? new_match : req_hit & ~clear_q;
     end
 
     // Select the candidate that sets entries
@@ -380,21 +357,18 @@ module hpu_lock_table #(
     logic [23:0]             cand_b;
     logic [PAYLOAD_BITS-1:0] cand_payload;
 
-    // Select a wait-buffer entry by a one-hot AND-OR, since at most one is the oldest ready entry
-    logic wait_any;
-
-    assign wait_any = |wait_ready;
-
     always_comb begin
-        cand_rank    = wait_any ? '0 : req_rank_q;
-        cand_a       = wait_any ? '0 : req_bucket_a_q;
-        cand_b       = wait_any ? '0 : req_bucket_b_q;
-        cand_payload = wait_any ? '0 : req_payload_q;
+        cand_rank    = req_rank_q;
+        cand_a       = req_bucket_a_q;
+        cand_b       = req_bucket_b_q;
+        cand_payload = req_payload_q;
         for (int slot = 0; slot < WAIT_DEPTH; slot++) begin
-            cand_rank    = cand_rank | (wait_select[slot] ? wait_rank_q[slot] : '0);
-            cand_a       = cand_a | (wait_select[slot] ? wait_bucket_a_q[slot] : '0);
-            cand_b       = cand_b | (wait_select[slot] ? wait_bucket_b_q[slot] : '0);
-            cand_payload = cand_payload | (wait_select[slot] ? wait_payload_q[slot] : '0);
+            if (wait_select[slot]) begin
+                cand_rank    = wait_rank_q[slot];
+                cand_a       = wait_bucket_a_q[slot];
+                cand_b       = wait_bucket_b_q[slot];
+                cand_payload = wait_payload_q[slot];
+            end
         end
         if (chain_decide_q) begin
             cand_rank = chain_rank_q;
@@ -466,11 +440,10 @@ module hpu_lock_table #(
         req_on_high_q  <= req_load ? req_go && new_on_req_b : wait_go && |(wait_select & req_on_b_q);
     end
 
-    // Count the entries free after this cycle's clears straight from the flops, so that the count stays exact
-    // and no adder follows the late set decision
+    // Count free entries ahead, without an adder after the late set decision
     logic [COUNT_BITS-1:0] free_base;
 
-    assign free_base = count_ones(~entry_valid_q | clear_q);
+    assign free_base = free_q + clear_count_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -577,16 +550,17 @@ module hpu_lock_table #(
         assign set_on_slot   = ((chain_grant & chain_on_wait_q[slot]) | older_takes_a ? free_low : '0)
                              | (older_takes_b ? free_high : '0);
 
-        // Keep the OR of the mask in a flop, off the path that picks the candidate. A free slot takes the
-        // request's mask in every cycle, whether or not the request enters, so that the late decision to take
-        // the request selects nothing here. The mask of a free slot is never read.
+        // Keep the OR of the mask in a flop, off the path that picks the candidate. A slot offered to the request
+        // takes its mask even when the request dispatches instead, because the slot stays free then.
+        logic        offered;
         entry_mask_t mask_d;
         logic        blocked_d;
 
-        assign mask_d    = !wait_valid_q[slot] ? enter_mask : (wait_mask_q[slot] & ~clear_q) | set_on_slot;
-        assign blocked_d = !wait_valid_q[slot] ? enter_blocked
-                                               : |(wait_mask_q[slot] & ~clear_q) | (chain_grant & chain_on_wait_q[slot])
-                                                 | older_takes_a | older_takes_b;
+        assign offered   = req_taken & wait_slot[slot];
+        assign mask_d    = offered ? enter_mask : (wait_mask_q[slot] & ~clear_q) | set_on_slot;
+        assign blocked_d = offered ? enter_blocked
+                                   : |(wait_mask_q[slot] & ~clear_q) | (chain_grant & chain_on_wait_q[slot]) | older_takes_a
+                                     | older_takes_b;
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -638,7 +612,7 @@ module hpu_lock_table #(
     // Check the table bookkeeping
     assert property (@(posedge clk) disable iff (!rst_n) (clear_q & ~entry_valid_q) == '0)
         else $error("lock entry released while free");
-    assert property (@(posedge clk) disable iff (!rst_n) free_q == count_ones(~entry_valid_q))
+    assert property (@(posedge clk) disable iff (!rst_n) free_q == count_free(entry_valid_q))
         else $error("free count differs from the valid bits");
     assert property (@(posedge clk) disable iff (!rst_n) free_six_q == (free_q >= 6'd6))
         else $error("free flag differs from the free count");
@@ -648,10 +622,6 @@ module hpu_lock_table #(
         else $error("dispatch to a lane without a context credit");
     assert property (@(posedge clk) disable iff (!rst_n) !(req_wait) || (!set_low && !set_high))
         else $error("entry set in the cycle a request entered the wait buffer");
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(wait_select) && (|wait_select == |wait_ready))
-        else $error("wait buffer selected other than one oldest ready entry");
-    assert property (@(posedge clk) disable iff (!rst_n) !(req_valid_q) || (req_locked == |req_hit))
-        else $error("lock-stage request lock flag differs from its hits");
     assert property (@(posedge clk) disable iff (!rst_n) !(chain_req_valid) || (!chain_compare_q && !chain_decide_q))
         else $error("second chain request before the answer");
 

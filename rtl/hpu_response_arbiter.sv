@@ -109,47 +109,49 @@ module hpu_response_arbiter (
     assign formatted[5]    = {64'd0, reject_tag_q, STATUS_REJECT, 15'd0};
     assign source_empty[5] = !request[5];
 
-    // Grant round robin, first among the sources after the last one served, else first of all. The sources
-    // after the last one are kept as a mask in a flop, so the grant is two short priority chains.
-    logic [SOURCES-1:0] after_last_q;
+    // Grant round robin, starting after the last source served
+    logic [SOURCES-1:0] last_q;
+    logic [SOURCES-1:0] after_last;
     logic [SOURCES-1:0] late_request;
-    logic [SOURCES-1:0] late_before;
-    logic [SOURCES-1:0] request_before;
-    logic               late_any;
 
-    assign late_request = request & after_last_q;
-    assign late_any     = |late_request;
-
-    for (genvar source = 0; source < SOURCES; source++) begin : gen_grant
-        if (source == 0) begin : gen_first
-            assign late_before[source]    = 1'b0;
-            assign request_before[source] = 1'b0;
-        end else begin : gen_later
-            assign late_before[source]    = |late_request[source-1:0];
-            assign request_before[source] = |request[source-1:0];
+    always_comb begin
+        logic passed;
+        passed = 1'b0;
+        for (int source = 0; source < SOURCES; source++) begin
+            after_last[source] = passed;
+            passed             = passed | last_q[source];
         end
-
-        assign grant[source] = late_any ? late_request[source] && !late_before[source]
-                                        : request[source] && !request_before[source];
     end
 
-    logic [SOURCES-1:0] after_grant;
+    assign late_request = request & after_last;
 
-    assign after_grant[0] = 1'b0;
-
-    for (genvar source = 1; source < SOURCES; source++) begin : gen_after
-        assign after_grant[source] = after_grant[source-1] | grant[source-1];
+    always_comb begin
+        logic seen;
+        grant = '0;
+        seen  = 1'b0;
+        for (int source = 0; source < SOURCES; source++) begin
+            if (late_request[source] && !seen) begin
+                grant[source] = 1'b1;
+                seen          = 1'b1;
+            end
+        end
+        for (int source = 0; source < SOURCES; source++) begin
+            if (request[source] && !seen) begin
+                grant[source] = 1'b1;
+                seen          = 1'b1;
+            end
+        end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            after_last_q <= '0;
+            last_q <= SOURCES'(1) << (SOURCES - 1);
         end else if (advance && request != '0) begin
-            after_last_q <= after_grant;
+            last_q <= grant;
         end
     end
 
-    // Register the granted response through a one-hot AND-OR
+    // Register the granted response
     logic [95:0] selected;
     logic        out_clock;
 
