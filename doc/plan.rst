@@ -228,10 +228,8 @@ chain request), and the registered hits are corrected in the deciding cycle
 by the entries cleared and the at most two entries set in between. The
 candidate's buckets are written into the entries from a register one cycle
 after the decision, and a compare against an entry set in that cycle uses the
-register. Release ids are registered where they enter the table, decoded into
-a clear mask in the next cycle and applied in the cycle after that. The free
-count is summed from the valid flops and the clear mask, a cycle ahead of its
-use.
+register. Release pulses are decoded into a clear mask in a register and
+applied in the cycle after they arrive.
 
 * A dispatch sets two entries and is made only with at least 6 entries free
   before it, so that 4 stay free for chains. Bucket A takes the lowest free
