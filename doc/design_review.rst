@@ -37,7 +37,7 @@ open otherwise, with the reason.
        entries until its response has left. One lane serves each rank and
        answers in data order, so responses on one key stay in order.
      - Bench runs test=reuse (sequences on one key) and test=workload.
-     - open: the reuse run passes, the workload run gives 2.010 cycles a probe
+     - open: the reuse run passes, the workload run gives 2.011 cycles a probe
    * - R2
      - The chain port locked bucket X in the same cycle as a dispatch with
        bucket X checked the previous cycle's entries. Both wrote the same empty
@@ -56,7 +56,7 @@ open otherwise, with the reason.
        0 to 2 and the input register. Bucket A's result waits in flops.
      - Bench runs test=workload (8 cycles a probe in each lane) and
        test=latency.
-     - open: latency 8 cycles, workload 2.010 cycles a probe
+     - open: latency 8 cycles, workload 2.011 cycles a probe
    * - R4
      - Sixteen chains holding their handed-over entries filled all 32 entries,
        dispatch starved, and a 16-kick chain needed 18 entries.

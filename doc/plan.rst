@@ -649,18 +649,18 @@ raise the figure above 2.0.
      - Figure
      - Notes
    * - test=workload, seed 1
-     - 2.010
-     - 3,200 responses in 6,433 cycles. The rank ports return a beat in 99%
-       to 100% of the cycles of the window. Lock entries in use: mean 30.6,
+     - 2.011
+     - 3,200 responses in 6,435 cycles. The rank ports return a beat in 99%
+       to 100% of the cycles of the window. Lock entries in use: mean 30.9,
        most 32.
    * - test=random, seed 2
-     - 2.320
-     - No limit. Rank ports busy 78% to 90%.
+     - 2.296
+     - No limit. Rank ports busy 78% to 88%.
    * - test=reuse, seed 4
-     - 2.896
+     - 2.748
      - No limit. A quarter of the requests on one of 8 keys.
 
-The figures come from the sign-off bench run on commit 4a94edf at depth 36.
+The figures come from the sign-off bench run on commit f21b9a7 at depth 36.
 The workload run misses its goal of 2.0 by 0.5%, and the throughput target
 stays open. The rank ports are saturated, so the lock table no longer limits
 the rate. The beats that remain are taken by the engine's bucket reads for the
@@ -1002,7 +1002,7 @@ prints ``FIGURE hit_latency_cycles``.
    * - workload
      - 1
      - 4,000 requests through ranks 0 to 3 in turn, 60/30/10 mix
-     - passes its checks, 2.010 cycles a probe against 2.0 (open)
+     - passes its checks, 2.011 cycles a probe against 2.0 (open)
    * - latency
      - 1
      - GETs sent alone
@@ -1053,7 +1053,7 @@ prints ``FIGURE hit_latency_cycles``.
      - each reset at its minimum length, from a random state
      - passes
 
-Every run passes on commit 4a94edf, with 13.5 s of simulation for the twelve
+Every run passes on commit f21b9a7, with about 13 s of simulation for the twelve
 runs together. The sign-off bench is built without assertions, so the RTL's own
 assertions are not checked there. They were run in separate builds with
 assertions on for part of the runs only.

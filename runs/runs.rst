@@ -33,7 +33,7 @@ DRC are not measured before clock tree synthesis and routing. The place stage ke
      - ``placement.rst``
    * - insert_engine
      - place 17d5dbc1
-     - 7a753e5
+     - ddda6d9 (engine RTL unchanged since)
      - global placement
      - 0 (worst +54.3)
      - 0
@@ -44,7 +44,7 @@ DRC are not measured before clock tree synthesis and routing. The place stage ke
      - ``placement.rst``
    * - probe_lane
      - place ea932fea
-     - 7a753e5
+     - 96c8d7e (lane RTL unchanged since)
      - global placement
      - 0 (worst +1.0)
      - 0

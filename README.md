@@ -17,7 +17,7 @@ commit 4a94edf (bench and top placement) and a16b72c (records); each names its r
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.010, open (ports busy every cycle; see `runs/lock_depth.rst`) | bench `+test=workload`, seed 1 |
+| Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.011, open (ports busy 99 to 100% of the cycles; see `runs/lock_depth.rst`) | bench `+test=workload`, seed 1 |
 | Hit latency, last beat to response | at most 8 cycles | 8 | bench `+test=latency` |
 | Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.0 ps, insert_engine +54.3 ps, achillea_hpu -1,302 ps (open) | place runs ea932fea, 17d5dbc1, 8a6cf0ea; `runs/placement.rst`, `runs/top_placement.rst` |
 | Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 44,866 (partitions as 5 black boxes), 21,006, 17,255 | flow synthesis of the same runs |
@@ -39,7 +39,7 @@ Closed on this commit:
 
 Open, each with its figure in `signoff/pending`, the run records or the review table:
 
-- The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
+- The sustained rate: 2.011 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - Placed timing of the top level: -1,302 ps at SS on long wires between the top's units (`runs/top_placement.rst`).
   The partitions meet it.
