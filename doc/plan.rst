@@ -436,9 +436,7 @@ round robin, and a queue offers an arriving result directly when it holds
 nothing, so an uncontended lane result costs exactly one stage. It adds the
 rank (lane index) to lane results, and value 0, way 0 and occupancy 8 to engine
 results. The host port register holds a response until ``host_rsp_ready``, and
-the response counters count at that transfer. A spare register beside it takes
-the one response that can arrive while the host stalls, so the arbiter sees a
-registered ready and ``host_rsp_ready`` drives only the port's load enables.
+the response counters count at that transfer.
 
 A lane hit reaches the host port in eight register stages after the last beat
 of its bucket B is on the rank port:

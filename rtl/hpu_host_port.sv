@@ -110,53 +110,31 @@ module hpu_host_port (
 
     assign req_valid = head_valid_q;
 
-    // Hold each response at the port until the host takes it. A spare register takes the one response that can
-    // arrive while the port stalls, so the arbiter sees only a registered ready and host_rsp_ready reaches nothing
-    // but the load enables here.
-    logic        rsp_spare_valid_q;
-    logic [95:0] rsp_spare_q;
-    logic        rsp_load;
-    logic        rsp_clock;
-    logic        rsp_spare_clock;
+    // Hold each response at the port until the host takes it
+    logic rsp_clock;
 
-    assign rsp_ready = !rsp_spare_valid_q;
-    assign rsp_load  = !host_rsp_valid | host_rsp_ready;
+    assign rsp_ready = !host_rsp_valid | host_rsp_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            host_rsp_valid    <= 1'b0;
-            rsp_spare_valid_q <= 1'b0;
-        end else if (rsp_load) begin
-            host_rsp_valid    <= rsp_spare_valid_q | rsp_valid;
-            rsp_spare_valid_q <= 1'b0;
-        end else if (rsp_valid && !rsp_spare_valid_q) begin
-            rsp_spare_valid_q <= 1'b1;
+            host_rsp_valid <= 1'b0;
+        end else if (rsp_ready) begin
+            host_rsp_valid <= rsp_valid;
         end
     end
 
     hpu_clock_gate u_rsp_gate (
         .clk      (clk),
-        .enable   (rsp_load),
+        .enable   (rsp_ready),
         .test_mode(test_mode),
         .gated_clk(rsp_clock)
     );
 
     always_ff @(posedge rsp_clock) begin
-        host_rsp_data <= rsp_spare_valid_q ? rsp_spare_q : rsp_data;
+        host_rsp_data <= rsp_data;
     end
 
-    hpu_clock_gate u_rsp_spare_gate (
-        .clk      (clk),
-        .enable   (!rsp_load && !rsp_spare_valid_q),
-        .test_mode(test_mode),
-        .gated_clk(rsp_spare_clock)
-    );
-
-    always_ff @(posedge rsp_spare_clock) begin
-        rsp_spare_q <= rsp_data;
-    end
-
-    assign empty = !head_valid_q && !spare_valid_q && !host_rsp_valid && !rsp_spare_valid_q;
+    assign empty = !head_valid_q && !spare_valid_q && !host_rsp_valid;
 
     // Check the skid never overflows
     assert property (@(posedge clk) disable iff (!rst_n) !(push && spare_valid_q) || (head_load))
