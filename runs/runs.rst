@@ -75,3 +75,25 @@ DRC are not measured before clock tree synthesis and routing. The place stage ke
      - not run
      - 11,699
      - ``top_placement.rst``
+   * - achillea_hpu
+     - place 34c6920a
+     - f21b9a7
+     - global placement
+     - -2,197.0
+     - -695,192
+     - not run
+     - not run
+     - not run
+     - 11,741
+     - ``top_placement.rst``
+   * - achillea_hpu
+     - place e45a21db
+     - RTL of 00789c5 (the present RTL), flow of fced3bd (the present flow)
+     - global placement
+     - -283.1
+     - -40,526
+     - not run
+     - not run
+     - not run
+     - 8,576
+     - ``top_placement.rst``

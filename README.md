@@ -11,7 +11,7 @@ ASAP7 for 900 MHz: a top level `achillea_hpu` with the five partitions and 30 SR
 
 The design is not signed off. Every level has a trial netlist placed on its floorplan; clock trees, routing, GDS
 and the full sign-off runs are not made yet, and the top level misses its placed timing. Figures below come from
-commit 4a94edf (bench and top placement) and a16b72c (records); each names its run.
+commit 6e60c8f (its RTL is that of 00789c5); each names its run.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ commit 4a94edf (bench and top placement) and a16b72c (records); each names its r
 |---|---|---|---|
 | Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.011, open (ports busy 99 to 100% of the cycles; see `runs/lock_depth.rst`) | bench `+test=workload`, seed 1 |
 | Hit latency, last beat to response | at most 8 cycles | 8 | bench `+test=latency` |
-| Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.0 ps, insert_engine +54.3 ps, achillea_hpu -1,302 ps (open) | place runs ea932fea, 17d5dbc1, 8a6cf0ea; `runs/placement.rst`, `runs/top_placement.rst` |
+| Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.0 ps, insert_engine +54.3 ps, achillea_hpu -283.1 ps (open) | place runs ea932fea, 17d5dbc1, e45a21db; `runs/placement.rst`, `runs/top_placement.rst` |
 | Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 44,866 (partitions as 5 black boxes), 21,006, 17,255 | flow synthesis of the same runs |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1 | 46.0%, 49.8%; die 546.0 x 233.3 um, 2.34:1 | floorplan stages of the same runs |
 | Lock table depth | 30 to 48 | 36 | `runs/lock_depth.rst` |
@@ -41,8 +41,8 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 
 - The sustained rate: 2.011 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
-- Placed timing of the top level: -1,302 ps at SS on long wires between the top's units (`runs/top_placement.rst`).
-  The partitions meet it.
+- Placed timing of the top level: -283.1 ps at SS, and placements of two later RTL changes swung to -1.3 and -2.2 ns
+  on long wires between the top's units crowded into thin strips (`runs/top_placement.rst`). The partitions meet it.
 - The outline is 2.34:1 rather than about 2.2:1; partitions about 215 um tall would give 2.2:1. It is fixed at RTL
   freeze, which has not been declared.
 - The top's own cells are far over the plan's 16,000 (about 36,000 in a quick mapping, 44,866 in flow synthesis),
