@@ -87,8 +87,8 @@ DRC are not measured before clock tree synthesis and routing. The place stage ke
      - 11,741
      - ``top_placement.rst``
    * - achillea_hpu
-     - place e45a21db
-     - RTL of 00789c5 (the present RTL), flow of fced3bd (the present flow)
+     - place 013508e4
+     - 6e60c8f (RTL of 00789c5)
      - global placement
      - -283.1
      - -40,526

@@ -20,7 +20,7 @@ ideal clocks.
      - -207,349 ps
      -
      -
-   * - e45a21db
+   * - 013508e4
      - 00789c5 (the RTL of the present commit)
      - -283.1 ps
      - -40,526 ps

@@ -19,7 +19,7 @@ commit 6e60c8f (its RTL is that of 00789c5); each names its run.
 |---|---|---|---|
 | Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.011, open (ports busy 99 to 100% of the cycles; see `runs/lock_depth.rst`) | bench `+test=workload`, seed 1 |
 | Hit latency, last beat to response | at most 8 cycles | 8 | bench `+test=latency` |
-| Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.0 ps, insert_engine +54.3 ps, achillea_hpu -283.1 ps (open) | place runs ea932fea, 17d5dbc1, e45a21db; `runs/placement.rst`, `runs/top_placement.rst` |
+| Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.0 ps, insert_engine +54.3 ps, achillea_hpu -283.1 ps (open) | place runs ea932fea, 17d5dbc1, 013508e4; `runs/placement.rst`, `runs/top_placement.rst` |
 | Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 44,866 (partitions as 5 black boxes), 21,006, 17,255 | flow synthesis of the same runs |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1 | 46.0%, 49.8%; die 546.0 x 233.3 um, 2.34:1 | floorplan stages of the same runs |
 | Lock table depth | 30 to 48 | 36 | `runs/lock_depth.rst` |
