@@ -658,7 +658,7 @@ raise the figure above 2.0.
      - 2.748
      - No limit. A quarter of the requests on one of 8 keys.
 
-The figures come from the sign-off bench run on commit f21b9a7 at depth 36.
+The figures come from the sign-off bench run on commit 6e60c8f at depth 36.
 The workload run misses its goal of 2.0 by 0.5%, and the throughput target
 stays open. The rank ports are saturated, so the lock table no longer limits
 the rate. The beats that remain are taken by the engine's bucket reads for the
@@ -1051,7 +1051,7 @@ prints ``FIGURE hit_latency_cycles``.
      - each reset at its minimum length, from a random state
      - passes
 
-Every run passes on commit f21b9a7, with about 13 s of simulation for the twelve
+Every run passes on commit 6e60c8f, with about 13 s of simulation for the twelve
 runs together. The sign-off bench is built without assertions, so the RTL's own
 assertions are not checked there. They were run in separate builds with
 assertions on for part of the runs only.
@@ -1059,24 +1059,27 @@ assertions on for part of the runs only.
 Mutants and coverage
 --------------------
 
-In the CI run of commit 4a94edf the benches catch 27 of 30 mutants over all
-modules at the top level, 27 of 30 in ``probe_lane`` and 26 of 30 in
-``insert_engine``, and at least 17 of 20 in control logic at every level.
+In the CI run of commit 6e60c8f the benches catch 27 of 30 mutants over all
+modules at the top level, 26 of 30 in ``probe_lane`` and 26 of 30 in
+``insert_engine``, and 18 or 19 of 20 in control logic at every level.
 Coverage of lines and branches is 99.8% and 99.5% at the top, 100% and 100% in
 ``probe_lane`` and 99.5% and 98.5% in ``insert_engine`` (``signoff run --only
-coverage`` on commit 4a94edf). The survivors and why the bench does not see them:
+coverage`` on the same RTL). The survivors and why the bench does not see
+them:
 
 * Top: the hand-off merge's last-served pointer (two mutants) only changes an
   order the specification leaves free. The engine's answer-in-flight flag is
-  redundant with its response credit count, so forcing it changes nothing. An
-  empty request vector into the response arbiter's round-robin state changes
-  only the order of later picks. ``reg_rdata`` captured one edge later holds
-  the same value at the edge where ``reg_ack`` rises.
+  redundant with its response credit count, so forcing it changes nothing.
+  ``reg_rdata`` captured one edge later holds the same value at the edge where
+  ``reg_ack`` rises. One bit of the new request's bucket B in its compare
+  against a waiting entry's bucket A was not seen by a directed case either,
+  and stays a listed survivor.
 * ``probe_lane``: two contexts sharing a payload row need 17 waiting contexts,
   which the lock table never allows (at most 16). Staged beats live about four
   cycles, so contexts 16 apart never meet in a staging macro. An output bit
   forced while its valid is low is not passed on. A reset bit that clears
-  itself within any reset of two cycles or more.
+  itself within any reset of two cycles or more, and one bit of an in-flight
+  entry's request field that is not read on the paths the runs take.
 * ``insert_engine``: a seed tap of a CRC bit that nothing reads, and chain
   record state bits that are only reached with more chains open than the runs
   hold at once, or whose wrong value is cleared before it is used.
