@@ -20,7 +20,7 @@ commit 6e60c8f (its RTL is that of 00789c5); each names its run.
 | Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.011, open (ports busy 99 to 100% of the cycles; see `runs/lock_depth.rst`) | bench `+test=workload`, seed 1 |
 | Hit latency, last beat to response | at most 8 cycles | 8 | bench `+test=latency` |
 | Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.0 ps, insert_engine +54.3 ps, achillea_hpu -283.1 ps (open) | place runs ea932fea, 17d5dbc1, 013508e4; `runs/placement.rst`, `runs/top_placement.rst` |
-| Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 44,866 (partitions as 5 black boxes), 21,006, 17,255 | flow synthesis of the same runs |
+| Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 45,261 (partitions as 5 black boxes), 21,006, 17,255 | flow synthesis of the same runs |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1 | 46.0%, 49.8%; die 546.0 x 233.3 um, 2.34:1 | floorplan stages of the same runs |
 | Lock table depth | 30 to 48 | 36 | `runs/lock_depth.rst` |
 | SLVT share | at most 35% of cells | 0% at every level | placement reports |
@@ -45,7 +45,7 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   on long wires between the top's units crowded into thin strips (`runs/top_placement.rst`). The partitions meet it.
 - The outline is 2.34:1 rather than about 2.2:1; partitions about 215 um tall would give 2.2:1. It is fixed at RTL
   freeze, which has not been declared.
-- The top's own cells are far over the plan's 16,000 (about 36,000 in a quick mapping, 44,866 in flow synthesis),
+- The top's own cells are far over the plan's 16,000 (about 36,000 in a quick mapping, 45,261 in flow synthesis),
   set by the rank arbiters' port registers and queues, the lock table and the pass-through. The plan's figure was
   low; the level is reported as it is.
 - Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), the
