@@ -68,6 +68,10 @@ export PLACE_REGIONS ?=
 # Liberty for hold repair after the tree, with the macros' one view in both corners
 uniq = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
 export FAST_LIB_FILES = $(call uniq,$(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS))
+# A level that holds partitions reads each partition's fast view beside its slow one
+ifneq ($(PARTITION_LIBS),)
+FAST_LIB_FILES += $(subst _slow.lib,_fast.lib,$(PARTITION_LIBS))
+endif
 
 # Threads for the stages from the clock tree on, which no stage key holds, so that two levels can run side by
 # side without new keys. A result is reproducible for one thread count.
@@ -148,8 +152,8 @@ LATE_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/load_corners.tcl $(FLOW_SCR
                      $(wildcard $(PROJECT_DIR)/constraints/$(DESIGN_NAME)*.sdc $(PROJECT_DIR)/constraints/hpu_partition.sdc)
 cts_SETTINGS       = $(LATE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS MACRO_KEEPOUT MEMORY_CLOCK_LEAD
 cts_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(cts_SCRIPT)
-grt_SETTINGS       = $(LATE_SETTINGS) ROUTING_ADJUSTMENT
-grt_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(grt_SCRIPT) $(FLOW_SCRIPTS)/save_congestion.tcl
+grt_SETTINGS       = $(LATE_SETTINGS) ROUTING_ADJUSTMENT $(grt_OWN_SETTINGS)
+grt_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(grt_SCRIPT) $(FLOW_SCRIPTS)/save_congestion.tcl $(grt_OWN_FILES)
 route_SETTINGS     = $(LATE_SETTINGS) RCX_RULES
 route_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(route_SCRIPT)
 final_SETTINGS     = $(LATE_SETTINGS) RCX_RULES FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
@@ -298,7 +302,15 @@ $(VIEWS_LEF): | $(call stage_dir,final)/final.odb
 	cp $(call stage_dir,final)/final.v $(@D)/$(DESIGN_NAME).v
 	mv $(@D)/$(DESIGN_NAME).tmp.lef $@
 
+# The hand-off set also holds the GDS and the sign-off constraints, which the views' key does not cover, so they
+# are copied afresh whenever they differ
+VIEW_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,$(DESIGN_NAME).sdc $(DESIGN_NAME)_func.sdc \
+                     $(DESIGN_NAME)_shift.sdc $(if $(PARTITION_LIBS),,hpu_partition.sdc))
 views: final $(VIEWS_LEF)
+	@for file in $(call stage_dir,final)/final.gds $(VIEW_SDC_FILES); do \
+	    target=$(call stage_dir,views)/$$(basename $$file | sed 's/^final\./$(DESIGN_NAME)./'); \
+	    cmp -s $$file $$target || cp $$file $$target; \
+	done
 	ln -sfn views-$(KEY_views) $(BUILD_DIR)/views
 	mkdir -p $(PROJECT_DIR)/build/$(LEVEL)
 	ln -sfn ../flow/$(LEVEL)/views-$(KEY_views) $(PROJECT_DIR)/build/$(LEVEL)/views

@@ -89,3 +89,10 @@ export NUM_CORES           = 6
 # The top builds its own trunk along the north spine to the partitions' clock pins, and balances the tree of its
 # own registers to the insertion delay that the partitions' views give.
 cts_SCRIPT = top_cts.tcl
+
+# Global routing
+grt_SCRIPT = top_global_route.tcl
+grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT
+grt_OWN_FILES = $(FLOW_SCRIPTS)/global_route.tcl
+export UPPER_ROUTING_LAYERS     = M6 M7
+export UPPER_ROUTING_ADJUSTMENT = 0.10

@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M6 -width $upper_width -spacing 0.256 -pitch $u
 add_pdn_stripe -grid core -layer M7 -width $upper_width -spacing 0.256 -pitch $upper_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M5}
+# Split the M3 to M5 vias into single cuts, since the default arrays of neighbouring straps merge into M4 shapes
+# wider than rule M4.W.2 allows
+add_pdn_connect -grid core -layers {M3 M5} -split_cuts {M3 0.54 M4 0.54}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the M6 to M7 cuts to the V6 spacing rule, which the default array breaks
