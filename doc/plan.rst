@@ -1084,16 +1084,41 @@ survivors and why the bench does not see them:
 * ``probe_lane``: two contexts sharing a payload row need 17 waiting contexts,
   which the lock table never allows (at most 16). Staged beats live about four
   cycles, so beats whose staging addresses differ only in the top bit never
-  meet in a staging macro. The other two, a response occupancy bit stuck at
-  one and a lost reset of ``read_b_q``, were drawn for the first time in this
-  run and have not been analysed yet.
+  meet in a staging macro. The top occupancy bit of the lane's result
+  register, stuck at one on its hold path, changes the register only in
+  cycles without ``rsp_valid``. The register loads at every edge at which
+  ``rsp_valid`` rises, and the spine register above the lane captures the
+  result only while ``rsp_valid`` is high, so no response carries the wrong
+  bit. The lost reset of ``read_b_q`` keeps a pending read B over the first
+  edge of a lane reset only. The lane registers the synchronized core reset,
+  which is low for at least two edges (eight with a reset of minimum length).
+  By the second edge the reset has cleared read A and the slot write and has
+  restored the credits, so the pending read is sent and clears itself. That
+  request never reaches the rank arbiter, because ``mem_req_valid`` is held
+  low in reset, and the grant entry that it writes is overwritten by the
+  first request after the reset before any credit can return for it. Neither
+  mutant changes anything that the top reads from the lane.
 * ``insert_engine``: a seed tap of a CRC bit that nothing reads, and chain
   record state and outcome bits that are only reached with more chains open
   than the runs hold at once, or whose wrong value is cleared before it is
-  used. One survivor is a real gap: the block reset of a chain's state, stuck
-  inactive, is not seen, because no run applies a block reset while a chain is
-  open and then reuses that chain. It stays a listed survivor until the
-  block_reset run gains that case.
+  used. The SILENT outcome that a core reset gives chain record 15 is reached
+  only with all 16 records open, so the core_reset run also resets the core
+  while 16 refused chains are held open. That case catches the control mutant
+  on this outcome, which raised ``insert_engine`` to 19 of 20 in control logic
+  (``signoff run signoff/insert_engine.toml --only mutants`` on the bench that
+  adds it).
+* ``insert_engine``, block reset: the term drawn in the chain state removes
+  ``block_rst_n`` from one transition only, so chain record 12 can take a
+  placement while ``block_rst_n`` is low. The top never allows that. Its
+  ``block_rst_n`` is registered once more than the core reset, so the engine
+  sees ``block_rst_n`` low with its core reset high only in the first cycle
+  after a core reset. The sequencer has just left reset in that cycle and is
+  idle, so it cannot place. Only an engine bench that drives ``block_rst_n``
+  without ``rst_n`` could catch this mutant. The block_reset run still checks
+  what this reset is for. A block reset cuts a two-kick chain between its
+  kicks, no write reaches the DRAM after it, and the same PUT on the same
+  table then runs in the same chain record and is answered INSERTED after two
+  kicks.
 
 Protocol models
 ---------------

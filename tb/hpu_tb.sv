@@ -2385,6 +2385,31 @@ module hpu_tb;
             latency_bound = 4000;
         end
 
+        // Hold every chain record open behind refused first locks, then reset the core
+        begin
+            int most;
+            traffic_left = 0;
+            quiesce("before the refused chains");
+            configure(SEED_A_RESET, SEED_B_RESET, 6);
+            avoided.delete();
+            refused_chains(16, 2);
+            latency_bound = 20000;
+            block_responses();
+            foreach (refused_puts[i]) begin
+                void'(push_request(OP_PUT, refused_puts[i], random_key()));
+            end
+            count_chains(16, most);
+            note($sformatf("core reset with %0d chains open", most));
+            fork
+                reset_in_traffic(8, 1'b1, "core reset with every chain record open");
+                begin
+                    wait_cycles(4);
+                    rsp_stall_percent = 0;
+                end
+            join
+            latency_bound = 4000;
+        end
+
         note("core reset at the last writes of a sixteen-kick chain");
         for (int write = 14; write <= 18; write++) begin
             logic [255:0] put;
@@ -2753,6 +2778,66 @@ module hpu_tb;
             quiesce("after a block reset");
             audit("after a block reset");
             check_counters("after a block reset");
+        end
+
+        // Cut a chain between its kicks with a block reset, then run the same PUT on the same table again. The chain
+        // is the only one open, so both runs use the same chain record.
+        begin
+            logic [1023:0] table_before [bit [25:0]];
+            logic [63:0] pairs_before [logic [63:0]];
+            logic [63:0] put;
+            logic [63:0] value;
+            logic [23:0] second;
+            int tag;
+            int waited;
+            configure(SEED_A_RESET, SEED_B_RESET, 6);
+            avoided.delete();
+            put = kick_chain(1, 2);
+            second = chain_second;
+            value = random_key();
+            table_before = memory;
+            pairs_before = shadow;
+            note("block reset while a two-kick chain waits at a held rank port, then the same chain again");
+
+            // Hold rank 1 once the chain reads its second bucket, so that its second kick stays at the port
+            read_log[1].delete();
+            tag = push_request(OP_PUT, put, value);
+            waited = 0;
+            while (!bucket_read(1, second) && waited < 4000) begin
+                @(tick);
+                waited++;
+            end
+            if (waited >= 4000) begin
+                fail("the chain cut by a block reset never read its second bucket");
+            end
+            req_hold_low[1] = 1'b1;
+            wait_cycles(60);
+            if (answers.exists(tag)) begin
+                fail("the chain was answered while its rank port was held");
+            end
+            fork
+                block_reset(8);
+                begin
+                    wait (rst_n == 1'b0);
+                    req_hold_low[1] = 1'b0;
+                end
+            join
+            after_block_reset("block reset in a chain");
+
+            // Expect no DRAM write, because a block reset clears an open chain instead of undoing it
+            if (memory.size() != 0) begin
+                fail($sformatf("%0d buckets were written after a block reset cut a chain", memory.size()));
+            end
+
+            // Run the same PUT on the table as it stood before the cut chain
+            configure(SEED_A_RESET, SEED_B_RESET, 6);
+            memory = table_before;
+            shadow = pairs_before;
+            tag = push_request(OP_PUT, put, value);
+            quiesce("chain after a block reset");
+            expect_answer(tag, ST_INSERTED, 2, "chain run again after a block reset");
+            audit("after the chain run again");
+            check_counters("after the chain run again");
         end
     endtask
 
