@@ -47,7 +47,7 @@ signoff:
 
 signoff-levels:
 	$(MAKE) probe_lane-views insert_engine-views NUM_CORES=$(FLOW_CORES) ROUTE_CORES=$(ROUTE_CORES)
-	$(MAKE) achillea_hpu-final NUM_CORES=$(FLOW_CORES) ROUTE_CORES=$(FLOW_CORES)
+	$(MAKE) achillea_hpu-views NUM_CORES=$(FLOW_CORES)
 	@status=0; for level in $(LEVELS); do \
 	    echo "== $$level: signoff run"; \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \

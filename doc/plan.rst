@@ -702,15 +702,12 @@ A lane has 4 x 1,556 um2 of staging macros (33.25 by 46.8 um) and 3 x 68 um2
 of context macros (6.08 by 11.2 um), 6,430 um2 in all. The engine has 1,405 um2
 (16.72 by 84 um) and 375 um2 (8.93 by 42 um) of macros.
 
-With the columns and strips below, the die is about 545 by 232 um, about 2.35
-to 1, which is longer than the 2.2 to 1 target. The fixed widths (front end,
-four channels, east strip and the core margins) add about 74 um, and the
-partitions occupy 470.4 um of width at 207.36 um of height. With the same
-areas and a partition height h, the width is about 74 + 97,540 / h um and the
-height about h + 26 um. A partition height of about 215 um therefore gives 2.2
-to 1, with a die of about 528 by 241 um. The outline is fixed at RTL freeze,
-which has not been reached, keeping the channel limit. The floorplan run
-records it.
+The outline was fixed at RTL freeze from these utilizations and from the top's
+measured cell area. The top's own cells need more room than the plan's 12 um
+strips, so the south strip and the north spine are 20 um tall and the front
+end is 36 um wide. With the partitions at 207.36 um of height, the die is
+549.936 by 250.560 um (137,790 um2), 2.19 to 1, and no channel between
+partitions is wider than 8.2 um.
 
 Columns and strips
 ------------------
@@ -723,7 +720,7 @@ Columns and strips
      - Width (um)
      - Content
    * - Front end
-     - 32
+     - 36
      - Host and register ports, hash, lock stage, response arbiter
    * - ``u_lane0``
      - 106.7
@@ -756,13 +753,16 @@ Columns and strips
      - 8
      - Pass-through stage one
 
-The widths add up to 542.4 um, and a core margin of 1.08 um on each side gives
-about 545 um. A 12 um south strip below the partitions holds the rank arbiters
-and port registers, and a 12 um north spine above them carries the east-west
-buses (dispatch, results, engine traffic, pass-through) with their pipeline
-registers. The partitions are 207.36 um tall, which with the strips and
-margins gives about 232 um. No channel between partitions is wider than
-12 um.
+The widths add up to 546.4 um. Rounded to the grid on which the partitions
+stand, with 8.2 um channels, the core is 547.8 um wide, and a core margin of
+1.08 um on each side gives 549.9 um. A 20 um south
+strip below the partitions holds the rank arbiters and port registers, and a
+20 um north spine above them carries the east-west buses (dispatch, results,
+engine traffic, pass-through) with their pipeline registers. The partitions
+are 207.36 um tall, which with the strips, keep-outs and margins gives
+250.56 um. Each top unit is placed in a fence of its own
+(``flow/scripts/top_regions.tcl``), and every unit that the core reset clears
+holds its own copy of the reset synchronizer's last stage.
 
 Macro placement
 ---------------
@@ -891,14 +891,27 @@ Clock, scan and power
 Clock
 -----
 
-The ``clk`` trunk enters at the middle of the west edge and runs along the
-north spine on M6 and M7 with a double-width, double-spacing rule. It taps down
-to each partition's ``clk`` pin at the middle of its north edge. Each partition
-builds its own tree. The top's own sinks are balanced to the partitions'
-insertion delay taken from their timing views, and SRAM clock pins hang on the
-register tree, not behind a clock gate. ``mgmt_clk`` has a small tree of its
-own at the west edge. Clock gates are ``hpu_clock_gate``, which holds an
-ICGx1_ASAP7_75t_R with its SE pin on ``test_mode``.
+The ``clk`` trunk enters at the middle of the west edge and runs east along
+the middle of the die, with a buffer in each channel that it passes, to the
+channel nearest the die's centre. There it rises to the north spine and falls
+to the south strip by runs of equal length, and in each strip a two-level tree
+of equal branches spreads it to four leaves. Every region and partition is
+fed from the nearest leaf, so each sees the same trunk wires and buffers, and
+their balance holds at both corners. The trunk's nets are routed on M4 to M7
+with a double-width, double-spacing rule. Each partition is fed by its own
+buffer above the ``clk`` pin at the middle of its north edge, and builds its
+own tree. SRAM clock pins hang on the register tree, not behind a clock gate.
+
+The top's own registers and clock gates are sorted into regions: one column
+of each strip for each partition, and a north and a south half of the front
+end and of the east strip. Each region has one root for its registers and one
+for its clock gates, and the tree builder builds a tree under each root and
+under each clock gate. The registers of each region, the registers behind each
+clock gate and each partition (its pin plus the middle of its view's clock
+tree paths) are then balanced at their roots with chains of BUFx2 cells.
+``mgmt_clk`` has a small tree of its own at the west edge. Clock gates are
+``hpu_clock_gate``, which holds an ICGx1_ASAP7_75t_R with its SE pin on
+``test_mode``.
 
 Scan
 ----

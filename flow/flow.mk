@@ -153,9 +153,9 @@ LATE_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/load_corners.tcl $(FLOW_SCR
 cts_SETTINGS       = $(LATE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS MACRO_KEEPOUT MEMORY_CLOCK_LEAD
 cts_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(cts_SCRIPT)
 grt_SETTINGS       = $(LATE_SETTINGS) ROUTING_ADJUSTMENT $(grt_OWN_SETTINGS)
-grt_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(grt_SCRIPT) $(FLOW_SCRIPTS)/save_congestion.tcl $(grt_OWN_FILES)
-route_SETTINGS     = $(LATE_SETTINGS) RCX_RULES
-route_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(route_SCRIPT)
+grt_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(grt_SCRIPT) $(FLOW_SCRIPTS)/save_congestion.tcl
+route_SETTINGS     = $(LATE_SETTINGS) RCX_RULES $(route_OWN_SETTINGS)
+route_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(route_SCRIPT) $(route_OWN_FILES)
 final_SETTINGS     = $(LATE_SETTINGS) RCX_RULES FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 final_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(final_SCRIPT) $(FLOW_SCRIPTS)/save_layout.tcl
 views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS
@@ -252,10 +252,10 @@ define grt_REPORT
 convert $$(@D)/reports/congestion.png -colors 128 $$(@D)/reports/congestion.png
 	$(late_REPORT)
 endef
-cts_CORES        = $(ROUTE_CORES)
-grt_CORES        = $(ROUTE_CORES)
-route_CORES      = $(ROUTE_CORES)
-final_CORES      = $(ROUTE_CORES)
+cts_CORES        ?= $(ROUTE_CORES)
+grt_CORES        ?= $(ROUTE_CORES)
+route_CORES      ?= $(ROUTE_CORES)
+final_CORES      ?= $(ROUTE_CORES)
 
 # Stream the GDS with the platform's layer map, the cells kept as instances
 # KLayout finds the LEFs named in the .lyt relative to the DEF's folder, and a DEF streamed with paths that miss

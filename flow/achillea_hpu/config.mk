@@ -85,6 +85,13 @@ export SPINE_STATION_WIDTH = 30
 export PLACE_DENSITY       = 0.60
 export NUM_CORES           = 6
 
+# Threads of the late stages
+# Each stage's result repeats at the thread count that made it, so the top pins its own.
+cts_CORES   = 6
+grt_CORES   = 8
+route_CORES = 12
+final_CORES = 12
+
 # Clock tree
 # The top builds its own trunk along the north spine to the partitions' clock pins, and balances the tree of its
 # own registers to the insertion delay that the partitions' views give.
@@ -92,7 +99,14 @@ cts_SCRIPT = top_cts.tcl
 
 # Global routing
 grt_SCRIPT = top_global_route.tcl
-grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT
-grt_OWN_FILES = $(FLOW_SCRIPTS)/global_route.tcl
+grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
 export UPPER_ROUTING_LAYERS     = M6 M7
-export UPPER_ROUTING_ADJUSTMENT = 0.10
+export ROUTING_ADJUSTMENT       = 0.15
+export UPPER_ROUTING_ADJUSTMENT = 0.05
+export CONGESTION_ITERATIONS    = 3
+
+# Detailed routing
+route_SCRIPT = top_route.tcl
+route_OWN_SETTINGS = ROUTE_END_ITERATION
+route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
+export ROUTE_END_ITERATION = 8

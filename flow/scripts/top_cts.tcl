@@ -104,9 +104,9 @@ dict for {branch sinks} $region_sinks {
     puts [format "Clock region %-17s %5d sinks" $branch $count]
 }
 
-# Build each region's tree, and one under every clock gate
-# Given a list of nets, the tree builder buffers only those, so the gated nets are listed too. It splits the list
-# at spaces and takes each word as a name, so the list is passed as plain text.
+# Build each region's tree, one under every clock gate and one for the management clock
+# Given a list of nets, the tree builder buffers only those, so the gated nets and the management clock are listed
+# too. It splits the list at spaces and takes each word as a name, so the list is passed as plain text.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
 }
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_enable -repair_clock_nets -clk_nets [join [concat $region_nets $gated_nets]]
+    -sink_clustering_enable -repair_clock_nets -clk_nets [join [concat $region_nets $gated_nets [[[$block findBTerm mgmt_clk] getNet] getName]]]
 
 # Build the trunk
 # The trunk is a tree of equal branches, so that every region and partition sees the same wires and buffers and

@@ -1,27 +1,96 @@
 # Top global routing
 
+source $::env(FLOW_SCRIPTS)/load_corners.tcl
+source $::env(FLOW_SCRIPTS)/backend_checks.tcl
+
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
 # Keep a smaller reserve on the layers over the partitions
 # M6 and M7 are the only layers that cross a partition, and they carry long straight wires with no pin access
-# beneath them, so they need less room for the detailed router than the layers of the strips. The shared script
-# sets one reserve for every layer, so each of its settings is followed by the one for these layers.
-rename set_global_routing_layer_adjustment set_layer_reserve
-proc set_global_routing_layer_adjustment {layers adjustment} {
-    set_layer_reserve $layers $adjustment
-    foreach layer $::env(UPPER_ROUTING_LAYERS) {
-        set_layer_reserve $layer $::env(UPPER_ROUTING_ADJUSTMENT)
+# beneath them, so they need less room for the detailed router than the layers of the strips. Each layer is set
+# on its own, because a setting for the whole range overrides the single layers.
+foreach layer {M2 M3 M4 M5 M6 M7} {
+    if {$layer in $::env(UPPER_ROUTING_LAYERS)} {
+        set_global_routing_layer_adjustment $layer $::env(UPPER_ROUTING_ADJUSTMENT)
+    } else {
+        set_global_routing_layer_adjustment $layer $::env(ROUTING_ADJUSTMENT)
     }
 }
 
-# Drop the shared script's repeater spacing
-# A repeater every 60 um would stand over a partition on most top wires, further from a legal site than detailed
-# placement moves a cell. The length that placement's repair chose is kept.
-rename repair_design repair_design_all
-proc repair_design {args} {
-    set index [lsearch $args -max_wire_length]
-    if {$index >= 0} {
-        set args [lreplace $args $index [expr {$index + 1}]]
+# Route the clock nets without their non-default rules here, and give the rules back before the database is written
+# With the trunk's and the tree roots' double-width rules, three congestion passes had not ended after 20
+# minutes, and took 3 minutes without them. The detailed router still routes those nets to their rules.
+set clock_rules {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend clock_rules $net $rule
+        $net setNonDefaultRule NULL
     }
-    repair_design_all {*}$args
 }
 
-source $::env(FLOW_SCRIPTS)/global_route.tcl
+# Route with a bounded number of congestion passes
+# The router counts a third of M6's tracks over a partition, and twenty passes on the overflow that this leaves
+# had not ended after 50 minutes. What the last pass leaves is counted here and cleared by the detailed router.
+proc route_globally {args} {
+    set report $::env(STAGE_DIR)/reports/congestion_[incr ::route_pass].rpt
+    global_route -allow_congestion -critical_nets_percentage 0 \
+        -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $report {*}$args
+    set ::congested 0
+    if {[file exists $report]} {
+        set ::congested [regexp -all -line {violation type:} [exec cat $report]]
+    }
+    puts "Global route pass $::route_pass: $::congested congested cells"
+}
+set ::route_pass 0
+
+pin_access
+route_globally
+
+# Repair slew and capacitance on the routed wires
+# No repeater spacing is forced, because a repeater halfway along most top wires would stand over a partition,
+# further from a legal site than detailed placement moves a cell.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+
+# Repair setup, then hold
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+global_connect
+foreach {net rule} $clock_rules {
+    $net setNonDefaultRule $rule
+}
+
+# Stage checks
+check_placement -verbose
+check_macros
+check_supplies
+check_test_enables
+check_constraints $::env(STAGE_DIR)/check_setup.txt
+count_cells $reports
+
+write_db $::env(STAGE_OUTPUT)
+
+# Congestion map
+set ::image_path $reports/congestion.png
+gui::show "source $::env(FLOW_SCRIPTS)/save_congestion.tcl" false
+
+# Record the overflow that the last pass left, which the detailed router must clear
+set file [open $reports/global_route.txt w]
+puts $file "congested_cells $::congested"
+close $file
+if {$::congested} {
+    puts "WARNING: global route left $::congested congested cells, see $reports/congestion_$::route_pass.rpt"
+}

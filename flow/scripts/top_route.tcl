@@ -1,0 +1,11 @@
+# Top detailed routing
+
+# Bound the router's repair passes
+# The top is routed from a global route that still has overflow over the partitions, so the router's passes are
+# limited to keep the stage's time bounded. Markers that remain stay in the stage's report and in sign-off.
+rename detailed_route detailed_route_all
+proc detailed_route {args} {
+    detailed_route_all -droute_end_iter $::env(ROUTE_END_ITERATION) {*}$args
+}
+
+source $::env(FLOW_SCRIPTS)/route.tcl
