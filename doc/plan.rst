@@ -964,6 +964,19 @@ so that the sum stays within 3% per rail. The SRAM powers are estimates: 2.0
 mW for each 64x256, 0.4 mW for each 32x46, 2.5 mW for the 256x128 and 1.0 mW
 for the 256x34. The workload run gives the activity for the cells.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 21fb638, the last change to ``rtl/``. Both
+partitions were routed and signed off from it, and the top level was taken
+through its clock tree, routing and GDS from it. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, named in its
+commit message.
+
+The outline at freeze follows from the starting utilizations, 46.0% in the
+lanes and 49.6% in the engine, and from the top's measured cell area: the die
+is 549.936 by 250.560 um (137,790 um2), 2.19 to 1, with 8.2 um channels.
+
 B0 revision
 ===========
 

@@ -109,4 +109,4 @@ export CONGESTION_ITERATIONS    = 3
 route_SCRIPT = top_route.tcl
 route_OWN_SETTINGS = ROUTE_END_ITERATION
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
-export ROUTE_END_ITERATION = 8
+export ROUTE_END_ITERATION = 3

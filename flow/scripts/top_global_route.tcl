@@ -49,25 +49,20 @@ proc route_globally {args} {
 }
 set ::route_pass 0
 
-pin_access
-route_globally
-
-# Repair slew and capacitance on the routed wires
-# No repeater spacing is forced, because a repeater halfway along most top wires would stand over a partition,
+# Repair slew, capacitance, setup and hold ahead of the route
+# The repairs read placement parasitics and come before the one global route. With global-route parasitics, each
+# repeater rerouted its net and the congested cells around it, and repair_design had not ended after 25 minutes.
+# With the route made first, the incremental update crashed in detailed placement (signal 11 in addDirtyNet). No
+# repeater spacing is forced, because a repeater halfway along most top wires would stand over a partition,
 # further from a legal site than detailed placement moves a cell.
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-route_globally -end_incremental
-
-# Repair setup, then hold
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-global_route -start_incremental
 detailed_placement
-route_globally -end_incremental
+
+pin_access
+route_globally
 global_connect
 foreach {net rule} $clock_rules {
     $net setNonDefaultRule $rule
