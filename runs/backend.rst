@@ -1,5 +1,5 @@
-Back end of the partitions
-==========================
+Back end
+========
 
 Both partitions run from their placed databases through the clock tree, global route, detailed route and a final
 stage that fills the rows, writes the database, DEF, netlist and SPEF, and streams the GDS with the platform's layer
@@ -116,8 +116,117 @@ not applicable as for the engine.
 .. image:: probe_lane_congestion.png
    :width: 40%
 
+Top level
+---------
+
+The top runs from its placement (place e8d3b434, the partitions' routed views, +8.5 ps func and +5.6 ps shift)
+through the clock tree, global route, detailed route and the final stage. Its late stages read the partitions'
+fast views beside their slow ones, and pin their own thread counts (6 for the tree, 8 for global route and 12 for
+detailed route and the final stage).
+
+Clock tree
+~~~~~~~~~~
+
+A first tree built by the tree builder over all of the top's registers clocked them between 410 and 984 ps at SS
+(trial on place bfa7d5ce). The registers stand in a ring of strips around the partitions, and one tree over the
+whole die drew long wires and buffers that legalization moved up to 53 um. Hold repair then inserted 11,959
+buffers and still left -20 ps. Three changes followed, each judged on the same placement:
+
+.. list-table:: Top clock tree trials (SS arrivals of the top's own registers; endpoints failing hold at FF before
+   repair, counted by the repair command for the first tree and by a report of the estimated tree for the others)
+   :header-rows: 1
+
+   * - Tree
+     - Arrivals
+     - Delay buffers
+     - Endpoints failing hold
+   * - One tree, trunk to the partitions
+     - 410 to 984 ps
+     - 76
+     - 5,742
+   * - A tree for each region, one branch for each clock gate, trunk as a chain along both strips
+     - 722 to 767 ps
+     - 2,034
+     - 4,978
+   * - The same regions under a trunk of equal branches (flow)
+     - 112 branches, means 786 to 805 ps
+     - 516
+     - 2,987
+
+The tree builder does not balance a gated branch against the registers beside it, and a clock gate with 576
+registers behind it (the pass-through stages) was clocked some 450 ps after its neighbours, so each clock gate is
+now a branch of its own. Balancing a chain trunk by delay cells held at SS but not at FF: the wire-heavy far
+branches came late at FF, and hold failed on the near ones. The flow's trunk therefore gives every region the same
+wires and buffers, and the remaining balance is cell against cell. The management clock, which a list of nets
+leaves out, is named in the list (cts aabeee26).
+
+.. list-table:: Clock tree stage, cts aabeee26 (placement parasitics)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - func
+     - -1.5 ps
+     - +9.6 ps
+   * - shift
+     - +19.9 ps
+     - +8.6 ps
+
+Hold repair inserted 8,070 buffers, and the cell area rose to 11,107 um2.
+
+Global route
+~~~~~~~~~~~~
+
+Over a partition only M6 runs east to west, and the global router counts about a third of its tracks there (a
+capacity of 3 in a 0.57 um cell, where M7 keeps nearly all of its tracks), so the top's horizontal wires overflow
+over the partitions and in the strips. Three things kept the stage's time bounded. Twenty congestion passes on
+the clock tree's database had not ended after 50 minutes, and with the double-width rules of the trunk and the
+tree roots three passes had not ended after 20. Without those rules three passes took under 3 minutes, so the
+top's global route lifts the rules, routes with three congestion passes, and gives the rules back for the
+detailed router. The reserve is 15% on M2 to M5 and 5% on M6 and M7, each layer set on its own, because a
+setting for the whole range overrode the single layers.
+
+Repair also had to move. With global-route parasitics each repeater that repair_design inserted rerouted its net
+and the congested cells around it, and the repair had not ended after 25 minutes. Made after the route with
+placement parasitics, the incremental update crashed in detailed placement (signal 11 in the router's dirty-net
+callback). The top's stage therefore repairs slew, capacitance, setup and hold on placement parasitics first and
+then routes once (grt 81464777):
+
+.. list-table:: Global route stage, grt 81464777 (global-route parasitics)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+   * - func
+     - -178.3 ps (TNS -26.7 ns)
+     - -21.8 ps
+   * - shift
+     - -963.2 ps
+     - -9.4 ps
+
+10,074 global-route cells are left over capacity, for the detailed router. The top has 74,131 cells of its own
+there (30,751 buffers, 11,542 taps), 11,300 um2. The worst functional paths run inside the hand-off merge over
+the engine (``u_handoff_merge.pending_q`` to ``out_data``), where the route detours around the congestion. The
+worst shift path is ``scan_en``: repair has strung its fan-out to every scan flop into a chain of some sixty
+BUFx24 repeaters, 5.7 ns long against the 5 ns that scan shift gives it.
+
+.. image:: achillea_hpu_congestion.png
+   :width: 60%
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The router's first pass over the top takes about 25 minutes at 12 threads and ends with 182,139 markers, most of
+them where the global route left cells over capacity, above the partitions and in the strips. Its first repair
+pass went at about 5 minutes for each tenth of the die, some 50 minutes a pass, so the top's route stage stops
+after the first pass (a bound of one pass still ran a repair pass). The markers stay in the route report and in
+sign-off. Clearing them needs the global route's overflow solved first: more horizontal room in the strips, or
+the missing M6 capacity over the partitions explained.
+
 Not run
 -------
 
-The top level's trunk, routing and GDS, and so flat timing and the cross-level reports on routed data, wait for
-the top's back-end runs.
+The top's sign-off run, and so flat timing, the cross-level reports and the top's scan simulation on routed data,
+wait for a clean top route.

@@ -5,9 +5,10 @@ The top is synthesized with the partitions as black boxes, placed on the floorpl
 views and timed at the slow corner with scan flops and clock gates in place, 5% OCV, 33 ps setup uncertainty,
 placement parasitics and ideal clocks, in the functional mode and in scan shift. The place stage key names each
 run's folder under ``build/flow/achillea_hpu/``, where ``reports/`` holds the slack, the long paths and a picture of
-the placement density.
+the placement. Up to run cc7b37ec the partitions' views were written from their placed databases. Later runs read
+the views of the routed partitions.
 
-.. list-table:: Top placements (same partition views, 6 threads)
+.. list-table:: Top placements (6 threads)
    :header-rows: 1
 
    * - Run (place key)
@@ -68,6 +69,35 @@ the placement density.
      - +5.6 ps
      - 57,232, 14,423
      - 9,697
+   * - 4f6e69f2
+     - as cc7b37ec, with the insertion engine's view from its routed database and the test inputs' bound into the
+       management clock taken apart
+     - +8.5 ps
+     - 0
+     - +5.6 ps
+     - 57,232, 14,423
+     - 9,697
+   * - bfa7d5ce
+     - as 4f6e69f2, with the lanes' view from their routed database too
+     - +8.5 ps
+     - 0
+     - +5.6 ps
+     - 57,221, 14,412
+     - 9,699
+   * - e8d3b434
+     - as bfa7d5ce, with the top's M3 to M5 vias split (the stages after placement start here)
+     - +8.5 ps
+     - 0
+     - +5.6 ps
+     - 57,221, 14,412
+     - 9,699
+   * - b7376b77
+     - as bfa7d5ce, with the releases counted from the release ports again in their first cycle (not kept)
+     - -10.3 ps
+     - -35 ps
+     - +35.1 ps
+     - 55,654, 14,319
+     - 9,648
 
 Unfenced floorplan
 ------------------
@@ -102,7 +132,7 @@ the synthesized netlist):
    * - Rank arbiter N
      - ``u_rank_arbiterN``, under its lane
      - 106.7 x 19.4
-     - 31%
+     - 30 to 31%
    * - Engine strip
      - engine memory bus, under the engine
      - 60.5 x 19.4
@@ -119,7 +149,7 @@ the synthesized netlist):
    * - Pass-through stages
      - stage one in the east strip, stage two in the north-west corner
      - 6.9 x 248.4, 41.1 x 19.4
-     - 15%, 30%
+     - 15%, 38%
 
 Every register and clock gate is put in the fence of its unit by name, and the logic of its fan-in cone follows it.
 The placer then runs inside the fences by wire length alone. Its timing-driven mode stops on nets that reach into a
@@ -128,7 +158,8 @@ minutes. The fences are removed before repair, so that buffers can go where the 
 
 The placement flow also read ``scan_en`` and ``test_mode`` at the functional period. Their fan-out was the worst of
 the design (-1,029 ps and over 3,000 endpoints in run 013508e4 under the flow's constraints), so repair spent
-its effort there. The flow's own constraints now give both inputs the 5 ns that scan shift gives ``scan_en``.
+its effort there. From run f500afaf on, the flow's own constraints time both inputs over several functional
+cycles (see below).
 
 The worst slack moved from -283 ps (run 013508e4) to -118 ps (run f500afaf). What remained was logic depth and
 the reset tree::
@@ -151,7 +182,7 @@ Logic fixes
 Run af1fa26f adds these RTL changes, each aimed at one path above:
 
 - Every top unit that the core reset clears holds its own copy of the reset synchronizer's last stage and is given
-  the stage before. The reset no longer crosses the die from one flop through some fourteen buffers, and every
+  the stage before. The reset no longer crosses the die from one flop through a dozen buffers, and every
   unit still leaves reset on the synchronizer's edge. A first version registered the reset once more in each unit,
   and the bench's core-reset runs failed (a rank port offered a request during the reset), so the copies replace
   the last stage instead of following it.
@@ -165,21 +196,38 @@ Run af1fa26f adds these RTL changes, each aimed at one path above:
 - The dispatch credit counters and the response queues form their next count for both outcomes, and the late push
   or take only picks one.
 
-With them the functional mode met at placement (+1.2 ps, run af1fa26f). Scan shift then showed -721 ps: the 5 ns
-given to the test inputs had been a multicycle of nine functional cycles, 9.4 ns after the input delay, and
-without timing pressure the placer's repair strung the ``scan_en`` fan-out into a chain of 67 buffers. With five
-cycles repair shortens it to 48 levels and shift meets (+5.6 ps, run cc7b37ec). The netlist of run af1fa26f also
+With them the functional mode met at placement (+1.2 ps, run af1fa26f). Scan shift then showed -721 ps (-452 ps in
+run f500afaf). The flow's constraints had given the test inputs nine functional cycles, which leave 9.4 ns after
+the input delay where scan shift leaves 5 ns, and without timing pressure the placer's repair strung the
+``scan_en`` fan-out into a chain of 67 buffers. Five cycles leave the same 5 ns as scan shift. Repair then shortens
+the chain to 48 levels, and shift meets (+5.6 ps, run cc7b37ec). The netlist of run af1fa26f also
 showed that synthesis had merged the reset synchronizer's last stage into the engine bus's copy of it, so the
 partitions' reset came from the engine strip. The synchronizer's retiming stages are now kept, and run cc7b37ec
-has the stage in ``u_core_reset_sync`` again. The worst paths of run cc7b37ec::
+has the stage in ``u_core_reset_sync`` again. The five cycles first applied to the test inputs' paths into the
+management clock as well, where they moved the hold check by 33 ns in a trial of the clock tree stage. Those paths
+now have a bound of their own, the input delay and 5 ns with no hold check, as the register port's crossings have
+(run 4f6e69f2). The worst paths of run cc7b37ec::
 
     slack_ps  levels startpoint                                         endpoint
     3.1       17     u_insert/rsp_valid                                 u_response_arbiter.gen_lane[2].u_queue.write_index_q$_SDFFE_PN0P_/D
     7.1       16     u_insert/rsp_valid                                 u_response_arbiter.out_data[94]$_DFF_P_/D
     8.5       6      gen_spine[0].u_spine.rsp_data[69]$_DFF_P_/QN       scan_out[11]
 
-The bench passes with every change (``signoff run signoff/achillea_hpu.toml --only design,bench``): 2.01 cycles a
-probe, hit latency 8 cycles, 62.2% of the high-fill PUTs answered BUSY.
+The bench passes with every change (``signoff run signoff/achillea_hpu.toml --only design,bench``). The extra
+release cycle, however, slowed the bench's reuse run from 2.748 to 2.896 cycles a probe and raised the BUSY answers
+of the high-fill run from 60.9% to 62.2%, while the workload run stayed at 2.011. Counting the free entries a cycle
+late instead, with the releases applied in their first cycle, was slower still (2.977 in the reuse run, 2.021 in
+the workload run). Run b7376b77 therefore applies the releases in their first cycle again and takes their count from
+the release ports instead of the decoded mask: two entries for every lane release, whose two buckets always differ,
+and the bits of the engine's mask. The lock table's check that the free count equals the free entries held through
+the whole bench, and its figures are those of the RTL before these changes (2.011, reuse 2.748, 60.9% BUSY). The
+count of the engine's mask, behind its 270 um from the engine, is then the worst path, and the change was not kept:
+the RTL was frozen with the extra release cycle and its reuse figure of 2.896. Run b7376b77's paths::
+
+    slack_ps  levels startpoint                                         endpoint
+    -10.3     16     u_insert/lock_release_mask[3]                      u_lock_table.clear_count_q[4]$_SDFF_PN0_/D
+    1.0       17     u_insert/rsp_valid                                 u_response_arbiter.gen_lane[3].u_queue.credit$_SDFF_PN0_/D
+    2.1       17     u_insert/rsp_valid                                 u_response_arbiter.out_data[65]$_DFF_P_/D
 
 Stability
 ---------
@@ -229,4 +277,9 @@ The overflow is horizontal. Over the partitions only M6 runs east to west, and t
 the hand-offs and the pass-through all end at pins on the partitions' north edges or in the north spine. M7 is
 used to 10%.
 
-Not run at this stage: clock trees, hold, detailed routing. The overflow above is open.
+Later stages
+------------
+
+The top's clock tree, global route and detailed route are recorded in ``runs/backend.rst``. They start from run
+e8d3b434, which is run bfa7d5ce with the top's power grid vias split as in the partitions (+8.5 ps func, +5.6 ps
+shift).

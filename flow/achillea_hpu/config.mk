@@ -106,7 +106,9 @@ export UPPER_ROUTING_ADJUSTMENT = 0.05
 export CONGESTION_ITERATIONS    = 3
 
 # Detailed routing
+# The router's first pass takes about 25 minutes at 12 threads and leaves some 180,000 markers, and each repair
+# pass after it about 50, so the top stops after the first pass until the global route's overflow is solved.
 route_SCRIPT = top_route.tcl
 route_OWN_SETTINGS = ROUTE_END_ITERATION
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
-export ROUTE_END_ITERATION = 3
+export ROUTE_END_ITERATION = 0

@@ -10,9 +10,9 @@ ASAP7 for 900 MHz: a top level `achillea_hpu` with the five partitions and 30 SR
 ![Placed top level](runs/achillea_hpu_place.png)
 
 The design is not signed off as a whole. Both partitions, `probe_lane` and `insert_engine`, are routed, streamed
-to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level meets its placed timing in
-both modes on the new floorplan, and its clock trunk, routing and GDS are not made yet.
-Figures below come from the commits named in each row, and each names its run.
+to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level has its clock tree, global
+route and a bounded detailed route, which leaves router violations and misses timing (see below). The RTL is frozen
+at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
 
 ## Targets and results
 
@@ -24,12 +24,14 @@ Figures below come from the commits named in each row, and each names its run.
 | Routed timing of the partitions at SS and FF, both modes | setup and hold met | lane setup +4.1 ps, hold +1.9 ps; engine setup +2.8 ps, hold +8.5 ps | final runs 79ad39f8 and 7acedd99, `signoff run` in full, commit a20736a |
 | Sign-off of the partitions | SIGNOFF PASS | both SIGNOFF PASS (27 passed each), DRC 0, LVS clean; IR drop 0.42% and 0.27%; 34.1 and 14.8 mW | same runs |
 | Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 46,228 (partitions as 5 black boxes), 20,941, 17,162 | flow synthesis, commit 21fb638 |
-| Coverage, lines and branches (top, lane, engine) | at least 90% | 99.9/99.5%, 100/100%, 99.5/98.6% | CI run of commit f1b1b8e |
-| Mutants caught, all and control (top, lane, engine) | 26 of 30 and 14 of 20 | 29 and 18, 27 and 19, 26 and 18 | CI run of commit f1b1b8e |
+| Coverage, lines and branches (top, lane, engine) | at least 90% | 99.9/99.5%, 100/100%, 99.5/98.6% | CI run of commit 15b4ebc |
+| Mutants caught, all and control (top, lane, engine) | 26 of 30 and 14 of 20 | 29 and 18, 27 and 19, 26 and 19 | CI run of commit 15b4ebc |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | floorplan stages of the same runs |
 | Lock table depth | 30 to 48 | 36 | `runs/lock_depth.rst` |
 | SLVT share | at most 35% of cells | 0% at every level | placement and route reports |
-| Top clock tree, routing, DRC, LVS, IR drop | see the specification | not run yet | |
+| Top clock tree, func setup at SS / hold at FF, placement parasitics | met | -1.5 ps / +9.6 ps (shift +19.9 / +8.6 ps); top registers' branches within 18 ps; 8,070 hold buffers | cts aabeee26, commit 15b4ebc; `runs/backend.rst` |
+| Top global route | no overflow | 10,074 cells over capacity; func -178.3 ps / -21.8 ps, shift -963.2 ps / -9.4 ps | grt 81464777, commit 401e3e7 |
+| Top detailed route, GDS and sign-off | routed clean, SIGNOFF PASS | router's first pass only: 182,139 markers left; no GDS or sign-off yet | route stage of commit 401e3e7's flow, `runs/backend.rst` |
 
 ## What is closed and what is open
 
@@ -40,31 +42,39 @@ Closed on this commit:
 - Two Murphi models of the lock protocol, run by `make model`.
 - The reference model (`model/`), the generated vectors (`tests/cases/`) and the top-level testbench (`tb/`),
   twelve runs, all passing from zero, random and all-ones power-up states.
-- The RTL of all three levels at full size, with placed timing met at every level in both modes.
-- The flow of the partitions through clock tree, routing, GDS and views written from the routed database.
+- The RTL of all three levels at full size, frozen at commit 21fb638 (`doc/plan.rst`, RTL freeze). Placed timing
+  is met at every level in both modes.
+- Scan at every level: flops swapped to SDFH and stitched by location, one clock domain a chain, the partitions'
+  chains joined at the top. `make scan-sim` passes on the routed netlists of both partitions.
+- The flow of every level through clock tree, global route, detailed route, GDS and hand-off views (GDS, LEF,
+  Liberty for each corner, netlist, SPEF and the sign-off SDC, under `build/LEVEL/views`).
 - `probe_lane` and `insert_engine`: SIGNOFF PASS in full, in both modes.
-- The project's own checks: scan shift simulation through every chain, a four-state reset simulation, flat timing,
-  floorplan figures, IR drop summed across levels, clock slew, pass-through latency and the B0 port budgets, each
-  seen to fail on a planted fault (`make signoff` runs them).
+- The project's own checks, each seen to fail on a planted fault (`make signoff` runs them).
+- Coverage of at least 90% of lines and branches at every level, run by CI.
 
 Open, each with its figure in `signoff/pending`, the run records or the review table:
 
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
-- The top level's clock trunk, routing, GDS and sign-off, and so the flat timing and cross-level reports on routed
-  data. The top's flow stages past placement are written (`flow/scripts/top_cts.tcl`) but have not been run.
-- RTL freeze, which waits for the top's routed runs.
-- The top's own cells are far over the plan's 16,000 (46,228 in flow synthesis), set by the rank arbiters' port
-  registers and queues, the lock table and the pass-through. The plan's figure was low; the level is reported as
-  it is.
+- The top level's routing and sign-off. The detailed route stops after the router's first pass, which leaves
+  182,139 markers over the global route's overflow, and the top's GDS, views and `signoff run` are not made yet.
+- The top's shift mode: repair strings the `scan_en` fan-out into a chain of some sixty repeaters, 5.7 ns long
+  against the 5 ns that scan shift gives it (-963.2 ps at global route). It needs a buffer tree of its own.
+- The top's global route: over a partition the router counts about a third of M6's tracks, and 10,074 cells stay
+  over capacity. The clock nets' non-default rules are lifted while it routes and restored for the detailed router,
+  and the detailed route stops after the router's first pass.
+- The top's own cells are far over the plan's 16,000 (46,228 in flow synthesis, 74,131 placed with 30,751 buffers
+  and 11,542 taps), set by the rank arbiters' port registers and queues, the lock table and the pass-through.
 - Synthesis merges the four rank arbiters' `rd_ready` registers into one flop, so those ports are not registered at
   their pins; on the placed A0 database the worst B0 rank port reads -4.5 ps (`make reports`, placed stand-ins).
 - Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), the
   top route's congestion (D8), and every row whose evidence is the top's routing or the workload goal.
-- One engine mutant is a test gap: the block reset of an open chain's state, stuck inactive, is not seen
-  (`doc/plan.rst`, Mutants and coverage).
-- The cross-level reports and the scan simulation of the lane and the top have run only on netlists and
-  parasitics written from placed databases; their routed figures wait for the top.
+- Mutant survivors at every level are listed with their reasons in `doc/plan.rst` (Mutants and coverage). The
+  engine's block-reset survivor cannot be reached from the top's ports.
+- Flat timing, the cross-level reports and the top's scan simulation have run only on netlists and parasitics
+  written from placed databases; their routed figures wait for the top's sign-off outputs.
+- The sign-off bench is built without `--assert`, and the four-state check runs on Yosys output, because Icarus
+  rejects the named struct patterns in `hpu_rank_arbiter`.
 - Not made yet: the B0 revision.
 
 ## Using the repository
@@ -76,7 +86,7 @@ Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make test` | What CI runs (`scripts/ci.sh`): the lock check, the function checks, coverage and mutants of every level, the four-state reset simulation and its planted fault, the flow of `probe_lane` to global placement with its floorplan check, synthesis of the other levels, and the early constraint checks of all three |
-| `make signoff` | Every level rebuilt to GDS (partitions first), `signoff run` in full at each level, then the project's own checks: `scan-sim`, `xprop-sim`, `reports` and the planted-fault runs of each |
+| `make signoff` | Every level rebuilt to GDS and its hand-off views (partitions first), `signoff run` in full at each level, then the project's own checks: `scan-sim`, `xprop-sim`, `reports` and the planted-fault runs of each |
 | `make bench` | Design and bench checks of every level |
 | `make model` | The lock protocol models |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
