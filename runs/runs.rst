@@ -186,3 +186,25 @@ every full sign-off run are written to ``signoff.csv`` by ``signoff run --record
      - 0
      - 4,366
      - ``backend.rst``
+   * - achillea_hpu
+     - cts aabeee26
+     - 15b4ebc
+     - clock tree (placement parasitics)
+     - -1.5 (TNS -2)
+     - -2
+     - +9.6 ps at FF
+     - not run
+     - not run
+     - 11,107
+     - ``backend.rst``
+   * - achillea_hpu
+     - grt 81464777
+     - 401e3e7
+     - global route (global-route parasitics)
+     - -178.3
+     - -26,703
+     - -21.8 ps at FF
+     - 10,074 cells
+     - not run
+     - 11,300
+     - ``backend.rst``
