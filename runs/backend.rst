@@ -225,6 +225,22 @@ after the first pass (a bound of one pass still ran a repair pass). The markers 
 sign-off. Clearing them needs the global route's overflow solved first: more horizontal room in the strips, or
 the missing M6 capacity over the partitions explained.
 
+.. list-table:: Route stage, route 3b91f2ff (extracted parasitics, every net has wires)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (TNS)
+     - Hold at FF (TNS)
+   * - func
+     - -241.9 ps (-51.2 ns)
+     - -46.9 ps (-8.2 ns)
+   * - shift
+     - -1,308.3 ps (-392.4 ns)
+     - -25.1 ps (-0.15 ns)
+
+The router's report of the pass lists 64,784 markers (it counted 182,139 violations in its own log before
+merging them).
+
 Not run
 -------
 

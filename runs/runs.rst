@@ -208,3 +208,14 @@ every full sign-off run are written to ``signoff.csv`` by ``signoff run --record
      - not run
      - 11,300
      - ``backend.rst``
+   * - achillea_hpu
+     - route 3b91f2ff
+     - 938c540
+     - detailed route, first pass only
+     - -241.9
+     - -51,183
+     - -46.9 ps at FF
+     - 10,074 cells at global route
+     - 64,784 router markers
+     - 11,300
+     - ``backend.rst``
