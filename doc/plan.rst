@@ -969,7 +969,7 @@ RTL freeze
 
 The RTL is frozen at commit 21fb638, the last change to ``rtl/``. Both
 partitions were routed and signed off from it, and the top level was taken
-through its clock tree, routing and GDS from it. A later change to the RTL
+through its clock tree, global route and a first detailed-route pass from it. A later change to the RTL
 needs a reason from a report, a review finding or a failing test, named in its
 commit message.
 
