@@ -241,6 +241,12 @@ the missing M6 capacity over the partitions explained.
 The router's report of the pass lists 64,784 markers (it counted 182,139 violations in its own log before
 merging them).
 
+The final stage (final b705d881) fills the rows, writes the database, netlist, DEF and SPEF, and streams a GDS of
+244 MB with both partitions' layouts merged. Its timing is that of the route stage above.
+
+.. image:: achillea_hpu_layout.png
+   :width: 60%
+
 Not run
 -------
 

@@ -219,3 +219,14 @@ every full sign-off run are written to ``signoff.csv`` by ``signoff run --record
      - 64,784 router markers
      - 11,300
      - ``backend.rst``
+   * - achillea_hpu
+     - final b705d881
+     - 938c540
+     - GDS, no sign-off run
+     - -241.9
+     - -51,183
+     - -46.9 ps at FF
+     - 10,074 cells at global route
+     - 64,784 router markers
+     - 11,300
+     - ``backend.rst``
