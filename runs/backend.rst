@@ -242,7 +242,36 @@ The router's report of the pass lists 64,784 markers (it counted 182,139 violati
 merging them).
 
 The final stage (final b705d881) fills the rows, writes the database, netlist, DEF and SPEF, and streams a GDS of
-244 MB with both partitions' layouts merged. Its timing is that of the route stage above.
+244 MB with both partitions' layouts merged. Its timing is that of the route stage above. ``make
+achillea_hpu-views`` writes the top's hand-off views from it.
+
+The only sign-off check run on the top so far is slack (``signoff run signoff/achillea_hpu.toml --only
+slack,clocks --out build/signoff/achillea_hpu-timing``, partitions timed by their views). It fails, as the flow's
+figures predict:
+
+.. list-table:: Top slack, signoff's own extraction of final b705d881
+   :header-rows: 1
+
+   * - Item
+     - Worst
+     - Endpoints missing
+     - Worst path
+   * - setup, func, SS
+     - -241.9 ps
+     - 769 of 26,029
+     - ``u_handoff_merge.pending_q[1]`` to ``out_data[141]``
+   * - output setup, func, SS
+     - -81.0 ps
+     - 6 of 1,880
+     - ``u_lane0/scan_out[0]`` to ``scan_out[0]``
+   * - hold, func, FF
+     - -46.9 ps
+     - 464 of 26,029
+     - ``u_config.gen_counter[5].value_q[16]`` to a scan input
+   * - setup, shift, SS
+     - -1,306.6 ps
+     - 1,234 of 37,797
+     - ``scan_en`` to ``u_rank_arbiter3.lane_rd_data[242]``
 
 .. image:: achillea_hpu_layout.png
    :width: 60%
@@ -250,5 +279,5 @@ The final stage (final b705d881) fills the rows, writes the database, netlist, D
 Not run
 -------
 
-The top's sign-off run, and so flat timing, the cross-level reports and the top's scan simulation on routed data,
-wait for a clean top route.
+The top's full sign-off run (DRC, LVS, IR drop, power and the rest), and so flat timing, the cross-level reports
+and the top's scan simulation on routed data, wait for a clean top route.

@@ -12,7 +12,7 @@ ASAP7 for 900 MHz: a top level `achillea_hpu` with the five partitions and 30 SR
 The design is not signed off as a whole. Both partitions, `probe_lane` and `insert_engine`, are routed, streamed
 to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level has its clock tree, global
 route, a first detailed-route pass and a GDS with the partitions merged, but the route leaves router markers and
-misses timing, and the top has no sign-off run (see below). The RTL is frozen
+misses timing, and the top has no full sign-off run (see below). The RTL is frozen
 at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
 
 ## Targets and results
@@ -32,7 +32,7 @@ at commit 21fb638. Figures below come from the commits named in each row, and ea
 | SLVT share | at most 35% of cells | 0% at every level | placement and route reports |
 | Top clock tree, func setup at SS / hold at FF, placement parasitics | met | -1.5 ps / +9.6 ps (shift +19.9 / +8.6 ps); top registers' branches within 18 ps; 8,070 hold buffers | cts aabeee26, commit 15b4ebc; `runs/backend.rst` |
 | Top global route | no overflow | 10,074 cells over capacity; func -178.3 ps / -21.8 ps, shift -963.2 ps / -9.4 ps | grt 81464777, commit 401e3e7 |
-| Top detailed route, GDS and sign-off | routed clean, SIGNOFF PASS | router's first pass only: 64,784 markers; func setup -241.9 ps, hold -46.9 ps at FF; shift setup -1,308.3 ps; GDS streamed (final b705d881); no sign-off run | route 3b91f2ff and final b705d881, commit 938c540; `runs/backend.rst` |
+| Top detailed route, GDS and sign-off | routed clean, SIGNOFF PASS | router's first pass only: 64,784 markers; func setup -241.9 ps, hold -46.9 ps at FF; shift setup -1,308.3 ps; GDS streamed (final b705d881); signoff's slack check alone: func setup -241.9 ps (769 endpoints), hold -46.9 ps at FF, shift setup -1,306.6 ps | route 3b91f2ff and final b705d881, commit 938c540; `runs/backend.rst` |
 
 ## What is closed and what is open
 
@@ -58,7 +58,8 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - The top level's routing and sign-off. The detailed route stops after the router's first pass, which leaves
-  64,784 markers over the global route's overflow, and the top's `signoff run` has not been made, so it has no pending rows yet.
+  64,784 markers over the global route's overflow, and only signoff's slack check has run on the top (it fails, `runs/backend.rst`). The full `signoff
+  run` has not been made, so the top has no pending rows yet.
 - The top's shift mode: repair strings the `scan_en` fan-out into a chain of some sixty repeaters, 5.7 ns long
   against the 5 ns that scan shift gives it (-963.2 ps at global route). It needs a buffer tree of its own.
 - The top's global route: over a partition the router counts about a third of M6's tracks, and 10,074 cells stay
