@@ -245,39 +245,142 @@ The final stage (final b705d881) fills the rows, writes the database, netlist, D
 244 MB with both partitions' layouts merged. Its timing is that of the route stage above. ``make
 achillea_hpu-views`` writes the top's hand-off views from it.
 
-The only sign-off check run on the top so far is slack (``signoff run signoff/achillea_hpu.toml --only
-slack,clocks --out build/signoff/achillea_hpu-timing``, partitions timed by their views). It fails, as the flow's
-figures predict:
+Full sign-off of final b705d881
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Top slack, signoff's own extraction of final b705d881
+``signoff run signoff/achillea_hpu.toml`` ran in full on final b705d881 (flow of commit 938c540, partitions
+timed by their views) in 34 minutes: SIGNOFF FAIL, 19 checks passed. A second full run with ``-j 6 --record``
+(74 minutes, beside other runs) followed once the unread address bits were listed and the misses written as
+pending rows: 20 checks passed, gatesim, slack, electrical, clocks, ir, routing, drc and lvs open under their rows,
+and record failed only on the row that had stood for the missing record, which is now removed. Its figures went to
+``runs/signoff.csv``. The figures of both runs:
+
+.. list-table:: Top sign-off, final b705d881
    :header-rows: 1
 
-   * - Item
-     - Worst
-     - Endpoints missing
-     - Worst path
-   * - setup, func, SS
-     - -241.9 ps
-     - 769 of 26,029
-     - ``u_handoff_merge.pending_q[1]`` to ``out_data[141]``
-   * - output setup, func, SS
-     - -81.0 ps
-     - 6 of 1,880
-     - ``u_lane0/scan_out[0]`` to ``scan_out[0]``
-   * - hold, func, FF
-     - -46.9 ps
-     - 464 of 26,029
-     - ``u_config.gen_counter[5].value_q[16]`` to a scan input
-   * - setup, shift, SS
-     - -1,306.6 ps
-     - 1,234 of 37,797
-     - ``scan_en`` to ``u_rank_arbiter3.lane_rd_data[242]``
+   * - Check
+     - Result
+     - Figure and cause
+   * - lock, size, placement, grid, crossings, equiv, bench, design, coverage, macros, parasitics, power,
+       corners, mutants, rtl, exceptions, constrained, sdc, levels
+     - pass
+     - power 181.1 mW at the sign-off workload; 3 mutant survivors, each analysed in ``doc/plan.rst``
+   * - structure
+     - fail
+     - ``reg_addr[1:0]`` unread; the interface gives a byte address whose two low bits are ignored, and the
+       configuration now lists them under ``[[allow]]``
+   * - gatesim
+     - fail, 12 of 24
+     - every test fails in the power-up variants with random seeds 1 and 2 (all-ones and seed 3 pass): the
+       engine's configuration check fires at 3.0 ns; the likely cause is the unreset retiming stages of the core
+       reset synchronizer (see the pending row)
+   * - slack
+     - fail, 10 of 36 items
+     - func setup -241.9 ps at SS (769 of 26,029 endpoints), output setup -81.0 ps, hold -46.9 ps at FF (464
+       endpoints), -34.3 at TT, -18.9 at SS; shift setup -1,306.6 ps on ``scan_en``
+   * - electrical
+     - fail
+     - slew: 1,114 pins over 0.32 ns at SS (worst 0.538 ns), 80 at TT, 32 at FF
+   * - clocks
+     - fail
+     - port register skew 85.7 ps at SS against 55.6 ps (``gen_spine[2].u_spine.rsp_data[32]``, 2 of 3,335
+       port registers)
+   * - ir
+     - fail
+     - VDD 3.34% (23.4 mV, at the partitions' supply terminals), VSS 5.48% (38.3 mV at the clock tap above
+       ``u_lane0``, whose row rail had no via to the core grid's straps)
+   * - routing, drc, lvs
+     - fail
+     - 45 of 49 router rule items, 25 of 28 DRC rules (M4.S.2 4,772 markers, M4.S.1 2,950), 2,483 traced
+       shorts: the route stopped after the router's first pass
+   * - goals
+     - open
+     - 2.01 cycles per probe, the pending row of every level
+   * - record
+     - error, then written
+     - the first run was made without ``--record``; the second wrote the top's row
+
+The project's own checks on the same data (``make scan-sim``, ``make xprop-sim``, ``make reports`` on signoff's
+netlists and parasitics of final b705d881):
+
+* ``scan-sim achillea_hpu``: PASS, 16 chains, all 37,223 scan flops of the routed top and partition netlists.
+* ``xprop-sim``: PASS, 3,725 cycles, no unknown control output.
+* flat timing: func setup -241.9 ps at SS (TNS -67.4 ns), hold -46.9 ps at FF; shift setup -1,338.0 ps; the
+  same worst paths as sign-off, with 217,595 cells linked and every loaded net annotated.
+* floorplan: channels 8.208 um (limit 12), SLVT 0% at every level, starting utilization 45.8% and 49.6%.
+* IR drop summed across levels: VDD 88.67 mV (12.7%) and VSS 99.33 mV (14.2%) at ``u_insert`` against 3%,
+  with the script's vectorless power of 299.3 mW for the top, above signoff's 181.1 mW; 72.0 and 82.5 mV of it
+  at the engine's terminals in the top's grid.
+* clock slew: at most 214.2 ps at SS on the top's 17,648 clock pins (``wire11025/A``), 82.0 ps in the engine and
+  54.6 ps in the lane; the SDC sets no clock path limit, so these are reports.
+* port registers: the top's 3,860 port registers of ``clk`` are clocked between 534.2 and 833.7 ps at SS (mean
+  737.3 ps).
+* pass-through: 577 bits through exactly 2 stages. B0 rank ports at 555 ps (report only, on this A0 layout):
+  input setup slack -8.2, -28.9, -51.4 and -35.1 ps on ranks 0 to 3, outputs +208.6 ps or more.
 
 .. image:: achillea_hpu_layout.png
    :width: 60%
 
+Second build of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three causes found on final b705d881 and its stages were changed in the flow, and the top was built again from its
+power grid on (pdn 5b48f15b, place aab6832f, cts d14bf007, grt 9cff0306):
+
+* **Core grid beside the partitions.** The core grid's M3 and M5 straps stopped at the 1.08 um keep-out, which is
+  the centre line of the VSS rail of the first row above and below each partition. That rail got no via and was
+  fed from the channels, about 100 um away, and sign-off read its worst VSS drop there (38.3 mV). The straps now
+  stop 0.54 um from the partitions' north and south edges, and every such rail has its vias (read in the pdn
+  database). East and west the whole keep-out stays: with half of it, a strap ran along the west edge of
+  ``u_lane3`` inside its outline, and detailed placement's checks failed.
+* **M6 capacity over the partitions.** The global router halves a layer's capacity wherever the layer below it is
+  obstructed, if the layer's default via is wider than 0.8 of its track pitch. M6's default via is 54 nm wide, so
+  at the platform's 64 nm pitch M6 counts as such a layer, and over each partition, whose abstract blocks M5, it
+  kept about a third of its tracks. Three global routes of the tree stage's database without congestion passes
+  compared: M6 resources over the die of 2.01 million as built, 3.35 million with M5 left out of the partitions'
+  abstracts (a test only), and 3.15 million with M6 tracks at 68 nm, with overflow of 83,377, 23,898 and 32,852
+  units. The global-route stage now lays M6 tracks at 68 nm, which keeps 36 nm between M6 wires.
+* **scan_en.** The global-route stage first replaces the repeater chain on ``scan_en`` by a buffer tree
+  (``flow/scripts/scan_enable_tree.tcl``: 487 buffers, leaf clusters of at most 32 loads, trunk wires turned
+  through the channels, a repeater at least every 100 um).
+
+Placement and the clock tree came out as before (place +8.5 ps, cts -1.5 / +9.6 ps). At global route (grt
+9cff0306, global-route parasitics):
+
+.. list-table:: Global route stage, grt 9cff0306 against grt 81464777
+   :header-rows: 1
+
+   * - Figure
+     - grt 81464777
+     - grt 9cff0306
+   * - func setup at SS (TNS)
+     - -178.3 ps (-26.7 ns)
+     - -155.4 ps (-23.0 ns)
+   * - func hold at FF
+     - -21.8 ps
+     - -19.0 ps (TNS -1.6 ns)
+   * - shift setup at SS
+     - -963.2 ps
+     - +3,597.8 ps
+   * - shift hold at FF
+     - -9.4 ps
+     - -12.8 ps
+   * - cells over capacity (overflow units)
+     - 10,074 (19,330)
+     - 10,747 (19,229)
+   * - top cells (buffers)
+     - 74,131 (30,751)
+     - 74,349 (30,969)
+
+The M6 change moved congestion but did not remove it: over the partition row the horizontally congested cells fell
+from 7,386 to 4,477, while those in the north and south strips rose from 1,634 and 980 to 3,039 and 2,484, and
+746 cells over the row are now vertically congested. The total overflow is unchanged. The top's east-west demand,
+from the front end at the west edge to every partition, exceeds what the strips and M6 over the row carry, and
+clearing it needs a floorplan change (the front end nearer the middle of the row, or taller strips), not a
+router setting. A global route with 30 congestion passes on grt ee2cc652 (M6 change alone) was stopped after 21
+passes and 40 minutes without a result.
+
 Not run
 -------
 
-The top's full sign-off run (DRC, LVS, IR drop, power and the rest), and so flat timing, the cross-level reports
-and the top's scan simulation on routed data, wait for a clean top route.
+A clean detailed route of the top, and with it a top that passes routing, DRC and LVS.

@@ -37,6 +37,12 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.sv"]
 
+# Ports that the top leaves unread
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words, and the interface gives reg_addr as a byte address whose bits [1:0] are ignored (interface, register port)"
+
 # Modes
 [[mode]]
 name = "func"

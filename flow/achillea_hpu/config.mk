@@ -58,10 +58,11 @@ pins_SCRIPT = top_pins.tcl
 # M3 and M5 straps repeat the partitions' pitch in the top's own rows. M6 and M7 straps cover the die.
 export TAP_DISTANCE      = 25
 pdn_SCRIPT        = top_pdn.tcl
-pdn_OWN_SETTINGS  = UPPER_STRAP_PITCH UPPER_STRAP_WIDTH
+pdn_OWN_SETTINGS  = UPPER_STRAP_PITCH UPPER_STRAP_WIDTH PDN_MACRO_HALO
 export PDN_STRAP_PITCH   = 5.4
 export UPPER_STRAP_PITCH = 10.8
 export UPPER_STRAP_WIDTH = 0.544
+export PDN_MACRO_HALO    = 0.54
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -99,7 +100,9 @@ cts_SCRIPT = top_cts.tcl
 
 # Global routing
 grt_SCRIPT = top_global_route.tcl
-grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
+grt_OWN_FILES = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT CONGESTION_ITERATIONS M6_TRACK_PITCH
+export M6_TRACK_PITCH           = 0.068
 export UPPER_ROUTING_LAYERS     = M6 M7
 export ROUTING_ADJUSTMENT       = 0.15
 export UPPER_ROUTING_ADJUSTMENT = 0.05
@@ -107,8 +110,9 @@ export CONGESTION_ITERATIONS    = 3
 
 # Detailed routing
 # The router's first pass takes about 25 minutes at 12 threads and leaves some 180,000 markers, and each repair
-# pass after it about 50, so the top stops after the first pass until the global route's overflow is solved.
+# pass after it about 50, so the top stops after the first repair pass until the global route's overflow is
+# solved.
 route_SCRIPT = top_route.tcl
 route_OWN_SETTINGS = ROUTE_END_ITERATION
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
-export ROUTE_END_ITERATION = 0
+export ROUTE_END_ITERATION = 1

@@ -34,8 +34,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # Partition grid
 # Each partition brings its supply on M5 straps over its whole height. The top's M6 straps cross them, so a via
 # between the two is all that they need.
+# The core grid's straps stop at this halo around each partition (left, bottom, right, top). North and south it is
+# half the placement keep-out: with the whole keep-out, the straps began on the centre line of the rail of the
+# first row beside each partition, which then got no via to them and was fed only from the channels, about 100 um
+# away. In the final b705d881 sign-off put 38.3 mV of VSS drop (5.5%) on the clock tap above probe_lane u_lane0,
+# which stands in that row. East and west the whole keep-out stays: with half of it, a strap of the core grid's
+# pitch ran along the west edge of u_lane3 inside its outline, and detailed placement's checks failed there.
+set keepout $::env(MACRO_KEEPOUT)
+set halo $::env(PDN_MACRO_HALO)
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {probe_lane insert_engine} \
-    -halo [lrepeat 4 $::env(MACRO_KEEPOUT)]
+    -halo [list $keepout $halo $keepout $halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 pdngen

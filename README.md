@@ -12,8 +12,8 @@ ASAP7 for 900 MHz: a top level `achillea_hpu` with the five partitions and 30 SR
 The design is not signed off as a whole. Both partitions, `probe_lane` and `insert_engine`, are routed, streamed
 to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level has its clock tree, global
 route, a first detailed-route pass and a GDS with the partitions merged, but the route leaves router markers and
-misses timing, and the top has no full sign-off run (see below). The RTL is frozen
-at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
+misses timing. The top's full `signoff run` fails (SIGNOFF FAIL; every miss is a row in `signoff/pending`). The
+RTL is frozen at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
 
 ## Targets and results
 
@@ -32,7 +32,8 @@ at commit 21fb638. Figures below come from the commits named in each row, and ea
 | SLVT share | at most 35% of cells | 0% at every level | placement and route reports |
 | Top clock tree, func setup at SS / hold at FF, placement parasitics | met | -1.5 ps / +9.6 ps (shift +19.9 / +8.6 ps); top registers' branches within 18 ps; 8,070 hold buffers | cts aabeee26, commit 15b4ebc; `runs/backend.rst` |
 | Top global route | no overflow | 10,074 cells over capacity; func -178.3 ps / -21.8 ps, shift -963.2 ps / -9.4 ps | grt 81464777, commit 401e3e7 |
-| Top detailed route, GDS and sign-off | routed clean, SIGNOFF PASS | router's first pass only: 64,784 markers; func setup -241.9 ps, hold -46.9 ps at FF; shift setup -1,308.3 ps; GDS streamed (final b705d881); signoff's slack check alone: func setup -241.9 ps (769 endpoints), hold -46.9 ps at FF, shift setup -1,306.6 ps | route 3b91f2ff and final b705d881, commit 938c540; `runs/backend.rst` |
+| Top detailed route and GDS | routed clean | router's first pass only: 64,784 markers; func setup -241.9 ps, hold -46.9 ps at FF; shift setup -1,308.3 ps; GDS streamed | route 3b91f2ff and final b705d881, commit 938c540; `runs/backend.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass: func setup -241.9 ps (769 endpoints), hold -46.9 ps at FF, shift setup -1,306.6 ps; 1,114 slew misses; port skew 85.7 ps; IR drop 3.34% VDD, 5.48% VSS; 25 DRC rules and 2,483 LVS shorts from the unfinished route; gate-level runs fail in 2 of 4 power-up variants; power 181.1 mW | `signoff run` in full on final b705d881 (commit 938c540), `runs/backend.rst` |
 
 ## What is closed and what is open
 
@@ -58,8 +59,9 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - The top level's routing and sign-off. The detailed route stops after the router's first pass, which leaves
-  64,784 markers over the global route's overflow, and only signoff's slack check has run on the top (it fails, `runs/backend.rst`). The full `signoff
-  run` has not been made, so the top has no pending rows yet.
+  64,784 markers over the global route's overflow. The top's full `signoff run` fails in gatesim, slack,
+  electrical, clocks, ir, routing, drc and lvs, each a row in `signoff/pending` with its figure and cause
+  (`runs/backend.rst`).
 - The top's shift mode: repair strings the `scan_en` fan-out into a chain of some sixty repeaters, 5.7 ns long
   against the 5 ns that scan shift gives it (-963.2 ps at global route). It needs a buffer tree of its own.
 - The top's global route: over a partition the router counts about a third of M6's tracks, and 10,074 cells stay
@@ -73,8 +75,10 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   top route's congestion (D8), and every row whose evidence is the top's routing or the workload goal.
 - Mutant survivors at every level are listed with their reasons in `doc/plan.rst` (Mutants and coverage). The
   engine's block-reset survivor cannot be reached from the top's ports.
-- Flat timing, the cross-level reports and the top's scan simulation have run only on netlists and parasitics
-  written from placed databases; their routed figures wait for the top's sign-off outputs.
+- The project's own checks have run on the routed netlists and signoff's parasitics of every level: the top's
+  scan simulation and the four-state simulation pass; flat timing repeats sign-off's misses; the IR drop summed
+  across the levels reads 88.7 mV on VDD and 99.3 mV on VSS at the engine against 3%; the B0 rank ports read
+  -8.2 to -51.4 ps at 555 ps (a report on the A0 layout).
 - The sign-off bench is built without `--assert`, and the four-state check runs on Yosys output, because Icarus
   rejects the named struct patterns in `hpu_rank_arbiter`.
 - Not made yet: the B0 revision.
