@@ -347,7 +347,9 @@ open otherwise, with the reason.
      - minor
      - Recounted. The top global route shows the real use.
      - Top global route with its congestion map.
-     - open: no top route yet
+     - open: the top's global route (grt 9cff0306, M6 tracks at 68 nm) leaves 10,747 cells over capacity, 4,477 of
+       them over the partition row and the rest in the north and south strips; the east-west demand exceeds the
+       room, and the detailed route leaves 41,997 markers (``runs/backend.rst``)
    * - D9
      - Beat 3 of each bucket goes from the lane's pins straight into staging macro 3, against the rule that a partition input is captured in a register within two cells.
      - minor

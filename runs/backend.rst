@@ -212,8 +212,10 @@ the engine (``u_handoff_merge.pending_q`` to ``out_data``), where the route deto
 worst shift path is ``scan_en``: repair has strung its fan-out to every scan flop into a chain of some sixty
 BUFx24 repeaters, 5.7 ns long against the 5 ns that scan shift gives it.
 
-.. image:: achillea_hpu_congestion.png
+.. figure:: achillea_hpu_congestion.png
    :width: 60%
+
+   Global-route congestion of the second build (grt 9cff0306).
 
 Detailed route
 ~~~~~~~~~~~~~~
@@ -318,8 +320,10 @@ netlists and parasitics of final b705d881):
 * pass-through: 577 bits through exactly 2 stages. B0 rank ports at 555 ps (report only, on this A0 layout):
   input setup slack -8.2, -28.9, -51.4 and -35.1 ps on ranks 0 to 3, outputs +208.6 ps or more.
 
-.. image:: achillea_hpu_layout.png
+.. figure:: achillea_hpu_layout.png
    :width: 60%
+
+   Layout of the second build's final stage (final 2f9754e3).
 
 Second build of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,6 +383,92 @@ from the front end at the west edge to every partition, exceeds what the strips 
 clearing it needs a floorplan change (the front end nearer the middle of the row, or taller strips), not a
 router setting. A global route with 30 congestion passes on grt ee2cc652 (M6 change alone) was stopped after 21
 passes and 40 minutes without a result.
+
+The route stage now runs the router's first pass and one repair pass (route 9c35f13c, 12 threads, about 55
+minutes beside other runs). The first pass ended with 106,305 violations, against 182,139 in the previous build,
+and the repair pass with 69,535.
+
+.. list-table:: Route stage, route 9c35f13c against route 3b91f2ff (extracted parasitics, every net has wires)
+   :header-rows: 1
+
+   * - Figure
+     - route 3b91f2ff
+     - route 9c35f13c
+   * - func setup at SS (TNS)
+     - -241.9 ps (-51.2 ns)
+     - -226.8 ps (-38.1 ns)
+   * - func hold at FF (TNS)
+     - -46.9 ps (-8.2 ns)
+     - -30.2 ps (-0.71 ns)
+   * - shift setup at SS
+     - -1,308.3 ps
+     - +3,642.8 ps
+   * - shift hold at FF (TNS)
+     - -25.1 ps (-0.15 ns)
+     - -15.5 ps (-0.96 ns)
+   * - router markers in the report
+     - 64,784 (first pass)
+     - 41,997 (one repair pass)
+
+Full sign-off of final 2f9754e3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/achillea_hpu.toml -j 10 --record`` ran in full on final 2f9754e3 (flow of commit 22ea58a)
+and wrote its figures to ``runs/signoff.csv``. Against final b705d881:
+
+.. list-table:: Top sign-off, final 2f9754e3 against final b705d881
+   :header-rows: 1
+
+   * - Check
+     - final b705d881
+     - final 2f9754e3
+   * - slack, func setup at SS
+     - -241.9 ps, 769 endpoints
+     - -226.8 ps, 333 endpoints (37.9 ns in all)
+   * - slack, hold at FF / TT / SS
+     - -46.9 / -34.3 / -18.9 ps, 464 endpoints at FF
+     - -30.2 / -21.0 / -16.7 ps, 206 endpoints at FF
+   * - slack, shift setup at SS
+     - -1,306.6 ps
+     - passes
+   * - slack, output setup
+     - -81.0 ps
+     - -79.8 ps (``u_lane0/scan_out[0]``)
+   * - electrical, slew over 0.32 ns at SS / TT / FF
+     - 1,114 / 80 / 32 pins
+     - 880 / 48 / 4 pins
+   * - clocks, port register skew at SS
+     - 85.7 ps against 55.6 ps
+     - passes
+   * - ir, VDD / VSS
+     - 3.34% / 5.48%
+     - 3.34% / 3.83%, both at the engine's supply terminal
+   * - routing, router rule items failing
+     - 45 of 49
+     - 40 of 44
+   * - lvs, traced shorts
+     - 2,483
+     - 1,619
+   * - drc
+     - 25 of 28 rules fail, 14,630 markers
+     - 19 of 22 rules fail, 8,566 markers; V6.S.1-2-3 rose from 370 to 1,187 while every other rule fell (the
+       68 nm M6 tracks may cause it; not analysed)
+   * - gatesim
+     - 12 of 24
+     - 12 of 24: a partition's check at 3.0 ns in two power-up variants (seeds 1 and 3)
+
+The other checks pass, power included. The run's verdict was SIGNOFF FAIL, because two pending rows that had
+stood for final b705d881 (shift setup and port skew) had nothing left under them; the rows were rewritten for
+final 2f9754e3, and ``signoff run signoff/achillea_hpu.toml --only slack,clocks --out
+build/signoff/achillea_hpu-rows`` then gave slack OPEN (28 of 36 items pass, every miss under its row). Clocks had
+passed in the full run (16 of 16 items but the stale row), and its row is removed.
+
+The project's own checks on final 2f9754e3: the top's scan simulation passes (16 chains, 37,223 flops); flat
+timing reads func setup -226.8 ps at SS and hold -30.2 ps at FF, and shift setup +3,626.9 ps; clock slew at
+most 129.7 ps; the top's own IR drop fell from 66.9 to 24.3 mV on VSS, while the sum at ``u_insert`` stays at
+88.7 mV on VDD and 99.3 mV on VSS, since the engine's terminals read the same 72.0 and 82.5 mV as before; the
+top's port registers are clocked between 509.8 and 761.9 ps; the B0 rank inputs read +12.1, +2.0, +7.0 and
+-1.6 ps at 555 ps (a report on the A0 layout).
 
 Not run
 -------

@@ -230,3 +230,37 @@ every full sign-off run are written to ``signoff.csv`` by ``signoff run --record
      - 64,784 router markers
      - 11,300
      - ``backend.rst``
+   * - achillea_hpu
+     - grt 9cff0306 (pdn 5b48f15b, place aab6832f, cts d14bf007)
+     - 22ea58a
+     - global route (global-route parasitics), second build: core grid beside the partitions, M6 tracks at 68 nm,
+       scan_en tree
+     - -155.4
+     - -22,980
+     - -19.0 ps at FF
+     - 10,747 cells
+     - not run
+     - 11,320
+     - ``backend.rst``
+   * - achillea_hpu
+     - route 9c35f13c
+     - 22ea58a
+     - detailed route, first pass and one repair pass
+     - -226.8
+     - -38,092
+     - -30.2 ps at FF
+     - 10,747 cells at global route
+     - 41,997 router markers
+     - 11,320
+     - ``backend.rst``
+   * - achillea_hpu
+     - final 2f9754e3
+     - 22ea58a
+     - GDS
+     - -226.8
+     - -38,092
+     - -30.2 ps at FF
+     - 10,747 cells at global route
+     - 41,997 router markers
+     - 11,320
+     - ``backend.rst``

@@ -7,13 +7,13 @@ four hardened `probe_lane` partitions read and compare the buckets on their own 
 `insert_engine` partition runs the displacement chains of PUTs that find both buckets full. The block is built in
 ASAP7 for 900 MHz: a top level `achillea_hpu` with the five partitions and 30 SRAMs.
 
-![Top level after its first detailed-route pass](runs/achillea_hpu_layout.png)
+![Top level after one detailed-route repair pass (final 2f9754e3)](runs/achillea_hpu_layout.png)
 
 The design is not signed off as a whole. Both partitions, `probe_lane` and `insert_engine`, are routed, streamed
 to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level has its clock tree, global
-route, a first detailed-route pass and a GDS with the partitions merged, but the route leaves router markers and
-misses timing. The top's full `signoff run` fails (SIGNOFF FAIL; every miss is a row in `signoff/pending`). The
-RTL is frozen at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
+route, a detailed route with one repair pass and a GDS with the partitions merged (final 2f9754e3, flow of commit
+22ea58a), but the route leaves router markers and misses timing. The top's full `signoff run` does not pass: every
+miss is a row in `signoff/pending` with its figure and cause. The RTL is frozen at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
 
 ## Targets and results
 
@@ -31,9 +31,9 @@ RTL is frozen at commit 21fb638. Figures below come from the commits named in ea
 | Lock table depth | 30 to 48 | 36 | `runs/lock_depth.rst` |
 | SLVT share | at most 35% of cells | 0% at every level | placement and route reports |
 | Top clock tree, func setup at SS / hold at FF, placement parasitics | met | -1.5 ps / +9.6 ps (shift +19.9 / +8.6 ps); top registers' branches within 18 ps; 8,070 hold buffers | cts aabeee26, commit 15b4ebc; `runs/backend.rst` |
-| Top global route | no overflow | 10,074 cells over capacity; func -178.3 ps / -21.8 ps, shift -963.2 ps / -9.4 ps | grt 81464777, commit 401e3e7 |
-| Top detailed route and GDS | routed clean | router's first pass only: 64,784 markers; func setup -241.9 ps, hold -46.9 ps at FF; shift setup -1,308.3 ps; GDS streamed | route 3b91f2ff and final b705d881, commit 938c540; `runs/backend.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass: func setup -241.9 ps (769 endpoints), hold -46.9 ps at FF, shift setup -1,306.6 ps; 1,114 slew misses; port skew 85.7 ps; IR drop 3.34% VDD, 5.48% VSS; 25 DRC rules and 2,483 LVS shorts from the unfinished route; gate-level runs fail in 2 of 4 power-up variants; power 181.1 mW | `signoff run` in full on final b705d881 (commit 938c540), `runs/backend.rst` |
+| Top global route | no overflow | 10,747 cells over capacity; func -155.4 ps / -19.0 ps, shift +3,597.8 ps / -12.8 ps (first build: 10,074 cells, -178.3 / -21.8, shift -963.2 ps) | grt 9cff0306, commit 22ea58a (first build grt 81464777) |
+| Top detailed route and GDS | routed clean | first pass and one repair pass: 41,997 markers; func setup -226.8 ps, hold -30.2 ps at FF; shift setup +3,642.8 ps; GDS streamed (first build, first pass only: 64,784 markers, -241.9 ps, -46.9 ps) | route 9c35f13c and final 2f9754e3, commit 22ea58a; `runs/backend.rst` |
+| Top sign-off | SIGNOFF PASS | not passed, 20 checks pass and every other miss pending: func setup -226.8 ps (333 endpoints), hold -30.2 ps at FF; 880 slew misses at SS; IR drop 3.34% VDD, 3.83% VSS; 8,566 DRC markers in 19 rules and 1,619 LVS shorts from the unfinished route; gate-level runs fail in 2 of 4 power-up variants; power 180.7 mW. Shift mode and port skew pass | `signoff run` in full on final 2f9754e3 (commit 22ea58a); first build final b705d881 in `runs/backend.rst` |
 
 ## What is closed and what is open
 
@@ -47,10 +47,13 @@ Closed on this commit:
 - The RTL of all three levels at full size, frozen at commit 21fb638 (`doc/plan.rst`, RTL freeze). Placed timing
   is met at every level in both modes.
 - Scan at every level: flops swapped to SDFH and stitched by location, one clock domain a chain, the partitions'
-  chains joined at the top. `make scan-sim` passes on the routed netlists of both partitions.
+  chains joined at the top. `make scan-sim` passes on the routed netlists of every level (the top's 16 chains hold
+  all 37,223 scan flops of final 2f9754e3).
 - The flow of every level through clock tree, global route, detailed route, GDS and hand-off views (GDS, LEF,
   Liberty for each corner, netlist, SPEF and the sign-off SDC, under `build/LEVEL/views`).
 - `probe_lane` and `insert_engine`: SIGNOFF PASS in full, in both modes.
+- A full `signoff run` at every level in both modes; the top's misses are rows in `signoff/pending`, each with
+  its figure and cause, and its figures are in `runs/signoff.csv`.
 - The project's own checks, each seen to fail on a planted fault (`make signoff` runs them).
 - Coverage of at least 90% of lines and branches at every level, run by CI.
 
@@ -58,27 +61,32 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
-- The top level's routing and sign-off. The detailed route stops after the router's first pass, which leaves
-  64,784 markers over the global route's overflow. The top's full `signoff run` fails in gatesim, slack,
-  electrical, clocks, ir, routing, drc and lvs, each a row in `signoff/pending` with its figure and cause
-  (`runs/backend.rst`).
-- The top's shift mode: repair strings the `scan_en` fan-out into a chain of some sixty repeaters, 5.7 ns long
-  against the 5 ns that scan shift gives it (-963.2 ps at global route). It needs a buffer tree of its own.
-- The top's global route: over a partition the router counts about a third of M6's tracks, and 10,074 cells stay
-  over capacity. The clock nets' non-default rules are lifted while it routes and restored for the detailed router,
-  and the detailed route stops after the router's first pass.
-- The top's own cells are far over the plan's 16,000 (46,228 in flow synthesis, 74,131 placed with 30,751 buffers
+- The top level's routing and sign-off. The detailed route stops after one repair pass, which leaves 41,997
+  markers over the global route's overflow. On final 2f9754e3 the top's full `signoff run` leaves gatesim, slack,
+  electrical, ir, routing, drc and lvs open, each a row in `signoff/pending` with its figure and cause
+  (`runs/backend.rst`). No timing repair follows the route: an ECO stage tried on the first build's route reran
+  the router over the whole die and was not kept.
+- The top's global route: 10,747 cells stay over capacity. The top's east-west demand, from the front end at the
+  west edge to every partition, exceeds what the strips and M6 over the partition row carry; clearing it needs a
+  floorplan change. The M6 tracks are laid at 68 nm, because at 64 nm the global router halved M6 over the
+  partitions; V6 spacing markers rose from 370 to 1,187 with that change, not yet analysed.
+- Gate-level runs of the top fail at 3.0 ns in two of the four power-up variants: a partition's check fires,
+  likely because the top's reset retiming stages have no reset (from reading the RTL, not a trace). The fix is a
+  change to the checks' arming, which rebuilds every level.
+- IR drop at the top reads 3.3 to 3.8% at the partitions' supply terminals against 1%; how the solver draws a
+  partition's current through its M5 straps has not been analysed.
+- The top's own cells are far over the plan's 16,000 (46,228 in flow synthesis, 74,349 at global route with 30,969 buffers
   and 11,542 taps), set by the rank arbiters' port registers and queues, the lock table and the pass-through.
 - Synthesis merges the four rank arbiters' `rd_ready` registers into one flop, so those ports are not registered at
-  their pins; on the placed A0 database the worst B0 rank port reads -4.5 ps (`make reports`, placed stand-ins).
+  their pins; on final 2f9754e3 the worst B0 rank input reads -1.6 ps (`make reports`).
 - Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), the
   top route's congestion (D8), and every row whose evidence is the top's routing or the workload goal.
 - Mutant survivors at every level are listed with their reasons in `doc/plan.rst` (Mutants and coverage). The
   engine's block-reset survivor cannot be reached from the top's ports.
 - The project's own checks have run on the routed netlists and signoff's parasitics of every level: the top's
   scan simulation and the four-state simulation pass; flat timing repeats sign-off's misses; the IR drop summed
-  across the levels reads 88.7 mV on VDD and 99.3 mV on VSS at the engine against 3%; the B0 rank ports read
-  -8.2 to -51.4 ps at 555 ps (a report on the A0 layout).
+  across the levels reads 88.7 mV on VDD and 99.3 mV on VSS at the engine against 3%; the B0 rank inputs read
+  +12.1, +2.0, +7.0 and -1.6 ps at 555 ps (a report on the A0 layout of final 2f9754e3).
 - The sign-off bench is built without `--assert`, and the four-state check runs on Yosys output, because Icarus
   rejects the named struct patterns in `hpu_rank_arbiter`.
 - Not made yet: the B0 revision.
