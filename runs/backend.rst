@@ -460,8 +460,8 @@ and wrote its figures to ``runs/signoff.csv``. Against final b705d881:
 The other checks pass, power included. The run's verdict was SIGNOFF FAIL, because two pending rows that had
 stood for final b705d881 (shift setup and port skew) had nothing left under them; the rows were rewritten for
 final 2f9754e3, and ``signoff run signoff/achillea_hpu.toml --only slack,clocks --out
-build/signoff/achillea_hpu-rows`` then gave slack OPEN (28 of 36 items pass, every miss under its row). Clocks had
-passed in the full run (16 of 16 items but the stale row), and its row is removed.
+build/signoff/achillea_hpu-rows`` then gave slack OPEN (28 of 36 items pass, every miss under its row) and clocks
+PASS (16 of 16 items); the clocks row is removed.
 
 The project's own checks on final 2f9754e3: the top's scan simulation passes (16 chains, 37,223 flops); flat
 timing reads func setup -226.8 ps at SS and hold -30.2 ps at FF, and shift setup +3,626.9 ps; clock slew at
