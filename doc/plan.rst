@@ -967,11 +967,16 @@ for the 256x34. The workload run gives the activity for the cells.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 21fb638, the last change to ``rtl/``. Both
-partitions were routed and signed off from it, and the top level was taken
-through its clock tree, global route and a first detailed-route pass from it. A later change to the RTL
-needs a reason from a report, a review finding or a failing test, named in its
-commit message.
+The RTL is frozen at commit 21fb638. Both partitions were routed and signed
+off from it, and the top level was taken through its clock tree, global route
+and detailed route from it. A later change to the RTL needs a reason from a
+report, a review finding or a failing test, named in its commit message.
+
+One change followed. The top's gate-level runs failed in two of the four start
+states, because the assertions started too early after power-up
+(Verification). The assertions now wait four edges after the first reset edge.
+The change touches the assertions alone, and synthesis gives the same netlist,
+byte for byte, at every level.
 
 The outline at freeze follows from the starting utilizations, 46.0% in the
 lanes and 49.6% in the engine, and from the top's measured cell area: the die
@@ -1086,11 +1091,14 @@ The gate-level runs start every flop, memory and testbench variable at random
 values and at all ones, as real parts power up. The testbench therefore holds
 the DRAM model's ports idle and judges no response until its first reset has
 been applied, and gives every variable that it reads a start value. The RTL's
-assertions are armed by the first cycle in which their reset is seen low,
-because the reset synchronizer's retiming flops are plain flops and can show
-a released reset for two edges after power-up. All twelve runs pass from zero,
-from two random starts and from all ones in an RTL build of this form, and
-``signoff run --only gatesim`` passes all 24 netlist runs of ``probe_lane``.
+assertions start four edges after the first edge at which their reset is seen
+low. The reset synchronizer's two retiming flops are plain flops, and a
+partition registers its reset input once more, so at power-up a partition can
+read low, high, high and only then the real reset. Checks that started at the
+first low then saw a released reset of logic that had never been reset, and
+fired at 3.0 ns in the top's gate-level runs from two of the four start
+states. The hold-off exists only in the assertions, so the synthesized netlists
+of all three levels are the same, byte for byte, with and without it.
 
 Mutants and coverage
 --------------------

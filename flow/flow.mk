@@ -163,13 +163,25 @@ views_FILES        = $(FLOW_SCRIPTS)/write_views.tcl
 PREVIOUS_views     = final
 
 KEY_synth := $(call stage_key,$(TOOL_VERSIONS) $(call setting_values,$(synth_SETTINGS)),$(synth_FILES))
-$(foreach stage,floorplan macros pins taps pdn scan place cts grt route final views,\
-  $(eval KEY_$(stage) := $(call stage_key,$(KEY_$(PREVIOUS_$(stage))) $(call setting_values,$($(stage)_SETTINGS)),$($(stage)_FILES))))
-
 stage_dir = $(BUILD_DIR)/$(1)-$(KEY_$(1))
 SYNTH_NETLIST = $(call stage_dir,synth)/synth.v
 export SYNTH_NETLIST
 export SCAN_EXCLUDE = $(call stage_dir,synth)/scan_exclude.txt
+
+# The layout stages chain from the content of synthesis's output, not from the RTL, so that an RTL edit that leaves
+# the netlist as it was (a simulation check, a comment) redoes synthesis alone. The hash leaves out Yosys's
+# attributes, which name source lines and which OpenROAD does not read. make builds this fragment, and with it the
+# netlist, before it reads the keys below.
+NETLIST_KEY_MK = $(call stage_dir,synth)/netlist_key.mk
+$(NETLIST_KEY_MK): | $(SYNTH_NETLIST)
+	{ sed -e 's/(\*[^*]*\*)//g' $(SYNTH_NETLIST); cat $(SCAN_EXCLUDE); } | sha1sum | cut -c1-16 \
+	    | sed 's/^/KEY_netlist := /' > $@.tmp
+	mv $@.tmp $@
+include $(NETLIST_KEY_MK)
+
+chain_key = $(if $(filter synth,$(PREVIOUS_$(1))),$(TOOL_VERSIONS) netlist $(KEY_netlist),$(KEY_$(PREVIOUS_$(1))))
+$(foreach stage,floorplan macros pins taps pdn scan place cts grt route final views,\
+  $(eval KEY_$(stage) := $(call stage_key,$(call chain_key,$(stage)) $(call setting_values,$($(stage)_SETTINGS)),$($(stage)_FILES))))
 
 .PHONY: $(FLOW_STAGES)
 
@@ -314,6 +326,11 @@ views: final $(VIEWS_LEF)
 	ln -sfn views-$(KEY_views) $(BUILD_DIR)/views
 	mkdir -p $(PROJECT_DIR)/build/$(LEVEL)
 	ln -sfn ../flow/$(LEVEL)/views-$(KEY_views) $(PROJECT_DIR)/build/$(LEVEL)/views
+
+# Print each stage's key, for example to name a run
+.PHONY: keys
+keys:
+	@$(foreach stage,$(FLOW_STAGES),echo "$(stage) $(KEY_$(stage))";)
 
 .PHONY: open
 # Open a stage's database with the flow's settings, for example STAGE=place SCRIPT=my.tcl

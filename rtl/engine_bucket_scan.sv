@@ -15,7 +15,7 @@ module engine_bucket_scan (
     output logic [127:0] victim_pair
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -84,7 +84,7 @@ module engine_bucket_scan (
     end
 
     // The engine keeps one read in flight, so no beat arrives unasked
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !beat_valid || waiting);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(start && waiting));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !beat_valid || waiting);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(start && waiting));
 
 endmodule

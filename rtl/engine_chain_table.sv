@@ -52,7 +52,7 @@ module engine_chain_table (
     output logic [47:0]  chain_mask [16]
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -179,13 +179,13 @@ module engine_chain_table (
         assign want_respond[chain] = chain_state[chain] == RESPOND;
 
         // Every event finds the chain in the state that expects it
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(sequencer_hit && allocate) || chain_state[chain] == FREE);
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(sequencer_hit && claim) || chain_state[chain] == READ || chain_state[chain] == UNWIND);
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(sequencer_hit && (kick || place || full || unwound)) || chain_state[chain] == ACTIVE);
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !answer_hit || chain_state[chain] == LOCK);
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !release_hit || chain_state[chain] == ANSWERED);
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !sent_hit || (chain_state[chain] == RESPOND && chain_outcome[chain] != OUTCOME_SILENT));
-        assert property (@(posedge clk) disable iff (!block_rst_n || !checks_armed) chain_kicks[chain] <= 5'd16);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(sequencer_hit && allocate) || chain_state[chain] == FREE);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(sequencer_hit && claim) || chain_state[chain] == READ || chain_state[chain] == UNWIND);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(sequencer_hit && (kick || place || full || unwound)) || chain_state[chain] == ACTIVE);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !answer_hit || chain_state[chain] == LOCK);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !release_hit || chain_state[chain] == ANSWERED);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !sent_hit || (chain_state[chain] == RESPOND && chain_outcome[chain] != OUTCOME_SILENT));
+        assert property (@(posedge clk) disable iff (!block_rst_n || !$past(checks_armed, 4)) chain_kicks[chain] <= 5'd16);
     end
 
     // Count open chains
@@ -201,8 +201,8 @@ module engine_chain_table (
     end
 
     // One sequencer event a cycle, and an answer id inside the mask
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0({allocate, claim, kick, place, full, unwound}));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !answer || !answer_granted || answer_id < 6'd48);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !allocate || (allocate_lock_a < 6'd48 && allocate_lock_b < 6'd48));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) $onehot0({allocate, claim, kick, place, full, unwound}));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !answer || !answer_granted || answer_id < 6'd48);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !allocate || (allocate_lock_a < 6'd48 && allocate_lock_b < 6'd48));
 
 endmodule

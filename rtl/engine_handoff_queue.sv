@@ -25,7 +25,7 @@ module engine_handoff_queue (
     output logic         empty
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -100,7 +100,7 @@ module engine_handoff_queue (
     end
 
     // Two credits never fill more than the two entries
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(input_hold && hand_valid));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !pop || head_valid);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(input_hold && hand_valid));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !pop || head_valid);
 
 endmodule

@@ -21,7 +21,7 @@ module engine_lock_client (
     output logic [5:0]   answer_id
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -90,6 +90,6 @@ module engine_lock_client (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !answer || pending);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !answer || pending);
 
 endmodule

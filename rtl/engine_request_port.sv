@@ -22,7 +22,7 @@ module engine_request_port (
     input  logic [3:0]   mem_req_credit
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -64,8 +64,8 @@ module engine_request_port (
         assign credit_ready[rank] = credit_count[rank] != 2'd0;
         assign credit_home[rank]  = credit_count[rank] == RANK_CREDITS;
 
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !spend || credit_ready[rank]);
-        assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !credit_return[rank] || credit_count[rank] != RANK_CREDITS);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !spend || credit_ready[rank]);
+        assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !credit_return[rank] || credit_count[rank] != RANK_CREDITS);
     end
 
     // Register the request

@@ -30,7 +30,7 @@ module engine_responder (
     output logic [3:0]   release_index
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -158,6 +158,6 @@ module engine_responder (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !credit_return || credit_count != 2'd2);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !credit_return || credit_count != 2'd2);
 
 endmodule

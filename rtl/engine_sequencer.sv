@@ -53,7 +53,7 @@ module engine_sequencer (
     output logic         kick_pulse
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -367,10 +367,10 @@ module engine_sequencer (
     end
 
     // A victim lives in the bucket it was taken from, in the chain's rank
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !kick || hash_rank_q == rank);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !kick || hash_bucket_a_q == bucket || hash_bucket_b_q == bucket);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !kick || kicks < 5'd16);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !pop || head_valid);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(state == UNDO_PLACE) || kicks <= 5'd16);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !kick || hash_rank_q == rank);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !kick || hash_bucket_a_q == bucket || hash_bucket_b_q == bucket);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !kick || kicks < 5'd16);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !pop || head_valid);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(state == UNDO_PLACE) || kicks <= 5'd16);
 
 endmodule

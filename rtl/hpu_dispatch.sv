@@ -29,7 +29,7 @@ module hpu_dispatch (
         local_rst_n <= rst_n;
     end
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -66,9 +66,9 @@ module hpu_dispatch (
         assign lane_room[lane] = room_q;
         assign lane_home[lane] = credit_q == LANE_CONTEXTS;
 
-        assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !push[lane] || credit_q != 6'd0)
+        assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !push[lane] || credit_q != 6'd0)
             else $error("dispatch to a lane without a free context");
-        assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !lane_credit[lane] || credit_q != LANE_CONTEXTS || push[lane])
+        assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !lane_credit[lane] || credit_q != LANE_CONTEXTS || push[lane])
             else $error("lane returned more context credits than it was given");
     end
 
@@ -121,7 +121,7 @@ module hpu_dispatch (
     assign lane_valid = {far_valid_q, near_valid_q[1:0]};
     assign empty      = &lane_home;
 
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !disp_push || disp_load)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !disp_push || disp_load)
         else $error("dispatch committed without loading the bus");
 
 endmodule

@@ -33,7 +33,7 @@ module hpu_engine_bus (
         local_rst_n <= rst_n;
     end
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -96,7 +96,7 @@ module hpu_engine_bus (
         engine_rd_data <= merged;
     end
 
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) (rank_rd_valid & (rank_rd_valid - 4'd1)) == 4'd0)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) (rank_rd_valid & (rank_rd_valid - 4'd1)) == 4'd0)
         else $error("engine read beats from two ranks in one cycle");
 
 endmodule

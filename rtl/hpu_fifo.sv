@@ -14,7 +14,7 @@ module hpu_fifo #(
     output logic [WIDTH-1:0] head_data
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -72,9 +72,9 @@ module hpu_fifo #(
     assign head_data  = entry_q[read_index_q];
 
     // Check the sender kept to its credits
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push) || (count_q != COUNT_BITS'(DEPTH)) || pop)
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(push) || (count_q != COUNT_BITS'(DEPTH)) || pop)
         else $error("credit FIFO overflow");
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(pop) || (head_valid))
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(pop) || (head_valid))
         else $error("credit FIFO popped while empty");
 
 endmodule

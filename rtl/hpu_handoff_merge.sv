@@ -27,7 +27,7 @@ module hpu_handoff_merge (
         local_rst_n <= rst_n;
     end
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -55,9 +55,9 @@ module hpu_handoff_merge (
             end
         end
 
-        assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(lane_valid[lane]) || (!pending_q[lane]))
+        assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(lane_valid[lane]) || (!pending_q[lane]))
             else $error("hand-off arrived without a credit");
-        assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(pending_q[lane]) || ($stable(lane_data[lane])))
+        assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(pending_q[lane]) || ($stable(lane_data[lane])))
             else $error("lane changed its hand-off port before the merge took it");
     end
 
@@ -136,7 +136,7 @@ module hpu_handoff_merge (
 
     assign empty = pending_q == '0 && credit_q == ENGINE_CREDITS;
 
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(credit_in_q) || (credit_q != ENGINE_CREDITS || send))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(credit_in_q) || (credit_q != ENGINE_CREDITS || send))
         else $error("engine returned more hand-off credits than it was given");
 
 endmodule

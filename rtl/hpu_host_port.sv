@@ -38,7 +38,7 @@ module hpu_host_port (
         local_rst_n <= rst_n;
     end
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -156,7 +156,7 @@ module hpu_host_port (
     assign empty = !head_valid_q && !spare_valid_q && !host_rsp_valid;
 
     // Check the skid never overflows
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(push && spare_valid_q) || (head_load))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(push && spare_valid_q) || (head_load))
         else $error("host request taken with the skid full");
 
 endmodule

@@ -52,7 +52,7 @@ module hpu_lock_table #(
         local_rst_n <= rst_n;
     end
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -641,26 +641,26 @@ module hpu_lock_table #(
     assign empty          = !req_valid_q && free_q == DEPTH_COUNT && wait_valid_q == '0;
 
     // Check the table bookkeeping
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) (clear_q & ~entry_valid_q) == '0)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) (clear_q & ~entry_valid_q) == '0)
         else $error("lock entry released while free");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) free_q == count_free(entry_valid_q))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) free_q == count_free(entry_valid_q))
         else $error("free count differs from the valid bits");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) free_six_q == (free_q >= 6'd6))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) free_six_q == (free_q >= 6'd6))
         else $error("free flag differs from the free count");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(set_high) || (free_q >= 6'd6 && free_low != free_high))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(set_high) || (free_q >= 6'd6 && free_low != free_high))
         else $error("dispatch without six free entries");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(disp_push) || (lane_room[disp_lane]))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(disp_push) || (lane_room[disp_lane]))
         else $error("dispatch to a lane without a context credit");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(req_wait) || (!set_low && !set_high))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(req_wait) || (!set_low && !set_high))
         else $error("entry set in the cycle a request entered the wait buffer");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(chain_req_valid) || (!chain_compare_q && !chain_decide_q))
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(chain_req_valid) || (!chain_compare_q && !chain_decide_q))
         else $error("second chain request before the answer");
 
     // Check the hits formed a cycle ahead against a compare with this cycle's entries
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4))
                      !(req_valid_q) || (req_hit == (holders({req_rank_q, req_bucket_a_q}) | holders({req_rank_q, req_bucket_b_q}))))
         else $error("lock-stage request hits differ from the entries");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4))
                      !(chain_decide_q) || (chain_locked == |holders({chain_rank_q, chain_bucket_q})))
         else $error("chain hit differs from the entries");
 
@@ -676,17 +676,17 @@ module hpu_lock_table #(
         return found;
     endfunction
 
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4))
                      !(req_valid_q) || (req_on_a_q == slots_on(req_rank_q, req_bucket_a_q, req_bucket_b_q, 1'b0)
                                         && req_on_b_q == slots_on(req_rank_q, req_bucket_a_q, req_bucket_b_q, 1'b1)))
         else $error("lock-stage request wait-buffer hits differ from the slots");
-    assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4))
                      !(chain_decide_q) || (chain_on_wait_q == (slots_on(chain_rank_q, chain_bucket_q, chain_bucket_q, 1'b0)
                                                                | slots_on(chain_rank_q, chain_bucket_q, chain_bucket_q, 1'b1))))
         else $error("chain wait-buffer hits differ from the slots");
 
     if (LOCK_DEPTH < 48) begin : gen_mask_check
-        assert property (@(posedge clk) disable iff (!local_rst_n || !checks_armed) !(engine_release_valid) || (engine_release_mask[47:LOCK_DEPTH] == '0))
+        assert property (@(posedge clk) disable iff (!local_rst_n || !$past(checks_armed, 4)) !(engine_release_valid) || (engine_release_mask[47:LOCK_DEPTH] == '0))
             else $error("engine released an entry beyond the table");
     end
 

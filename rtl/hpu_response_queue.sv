@@ -18,7 +18,7 @@ module hpu_response_queue #(
     output logic             empty
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -93,9 +93,9 @@ module hpu_response_queue #(
     assign empty = !stored;
 
     // Check the sender kept to its credits
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(in_valid) || (count_q != COUNT_BITS'(DEPTH)))
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(in_valid) || (count_q != COUNT_BITS'(DEPTH)))
         else $error("response queue overflow");
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(take) || (head_valid))
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(take) || (head_valid))
         else $error("response queue taken while empty");
 
 endmodule

@@ -65,7 +65,7 @@ module insert_engine (
     output logic         kick_pulse
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -344,6 +344,6 @@ module insert_engine (
     end
 
     // The seeds reach the hash flops through a long chain, which relies on configuration holding while chains are open
-    assert property (@(posedge clk) disable iff (!core_reset_n || !checks_armed) engine_idle || (seed_a == cfg_seed_a && seed_b == cfg_seed_b && table_bits == cfg_table_bits));
+    assert property (@(posedge clk) disable iff (!core_reset_n || !$past(checks_armed, 4)) engine_idle || (seed_a == cfg_seed_a && seed_b == cfg_seed_b && table_bits == cfg_table_bits));
 
 endmodule

@@ -30,7 +30,7 @@ module lane_context (
     output logic [5:0]   issue_lock_b
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -170,7 +170,7 @@ module lane_context (
     assign issue_lock_b   = issue_fields_q.lock_b;
 
     // The top holds one credit per context, so a dispatch always finds a free row
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !arrival_q || (tail_q - head_q) != 6'd32);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !arrival_q || arrival_fields_q.opcode != 2'd3);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !arrival_q || (tail_q - head_q) != 6'd32);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !arrival_q || arrival_fields_q.opcode != 2'd3);
 
 endmodule

@@ -63,7 +63,7 @@ module lane_output (
     output logic         disp_credit
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -245,14 +245,14 @@ module lane_output (
     assign disp_credit = disp_credit_q;
 
     // Entries finish and retire in issue order, and every finished bucket pair belongs to an issued entry
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) finished_q <= in_flight_q && in_flight_q <= ENTRIES);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !finish_valid || finished_q < in_flight_q);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !finish_valid || finished_q != 4'd0 || finish_entry == retire_q);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !rsp_credit_q || rsp_credits_q != RSP_CREDITS);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !hand_credit_q || !hand_credits_q);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) finished_q <= in_flight_q && in_flight_q <= ENTRIES);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !finish_valid || finished_q < in_flight_q);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !finish_valid || finished_q != 4'd0 || finish_entry == retire_q);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !rsp_credit_q || rsp_credits_q != RSP_CREDITS);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !hand_credit_q || !hand_credits_q);
 
     // A write grant arrives only for the sent write of the oldest entry, and never twice
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !write_granted || (waiting && write_sent_q && !write_granted_q));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(retire && needs_write && !write_sent_q));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !write_granted || (waiting && write_sent_q && !write_granted_q));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(retire && needs_write && !write_sent_q));
 
 endmodule

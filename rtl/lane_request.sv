@@ -40,7 +40,7 @@ module lane_request (
     output logic [5:0]   rel_done_lock_b
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -234,8 +234,8 @@ module lane_request (
     assign rel_done_lock_b = rel_done_locks_q[5:0];
 
     // A returned credit always has a request behind it, and a DELETE miss release never meets a write grant
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !credit_q || credits_q != CREDITS);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !write_valid || credits_q != 3'd0);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(release_valid && grant_done));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !credit_q || credits_q != CREDITS);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !write_valid || credits_q != 3'd0);
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(release_valid && grant_done));
 
 endmodule

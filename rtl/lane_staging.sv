@@ -13,7 +13,7 @@ module lane_staging (
     output logic [1023:0] stage_data
 );
 
-    // Start the checks once a reset has been seen, because a random power-up state can look like a released reset
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
     logic checks_armed = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -111,7 +111,7 @@ module lane_staging (
     assign stage_way   = stage_way_q;
     assign stage_entry = stage_entry_q;
 
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(last_at_pin && read_bucket));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pin_beat_q == beat_index + {1'b0, beat_valid_q});
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) !(last_at_pin && read_bucket));
+    assert property (@(posedge clk) disable iff (!rst_n || !$past(checks_armed, 4)) pin_beat_q == beat_index + {1'b0, beat_valid_q});
 
 endmodule

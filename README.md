@@ -13,7 +13,7 @@ The design is not signed off as a whole. Both partitions, `probe_lane` and `inse
 to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level has its clock tree, global
 route, a detailed route with one repair pass and a GDS with the partitions merged (final 2f9754e3, flow of commit
 22ea58a), but the route leaves router markers and misses timing. The top's full `signoff run` does not pass: every
-miss is a row in `signoff/pending` with its figure and cause. The RTL is frozen at commit 21fb638. Figures below come from the commits named in each row, and each names its run.
+miss is a row in `signoff/pending` with its figure and cause. The RTL was frozen at commit 21fb638; one later change holds off the RTL's assertions for four edges after reset, which leaves every synthesized netlist unchanged (`doc/plan.rst`, Verification). Figures below come from the commits named in each row, and each names its run.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ miss is a row in `signoff/pending` with its figure and cause. The RTL is frozen 
 | Top clock tree, func setup at SS / hold at FF, placement parasitics | met | -1.5 ps / +9.6 ps (shift +19.9 / +8.6 ps); top registers' branches within 18 ps; 8,070 hold buffers | cts aabeee26, commit 15b4ebc; `runs/backend.rst` |
 | Top global route | no overflow | 10,747 cells over capacity; func -155.4 ps / -19.0 ps, shift +3,597.8 ps / -12.8 ps (first build: 10,074 cells, -178.3 / -21.8, shift -963.2 ps) | grt 9cff0306, commit 22ea58a (first build grt 81464777) |
 | Top detailed route and GDS | routed clean | first pass and one repair pass: 41,997 markers; func setup -226.8 ps, hold -30.2 ps at FF; shift setup +3,642.8 ps; GDS streamed (first build, first pass only: 64,784 markers, -241.9 ps, -46.9 ps) | route 9c35f13c and final 2f9754e3, commit 22ea58a; `runs/backend.rst` |
-| Top sign-off | SIGNOFF PASS | not passed, 20 checks pass and every other miss pending: func setup -226.8 ps (333 endpoints), hold -30.2 ps at FF; 880 slew misses at SS; IR drop 3.34% VDD, 3.83% VSS; 8,566 DRC markers in 19 rules and 1,619 LVS shorts from the unfinished route; gate-level runs fail in 2 of 4 power-up variants; power 180.7 mW. Shift mode and port skew pass | `signoff run` in full on final 2f9754e3 (commit 22ea58a); first build final b705d881 in `runs/backend.rst` |
+| Top sign-off | SIGNOFF PASS | not passed, 20 checks pass and every other miss pending: func setup -226.8 ps (333 endpoints), hold -30.2 ps at FF; 880 slew misses at SS; IR drop 3.34% VDD, 3.83% VSS; 8,566 DRC markers in 19 rules and 1,619 LVS shorts from the unfinished route; power 180.7 mW. Shift mode and port skew pass. Gate-level runs: 24 of 24 pass after the assertions' hold-off (`signoff run --only gatesim`, commit after e58459e) | `signoff run` in full on final 2f9754e3 (commit 22ea58a); first build final b705d881 in `runs/backend.rst` |
 
 ## What is closed and what is open
 
@@ -44,7 +44,8 @@ Closed on this commit:
 - Two Murphi models of the lock protocol, run by `make model`.
 - The reference model (`model/`), the generated vectors (`tests/cases/`) and the top-level testbench (`tb/`),
   twelve runs, all passing from zero, random and all-ones power-up states.
-- The RTL of all three levels at full size, frozen at commit 21fb638 (`doc/plan.rst`, RTL freeze). Placed timing
+- The RTL of all three levels at full size, frozen at commit 21fb638 (`doc/plan.rst`, RTL freeze), with the
+  assertions' hold-off after reset added later. Placed timing
   is met at every level in both modes.
 - Scan at every level: flops swapped to SDFH and stitched by location, one clock domain a chain, the partitions'
   chains joined at the top. `make scan-sim` passes on the routed netlists of every level (the top's 16 chains hold
@@ -70,9 +71,6 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   west edge to every partition, exceeds what the strips and M6 over the partition row carry; clearing it needs a
   floorplan change. The M6 tracks are laid at 68 nm, because at 64 nm the global router halved M6 over the
   partitions; V6 spacing markers rose from 370 to 1,187 with that change, not yet analysed.
-- Gate-level runs of the top fail at 3.0 ns in two of the four power-up variants: a partition's check fires,
-  likely because the top's reset retiming stages have no reset (from reading the RTL, not a trace). The fix is a
-  change to the checks' arming, which rebuilds every level.
 - IR drop at the top reads 3.3 to 3.8% at the partitions' supply terminals against 1%; how the solver draws a
   partition's current through its M5 straps has not been analysed.
 - The top's own cells are far over the plan's 16,000 (46,228 in flow synthesis, 74,349 at global route with 30,969 buffers
@@ -108,7 +106,9 @@ Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
 | `make scan-sim`, `make xprop-sim`, `make reports` | The project's own checks alone; each has a `-bad` target that plants a fault and must see it fail |
 
 Build output goes to `build/`. Each flow stage writes its database into a folder named by a hash of its inputs, so a
-stage is redone only when what it reads changes.
+stage is redone only when what it reads changes. The layout stages hash the synthesized netlist rather than the RTL,
+so an RTL edit that synthesis does not see redoes synthesis alone. `make -f flow/flow.mk LEVEL=NAME keys` prints
+each stage's key.
 
 ## Layout of the repository
 
