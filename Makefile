@@ -14,7 +14,7 @@ help:
 	@echo "make bench      signoff design and bench checks at every level"
 	@echo "make signoff    every level rebuilt to GDS, the signoff command at each, and the project's own checks"
 	@echo "make LEVEL-STAGE  one flow stage, e.g. probe_lane-final (stages: synth floorplan macros pins taps pdn scan"
-	@echo "                place cts grt route final views)"
+	@echo "                place cts grt route eco final views)"
 
 # Continuous integration
 test ci:

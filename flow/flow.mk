@@ -4,7 +4,7 @@ FLOW_MK     := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(dir $(FLOW_MK))..)
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_LEVELS  = probe_lane insert_engine achillea_hpu
-FLOW_STAGES  = synth floorplan macros pins taps pdn scan place cts grt route final views
+FLOW_STAGES  = synth floorplan macros pins taps pdn scan place cts grt route eco final views
 PARTITION_LEVELS = probe_lane insert_engine
 
 # Level targets such as probe_lane-place
@@ -95,7 +95,8 @@ place_SCRIPT      ?= global_place.tcl
 PREVIOUS_cts       = place
 PREVIOUS_grt       = cts
 PREVIOUS_route     = grt
-PREVIOUS_final     = route
+PREVIOUS_eco       = route
+PREVIOUS_final     = $(if $(eco_SCRIPT),eco,route)
 cts_SCRIPT        ?= cts.tcl
 grt_SCRIPT        ?= global_route.tcl
 route_SCRIPT      ?= route.tcl
@@ -156,6 +157,8 @@ grt_SETTINGS       = $(LATE_SETTINGS) ROUTING_ADJUSTMENT $(grt_OWN_SETTINGS)
 grt_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(grt_SCRIPT) $(FLOW_SCRIPTS)/save_congestion.tcl $(grt_OWN_FILES)
 route_SETTINGS     = $(LATE_SETTINGS) RCX_RULES $(route_OWN_SETTINGS)
 route_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(route_SCRIPT) $(route_OWN_FILES)
+eco_SETTINGS       = $(LATE_SETTINGS) $(eco_OWN_SETTINGS)
+eco_FILES          = $(if $(eco_SCRIPT),$(LATE_FILES) $(FLOW_SCRIPTS)/$(eco_SCRIPT))
 final_SETTINGS     = $(LATE_SETTINGS) RCX_RULES FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 final_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(final_SCRIPT) $(FLOW_SCRIPTS)/save_layout.tcl
 views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS
@@ -180,7 +183,7 @@ $(NETLIST_KEY_MK): | $(SYNTH_NETLIST)
 include $(NETLIST_KEY_MK)
 
 chain_key = $(if $(filter synth,$(PREVIOUS_$(1))),$(TOOL_VERSIONS) netlist $(KEY_netlist),$(KEY_$(PREVIOUS_$(1))))
-$(foreach stage,floorplan macros pins taps pdn scan place cts grt route final views,\
+$(foreach stage,floorplan macros pins taps pdn scan place cts grt route eco final views,\
   $(eval KEY_$(stage) := $(call stage_key,$(call chain_key,$(stage)) $(call setting_values,$($(stage)_SETTINGS)),$($(stage)_FILES))))
 
 .PHONY: $(FLOW_STAGES)
@@ -255,9 +258,11 @@ endef
 PARASITICS_cts   = placement
 PARASITICS_grt   = global_routing
 PARASITICS_route = extracted
+PARASITICS_eco   = extracted
 PARASITICS_final = extracted
 cts_REPORT       = $(late_REPORT)
 route_REPORT     = $(late_REPORT)
+eco_REPORT       = $(late_REPORT)
 
 # Keep the pictures small enough to commit, in 128 colours
 define grt_REPORT
@@ -267,6 +272,7 @@ endef
 cts_CORES        ?= $(ROUTE_CORES)
 grt_CORES        ?= $(ROUTE_CORES)
 route_CORES      ?= $(ROUTE_CORES)
+eco_CORES        ?= $(ROUTE_CORES)
 final_CORES      ?= $(ROUTE_CORES)
 
 # Stream the GDS with the platform's layer map, the cells kept as instances
@@ -283,7 +289,14 @@ $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TE
 	convert $$(@D)/reports/layout.png -colors 128 $$(@D)/reports/layout.png
 	$(late_REPORT)
 endef
-$(foreach stage,floorplan macros pins taps pdn scan place cts grt route final,$(eval $(call openroad_stage,$(stage))))
+$(foreach stage,floorplan macros pins taps pdn scan place cts grt route $(if $(eco_SCRIPT),eco) final,\
+  $(eval $(call openroad_stage,$(stage))))
+
+# A level without a repair on its routed database goes from the route to the final stage
+ifeq ($(eco_SCRIPT),)
+eco: route
+	@echo "== $(LEVEL): no ECO stage"
+endif
 
 # Abstract views for the level above, from the routed database and its extracted wires
 # Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets
@@ -330,7 +343,7 @@ views: final $(VIEWS_LEF)
 # Print each stage's key, for example to name a run
 .PHONY: keys
 keys:
-	@$(foreach stage,$(FLOW_STAGES),echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,$(filter-out $(if $(eco_SCRIPT),,eco),$(FLOW_STAGES)),echo "$(stage) $(KEY_$(stage))";)
 
 .PHONY: open
 # Open a stage's database with the flow's settings, for example STAGE=place SCRIPT=my.tcl

@@ -7,6 +7,27 @@ from extracted parasitics and the built tree for a final run. Hold, overflow and
 tree synthesis and routing. The stage key names the run's folder under ``build/flow/LEVEL/``. The main figures of
 every full sign-off run are written to ``signoff.csv`` by ``signoff run --record``.
 
+Up to commit e58459e a stage key chained from the RTL; from commit 52252c6 on it chains from the synthesized
+netlist. That commit changed only assertions, and synthesis gave the same netlists at every level, so the routed
+runs were not rebuilt: on this machine their folders were linked under the new keys, which ``make`` then found
+up to date. The runs keep their old names below.
+
+.. list-table:: Keys of the routed runs before and after commit 52252c6
+   :header-rows: 1
+
+   * - Level
+     - Keys up to commit e58459e
+     - Keys from commit 52252c6
+   * - probe_lane
+     - route 52895ec3, final 79ad39f8, views 82f55513
+     - route d3fe6d17, final 4bcb72e3, views 6c3f088a
+   * - insert_engine
+     - route c9b78365, final 7acedd99, views e36ec804
+     - route 4d54f2a0, final 20c2a4a3, views 57fdbc30
+   * - achillea_hpu
+     - grt 9cff0306, route 9c35f13c, final 2f9754e3
+     - grt 12ceb9b3, route f951d921, final e5ebbe2f
+
 .. list-table::
    :header-rows: 1
 

@@ -116,3 +116,16 @@ route_SCRIPT = top_route.tcl
 route_OWN_SETTINGS = ROUTE_END_ITERATION
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
 export ROUTE_END_ITERATION = 1
+
+# Repair on the routed database
+# Hold is repaired again on the route's extracted wires. The grt stage repairs it on placement estimates, and the
+# routed clock and data wires then left -30.2 ps at the fast corner. The detailed router, started in a session of
+# its own, routes the whole die again rather than the changed nets alone, so the stage takes as long as the route
+# stage and is given the same passes.
+eco_SCRIPT = top_eco.tcl
+eco_OWN_SETTINGS = ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT ECO_ROUTE_END_ITERATION ECO_ROUTE_ATTEMPTS
+eco_CORES = 12
+export ECO_HOLD_MARGIN         = 15
+export ECO_HOLD_BUFFER_PERCENT = 3
+export ECO_ROUTE_END_ITERATION = 1
+export ECO_ROUTE_ATTEMPTS      = 3

@@ -102,7 +102,7 @@ Verilator, Icarus Verilog and KLayout. `make model` also needs Debian's `rumur`.
 | `make bench` | Design and bench checks of every level |
 | `make model` | The lock protocol models |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make LEVEL-STAGE` | One flow stage, for example `make probe_lane-final`; stages are synth, floorplan, macros, pins, taps, pdn, scan, place, cts, grt, route, final and views. The top's layout stages first bring the partitions' views up to date |
+| `make LEVEL-STAGE` | One flow stage, for example `make probe_lane-final`; stages are synth, floorplan, macros, pins, taps, pdn, scan, place, cts, grt, route, eco (the top's hold repair on its routed database), final and views. The top's layout stages first bring the partitions' views up to date |
 | `make scan-sim`, `make xprop-sim`, `make reports` | The project's own checks alone; each has a `-bad` target that plants a fault and must see it fail |
 
 Build output goes to `build/`. Each flow stage writes its database into a folder named by a hash of its inputs, so a
