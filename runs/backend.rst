@@ -470,6 +470,141 @@ most 129.7 ps; the top's own IR drop fell from 66.9 to 24.3 mV on VSS, while the
 top's port registers are clocked between 509.8 and 761.9 ps; the B0 rank inputs read +12.1, +2.0, +7.0 and
 -1.6 ps at 555 ps (a report on the A0 layout).
 
+Hold repair on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grt stage repairs hold on placement estimates. Global-route and extracted wires then moved the clock arrivals
+of far-apart registers: the worst path, from a rank arbiter's engine FIFO to a scan input in the next arbiter, had
+85 ps of skew at global route and 97 ps after the route, and its slack went from +10 ps in the repair's own view to
+-19.0 ps at global route and -30.2 ps after the route. The flow's report and sign-off agreed on the routed figure.
+
+The eco stage (``flow/scripts/top_eco.tcl``) now follows the route at the top. It reads the route stage's
+extracted wires at both corners and the flow constraints, repairs hold alone with a 15 ps margin, places only the
+new cells with every other cell locked, and routes again. The repair reported 702 hold buffers at 2,435 endpoints
+within the margin; the netlist gained 2,785 BUFx2 cells named ``hold*``, and no other cell changed. The first try
+ran the detailed router with only its first pass: started on a database read from disk, the router rerouted the
+whole die (3 minutes for the first 10% of the die, as in the route stage, and 15,062 violations at 20%), and the
+try was stopped. The stage therefore runs
+the route stage's first pass and one repair pass (43 minutes at 12 threads).
+
+.. list-table:: Route stage against eco stage (flow reports, extracted parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - route 9c35f13c
+     - eco fd27fc6b
+   * - func setup at SS (TNS)
+     - -226.8 ps (-38.1 ns)
+     - -227.6 ps (-38.1 ns)
+   * - func hold at FF / SS
+     - -30.2 / -16.7 ps
+     - +6.9 / +8.0 ps
+   * - shift hold at FF / SS
+     - -15.5 ps / not listed
+     - +12.8 / +39.3 ps
+   * - router markers (first pass, after the repair pass)
+     - 106,305, 41,997
+     - about 83,900, 42,317
+   * - cells
+     - 74,349
+     - 77,134
+
+Full sign-off of final efb0f1ae
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/achillea_hpu.toml -j 8 --record`` ran in full on final efb0f1ae (commit 0a54af3, the RTL of
+commit 52252c6) and gave SIGNOFF OPEN: 22 checks pass, and routing, ir, drc, lvs, slack, electrical and goals are
+open, every miss under its row in ``signoff/pending``.
+
+.. list-table:: Top sign-off, final efb0f1ae against final 2f9754e3
+   :header-rows: 1
+
+   * - Check
+     - final 2f9754e3
+     - final efb0f1ae
+   * - slack, func setup at SS
+     - -226.8 ps, 333 endpoints
+     - -227.6 ps, 345 endpoints (37.9 ns in all)
+   * - slack, hold at FF / TT / SS
+     - -30.2 / -21.0 / -16.7 ps
+     - +6.9 / +6.7 / +8.0 ps, in both modes
+   * - slack, output setup at SS
+     - -79.8 ps
+     - -81.7 ps, 4 endpoints
+   * - electrical, slew over 0.32 ns at SS / TT / FF
+     - 880 / 48 / 4 pins
+     - 878 / 48 / 4 pins
+   * - gatesim
+     - 12 of 24
+     - 24 of 24
+   * - ir, VDD / VSS
+     - 3.34% / 3.83%
+     - 3.34% / 3.83%, at ``u_insert``
+   * - routing, router rule items failing
+     - 40 of 44
+     - 39 of 43
+   * - drc
+     - 19 of 22 rules, 8,566 markers
+     - 19 of 22 rules, 8,888 markers
+   * - lvs, traced shorts
+     - 1,619
+     - 1,903
+   * - power
+     - 180.7 mW
+     - 180.9 mW
+
+The V6 spacing markers (1,188) lie on signal vias in the congested strips. Their positions, taken from the deck's
+output, do not repeat with the 10.8 um pitch of the M6 and M7 straps, so the grid's via arrays do not cause them.
+
+The project's own checks on final efb0f1ae: the top's scan simulation passes (16 chains, 37,223 flops); flat
+timing reads func setup -227.6 ps at SS (TNS -44.3 ns) and hold +2.5 ps at FF in both modes, and shift setup
++3,626.1 ps; clock slew at most 129.7 ps; the top's port registers are clocked between 510.4 and 764.5 ps; the
+summed IR drop at ``u_insert`` stays at 88.7 mV on VDD and 99.3 mV on VSS; the B0 rank inputs read +13.3, +3.3,
+-8.5 and -0.2 ps at 555 ps (a report on the A0 layout).
+
+IR drop at the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both rails read their worst drop at ``u_insert``'s supply terminal, at the engine's centre. A solve of the same
+layout in OpenROAD's own analyzer, with only ``u_insert`` drawing its 14.8 mW and the top's pins as the source,
+read the same 23.4 mV. Its branch currents show the engine's whole current drawn on the nodes of its M5 supply
+straps along the one row at y = 125.28 um: each strap segment between that row and the M6 straps 2.6 um below
+carries about 2 mA. In the layout the engine's current is spread over its whole outline, so the figure measures
+the lumped model rather than the top's grid.
+
+East-west demand at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nets of final efb0f1ae with pins on both sides of vertical cuts through the die, each traced back through repair
+buffers to the register or partition pin that drives it:
+
+.. list-table:: Nets crossing each cut
+   :header-rows: 1
+
+   * - Cut (x)
+     - Nets
+     - Main sources
+   * - 60 um (front end to ``u_lane0``)
+     - 2,333
+     - lane outputs 482, pass-through stage two 318, spine stations 234, engine 99
+   * - 150 um (``u_lane0`` to ``u_lane1``)
+     - 2,613
+     - pass-through stage one 577, lane outputs 322, spine stations 234, engine 99
+   * - 250 um (``u_lane1`` to ``u_insert``)
+     - 3,056
+     - lane outputs 624, pass-through 577, engine 99, rank 1 read data 61
+   * - 330 um (``u_insert`` to ``u_lane2``)
+     - 2,308
+     - pass-through 577, lane outputs 524
+   * - 430 um (``u_lane2`` to ``u_lane3``)
+     - 1,675
+     - pass-through 577, lane outputs 324
+
+The plan put the busiest cut at about 1,720 wires against some 2,330 M6 tracks after the router's reserve. The
+built design carries 3,056 there, and the pass-through alone takes 577 of them at every cut. Lowering the demand
+needs a change of the plan (where the pass-through stages stand, and where lane outputs and the engine's buses
+merge), not of the router.
+
 Not run
 -------
 

@@ -285,3 +285,25 @@ up to date. The runs keep their old names below.
      - 41,997 router markers
      - 11,320
      - ``backend.rst``
+   * - achillea_hpu
+     - eco fd27fc6b (on route 9c35f13c, named route f951d921 under the netlist keys)
+     - 0a54af3
+     - hold repair on the routed database, then the whole die routed again (first pass and one repair pass)
+     - -227.6
+     - -38,129
+     - +6.9 ps at FF
+     - 10,747 cells at global route
+     - 42,317 router markers
+     - 11,523
+     - ``backend.rst``
+   * - achillea_hpu
+     - final efb0f1ae
+     - 0a54af3
+     - GDS; full sign-off OPEN, 22 checks pass
+     - -227.6
+     - -38,129
+     - +6.7 ps at TT (sign-off)
+     - 10,747 cells at global route
+     - 8,888 DRC markers, 1,903 LVS shorts
+     - 11,523
+     - ``backend.rst``

@@ -7,13 +7,16 @@ four hardened `probe_lane` partitions read and compare the buckets on their own 
 `insert_engine` partition runs the displacement chains of PUTs that find both buckets full. The block is built in
 ASAP7 for 900 MHz: a top level `achillea_hpu` with the five partitions and 30 SRAMs.
 
-![Top level after one detailed-route repair pass (final 2f9754e3)](runs/achillea_hpu_layout.png)
+![Top level after the eco stage's route (final efb0f1ae)](runs/achillea_hpu_layout.png)
 
 The design is not signed off as a whole. Both partitions, `probe_lane` and `insert_engine`, are routed, streamed
 to GDS and signed off (SIGNOFF PASS in both modes, `runs/backend.rst`). The top level has its clock tree, global
-route, a detailed route with one repair pass and a GDS with the partitions merged (final 2f9754e3, flow of commit
-22ea58a), but the route leaves router markers and misses timing. The top's full `signoff run` does not pass: every
-miss is a row in `signoff/pending` with its figure and cause. The RTL was frozen at commit 21fb638; one later change holds off the RTL's assertions for four edges after reset, which leaves every synthesized netlist unchanged (`doc/plan.rst`, Verification). Figures below come from the commits named in each row, and each names its run.
+route, a detailed route with one repair pass, a hold repair on the routed database and a GDS with the partitions
+merged (final efb0f1ae, flow of commit 0a54af3). Hold is met at every corner, but the route leaves router markers
+and misses setup. The top's full `signoff run` gives SIGNOFF OPEN: every miss is a row in `signoff/pending` with
+its figure and cause. The RTL was frozen at commit 21fb638; one later change (commit 52252c6) holds off the RTL's
+assertions for four edges after reset, which leaves every synthesized netlist unchanged (`doc/plan.rst`,
+Verification). Figures below come from the commits named in each row, and each names its run.
 
 ## Targets and results
 
@@ -22,18 +25,18 @@ miss is a row in `signoff/pending` with its figure and cause. The RTL was frozen
 | Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.010, open (ports busy 99 to 100% of the cycles; see `runs/lock_depth.rst`) | bench `+test=workload`, seed 1, commit 21fb638 |
 | Hit latency, last beat to response | at most 8 cycles | 8 | bench `+test=latency`, commit 21fb638 |
 | Placed setup slack at SS, 5% OCV, 33 ps uncertainty, 1.111 ns | no worse than -55 ps | probe_lane +1.8 ps, insert_engine +1.4 ps, achillea_hpu +3.1 ps (func); shift +4,508, +4,495 and +5.6 ps | place runs 44af0e44, 5be9af96 (commit a20736a), cc7b37ec (commit 21fb638); `runs/top_placement.rst` |
-| Routed timing of the partitions at SS and FF, both modes | setup and hold met | lane setup +4.1 ps, hold +1.9 ps; engine setup +2.8 ps, hold +8.5 ps | final runs 79ad39f8 and 7acedd99, `signoff run` in full, commit a20736a |
+| Routed timing of the partitions at SS and FF, both modes | setup and hold met | lane setup +4.1 ps, hold +1.9 ps; engine setup +2.8 ps, hold +8.5 ps | final runs 79ad39f8 and 7acedd99 (layouts of commit a20736a), `signoff run` in full on commit 52252c6 |
 | Sign-off of the partitions | SIGNOFF PASS | both SIGNOFF PASS (27 passed each), DRC 0, LVS clean; IR drop 0.42% and 0.27%; 34.1 and 14.8 mW | same runs |
 | Cells at synthesis (top, lane, engine) | plan 16,000 own, 19,500, 18,500 | 46,228 (partitions as 5 black boxes), 20,941, 17,162 | flow synthesis, commit 21fb638 |
-| Coverage, lines and branches (top, lane, engine) | at least 90% | 99.9/99.5%, 100/100%, 99.5/98.6% | CI run of commit 15b4ebc |
-| Mutants caught, all and control (top, lane, engine) | 26 of 30 and 14 of 20 | 29 and 18, 27 and 19, 26 and 19 | CI run of commit 15b4ebc |
+| Coverage, lines and branches (top, lane, engine) | at least 90% | 99.9/99.5%, 100/100%, 99.5/98.6% | sign-off runs on commit 52252c6 |
+| Mutants caught, all and control (top, lane, engine) | 26 of 30 and 14 of 20 | 29 and 18, 27 and 19, 26 and 19 | sign-off runs on commit 52252c6 |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | floorplan stages of the same runs |
 | Lock table depth | 30 to 48 | 36 | `runs/lock_depth.rst` |
 | SLVT share | at most 35% of cells | 0% at every level | placement and route reports |
 | Top clock tree, func setup at SS / hold at FF, placement parasitics | met | -1.5 ps / +9.6 ps (shift +19.9 / +8.6 ps); top registers' branches within 18 ps; 8,070 hold buffers | cts aabeee26, commit 15b4ebc; `runs/backend.rst` |
 | Top global route | no overflow | 10,747 cells over capacity; func -155.4 ps / -19.0 ps, shift +3,597.8 ps / -12.8 ps (first build: 10,074 cells, -178.3 / -21.8, shift -963.2 ps) | grt 9cff0306, commit 22ea58a (first build grt 81464777) |
-| Top detailed route and GDS | routed clean | first pass and one repair pass: 41,997 markers; func setup -226.8 ps, hold -30.2 ps at FF; shift setup +3,642.8 ps; GDS streamed (first build, first pass only: 64,784 markers, -241.9 ps, -46.9 ps) | route 9c35f13c and final 2f9754e3, commit 22ea58a; `runs/backend.rst` |
-| Top sign-off | SIGNOFF PASS | not passed, 20 checks pass and every other miss pending: func setup -226.8 ps (333 endpoints), hold -30.2 ps at FF; 880 slew misses at SS; IR drop 3.34% VDD, 3.83% VSS; 8,566 DRC markers in 19 rules and 1,619 LVS shorts from the unfinished route; power 180.7 mW. Shift mode and port skew pass. Gate-level runs: 24 of 24 pass after the assertions' hold-off (`signoff run --only gatesim`, commit after e58459e) | `signoff run` in full on final 2f9754e3 (commit 22ea58a); first build final b705d881 in `runs/backend.rst` |
+| Top detailed route and GDS | routed clean | hold repaired on the routed database, then first pass and one repair pass: 42,317 markers; func setup -227.6 ps, hold +6.9 ps at FF; shift setup +3,641.6 ps; GDS streamed (before the hold repair: 41,997 markers, -226.8 ps, hold -30.2 ps) | eco fd27fc6b and final efb0f1ae, commit 0a54af3 (route 9c35f13c, commit 22ea58a); `runs/backend.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass and every other miss pending: func setup -227.6 ps (345 endpoints); 878 slew misses at SS; IR drop 3.34% VDD, 3.83% VSS at the engine's terminal; 8,888 DRC markers in 19 rules and 1,903 LVS shorts from the unfinished route; power 180.9 mW. Hold (+6.7 ps at worst), shift mode, port skew and the 24 gate-level runs pass | `signoff run` in full on final efb0f1ae (commit 0a54af3); earlier builds in `runs/backend.rst` |
 
 ## What is closed and what is open
 
@@ -49,7 +52,7 @@ Closed on this commit:
   is met at every level in both modes.
 - Scan at every level: flops swapped to SDFH and stitched by location, one clock domain a chain, the partitions'
   chains joined at the top. `make scan-sim` passes on the routed netlists of every level (the top's 16 chains hold
-  all 37,223 scan flops of final 2f9754e3).
+  all 37,223 scan flops of final efb0f1ae).
 - The flow of every level through clock tree, global route, detailed route, GDS and hand-off views (GDS, LEF,
   Liberty for each corner, netlist, SPEF and the sign-off SDC, under `build/LEVEL/views`).
 - `probe_lane` and `insert_engine`: SIGNOFF PASS in full, in both modes.
@@ -62,29 +65,34 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
-- The top level's routing and sign-off. The detailed route stops after one repair pass, which leaves 41,997
-  markers over the global route's overflow. On final 2f9754e3 the top's full `signoff run` leaves gatesim, slack,
+- The top level's routing and sign-off. The detailed route stops after one repair pass, which leaves 42,317
+  markers over the global route's overflow. On final efb0f1ae the top's full `signoff run` leaves slack (setup),
   electrical, ir, routing, drc and lvs open, each a row in `signoff/pending` with its figure and cause
-  (`runs/backend.rst`). No timing repair follows the route: an ECO stage tried on the first build's route reran
-  the router over the whole die and was not kept.
+  (`runs/backend.rst`). The eco stage after the route repairs hold alone; setup and slew are not repaired after
+  the route. Its detailed router reroutes the whole die, because the router started on a database read from disk
+  does not route only the changed nets.
 - The top's global route: 10,747 cells stay over capacity. The top's east-west demand, from the front end at the
   west edge to every partition, exceeds what the strips and M6 over the partition row carry; clearing it needs a
-  floorplan change. The M6 tracks are laid at 68 nm, because at 64 nm the global router halved M6 over the
-  partitions; V6 spacing markers rose from 370 to 1,187 with that change, not yet analysed.
-- IR drop at the top reads 3.3 to 3.8% at the partitions' supply terminals against 1%; how the solver draws a
-  partition's current through its M5 straps has not been analysed.
+  floorplan change. At the busiest cut 3,056 nets cross, against the plan's 1,720, and the pass-through takes 577
+  at every cut (`runs/backend.rst`, East-west demand). The M6 tracks are laid at 68 nm, because at 64 nm the
+  global router halved M6 over the partitions. The V6 spacing markers (1,188) sit on signal vias in the strips,
+  not at the straps' via arrays.
+- IR drop at the top reads 3.3 to 3.8% at the engine's supply terminal against 1%. The solver draws a partition's
+  whole current on one row of nodes at its centre: with only the engine drawing power, the top reads the same
+  23.4 mV. The partition's current is spread over its outline in silicon, and no own check models that.
 - The top's own cells are far over the plan's 16,000 (46,228 in flow synthesis, 74,349 at global route with 30,969 buffers
   and 11,542 taps), set by the rank arbiters' port registers and queues, the lock table and the pass-through.
 - Synthesis merges the four rank arbiters' `rd_ready` registers into one flop, so those ports are not registered at
-  their pins; on final 2f9754e3 the worst B0 rank input reads -1.6 ps (`make reports`).
+  their pins; on final efb0f1ae the worst B0 rank input reads -8.5 ps (`make reports`).
 - Review rows still open (`doc/design_review.rst`): the clock latency budget of the port registers for B0 (D2), the
   top route's congestion (D8), and every row whose evidence is the top's routing or the workload goal.
 - Mutant survivors at every level are listed with their reasons in `doc/plan.rst` (Mutants and coverage). The
   engine's block-reset survivor cannot be reached from the top's ports.
-- The project's own checks have run on the routed netlists and signoff's parasitics of every level: the top's
-  scan simulation and the four-state simulation pass; flat timing repeats sign-off's misses; the IR drop summed
-  across the levels reads 88.7 mV on VDD and 99.3 mV on VSS at the engine against 3%; the B0 rank inputs read
-  +12.1, +2.0, +7.0 and -1.6 ps at 555 ps (a report on the A0 layout of final 2f9754e3).
+- The project's own checks have run on the routed netlists and signoff's parasitics of every level (final
+  efb0f1ae at the top): the top's scan simulation and the four-state simulation pass; flat timing reads func setup
+  -227.6 ps at SS and hold +2.5 ps at FF; the IR drop summed across the levels reads 88.7 mV on VDD and 99.3 mV on
+  VSS at the engine against 3%, from the same lumped model of a partition's current and the top's pins as the
+  only source; the B0 rank inputs read +13.3, +3.3, -8.5 and -0.2 ps at 555 ps (a report on the A0 layout).
 - The sign-off bench is built without `--assert`, and the four-state check runs on Yosys output, because Icarus
   rejects the named struct patterns in `hpu_rank_arbiter`.
 - Not made yet: the B0 revision.
