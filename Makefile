@@ -13,6 +13,7 @@ help:
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench      signoff design and bench checks at every level"
 	@echo "make signoff    every level rebuilt to GDS, the signoff command at each, and the project's own checks"
+	@echo "make handoff    the hand-off views of each partition and of both revisions of the top, and their listing"
 	@echo "make LEVEL-STAGE  one flow stage, e.g. probe_lane-final (stages: synth floorplan macros pins taps pdn scan"
 	@echo "                place cts grt route eco final views)"
 
@@ -40,7 +41,8 @@ ROUTE_CORES ?= 4
 signoff:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	for check in scan-sim scan-sim-bad xprop-sim xprop-sim-bad reports reports-bad bench-bad b0-count b0-count-bad; do \
+	for check in scan-sim scan-sim-bad xprop-sim xprop-sim-bad reports reports-bad bench-bad b0-count b0-count-bad \
+	             views-list views-list-bad; do \
 	    $(MAKE) $$check || { echo "== $$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -56,6 +58,30 @@ signoff-levels:
 	echo "== achillea_hpu_b0: signoff run"; \
 	$(SIGNOFF) run signoff/achillea_hpu_b0.toml -j $(JOBS) --out build/signoff/achillea_hpu_b0 || status=1; \
 	exit $$status
+
+# Hand-off views of every level and of both revisions of the top, listed into the run records
+VIEW_FOLDERS = probe_lane=build/probe_lane/views insert_engine=build/insert_engine/views \
+               achillea_hpu=build/achillea_hpu/views achillea_hpu_b0=build/b0/views
+.PHONY: handoff views-list views-list-bad
+handoff:
+	$(MAKE) probe_lane-views insert_engine-views NUM_CORES=$(FLOW_CORES) ROUTE_CORES=$(ROUTE_CORES)
+	$(MAKE) achillea_hpu-views NUM_CORES=$(FLOW_CORES)
+	$(MAKE) achillea_hpu_b0 NUM_CORES=$(FLOW_CORES)
+	$(MAKE) views-list
+
+views-list:
+	bash scripts/list_views.sh runs/views.rst $(VIEW_FOLDERS)
+
+# Show that the listing fails on a set with a view missing
+views-list-bad:
+	rm -rf build/views-bad
+	mkdir -p build/views-bad
+	cp -rs $(abspath build/probe_lane/views)/. build/views-bad/
+	rm build/views-bad/probe_lane_fast.lib
+	@if bash scripts/list_views.sh build/views-bad/listing.rst probe_lane=build/views-bad; then \
+	    echo "views-list-bad: FAIL, a set without its fast Liberty passed"; exit 1; \
+	fi
+	@echo "views-list-bad: PASS, the missing view failed the listing"
 
 # Protocol models
 model:

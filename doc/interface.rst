@@ -12,7 +12,9 @@ You send requests on the host request port and receive one response for every
 accepted request on the host response port, tagged with the request's tag.
 Configuration and counters are read and written through a register port in its
 own clock domain. A 576-bit pass-through bus crosses the block with a fixed
-latency and has no other relation to the hash table.
+latency and has no other relation to the hash table. The block comes in two
+revisions, A0 and B0, which behave the same at every port and register (see
+`Revisions`_).
 
 Clocks and ports
 ================
@@ -823,7 +825,8 @@ Pass-through
 ``pt_out_data`` is defined only while ``pt_out_valid`` is high. The stages have
 no reset and keep forwarding through every reset. ``pt_out_valid`` is known two
 ``clk`` edges after ``pt_in_valid`` is first driven, which is within any reset
-of minimum length.
+of minimum length. The latency is the same in both revisions, although B0's
+``pt_out_`` pins leave on another edge.
 
 Performance
 ===========
@@ -961,6 +964,33 @@ time. For example, with key K absent:
      - MISS, INSERTED
    * - PUT K v1 answered FULL or BUSY, GET K
      - FULL or BUSY, then MISS
+
+Revisions
+=========
+
+The top is delivered in two revisions. A0 is the first, and B0 is an ECO on
+A0's routed layout for the DRAM controllers, whose write-CRC stage moves into
+their input path. Everything above holds in both revisions: the same ports,
+registers, resets, latencies, throughput and ordering. B0 adds no register, so
+its scan chains and clock tree are those of A0. The two differ only where the
+chip meets them:
+
+.. list-table:: Differences between A0 and B0
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - A0
+     - B0
+   * - Input and output delay of the ``rankN_`` ports, outside the block
+     - 445 ps
+     - 555 ps
+   * - Edge of the ``pt_out_valid`` and ``pt_out_data`` pins
+     - west, north half
+     - north, west 160 um
+
+``pt_in_`` stays on the east edge in both. The pin plan and the budget of
+every port are given in Achillea-HPU integration notes.
 
 Partition interfaces
 ====================

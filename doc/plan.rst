@@ -1100,6 +1100,9 @@ Pins
    * - ``pt_out_`` (A0)
      - top west
      - M4 and M6
+   * - ``pt_out_`` (B0)
+     - top north, west end
+     - M5 and M7
    * - ``pt_in_``
      - top east
      - M4 and M6
@@ -1109,7 +1112,10 @@ Pins
 
 The west 160 um of the north edge carries no pin in A0 and keeps its tracks
 free for the B0 ``pt_out_`` pins. At a spacing of five M5 tracks (0.24 um) the
-577 pins take about 139 um of it.
+577 pins take about 139 um of it. The B0 ECO spreads them evenly from x = 2 to
+158 um instead, 0.27 um apart, in bus order and on M5 and M7 in turn. The span
+of every pin group in each revision is given in Achillea-HPU integration notes,
+Pin plan.
 
 Routing
 -------
@@ -1300,10 +1306,11 @@ Power
 
 Partitions carry M1 and M2 rails and M3 and M5 straps, with their supply pins
 on M5. The top adds M6 and M7 straps over the whole die, with its supply pins
-on M7. Static IR drop is shared out as 2% to the partitions and 1% to the top,
-so that the sum stays within 3% per rail. The SRAM powers are estimates: 2.0
-mW for each 64x256, 0.4 mW for each 32x46, 2.5 mW for the 256x128 and 1.0 mW
-for the 256x34. The workload run gives the activity for the cells.
+on M7. Static IR drop is shared out as 2.0% to the top and 1.0% to each
+partition, so that the sum stays within 3% per rail. The SRAM powers are
+estimates: 2.0 mW for each 64x256, 0.4 mW for each 32x46, 2.5 mW for the
+256x128 and 1.0 mW for the 256x34. The workload run gives the activity for the
+cells.
 
 RTL freeze
 ==========
@@ -1351,7 +1358,74 @@ Partition outlines and macro placement stay, at most 3,000 instances are added
 or moved, and any new flop joins an existing clock leaf and scan chain. The
 frozen A0 RTL and scripts stay as they are, and B0 is a script on the A0
 database with its own sign-off configuration, the same limits, a frozen table
-and its own port entries. B0 meets every target with the new budgets.
+and its own port entries. B0 must meet every target with the new budgets.
+
+ECO steps
+---------
+
+``make achillea_hpu_b0`` builds the A0 top to its final stage first and then
+runs the scripts in ``eco/`` on a copy of its database:
+
+1. The A0 constraints are copied, and ``eco/b0_constraints.patch`` is applied
+   to the copy. The A0 constraints already time the rank ports at 555 ps, so
+   the patch changes only comments, and B0 reads only the copy.
+2. The 577 ``pt_out_`` pins move to the north edge (see `Pins`_).
+3. Each exit wire longer than 50 um from its output buffer to its new pin is
+   split halfway by a BUFx2 repeater, because the output buffers stay beside
+   stage two in the north-west corner.
+4. Cells on the worst rank input path are upsized in place, one cell a trial,
+   until the worst rank input setup slack is at least 5 ps or 40 trials have
+   run. A size is tried only where it fits without moving a neighbour.
+   Flops, macros and hold buffers keep their size.
+5. The fill within 5 um of each changed cell is taken out, the new cells are
+   placed with every other cell locked, and the fill that they leave free is
+   put back.
+6. Only the nets whose pins changed, or that touch a changed cell, lose their
+   wires. The route stage holds every other net's A0 wires as fixed metal,
+   routes those nets alone, and the final stage writes the database, GDS,
+   netlist, SPEF and hand-off views. Each routed stage reports timing in both
+   modes against the B0 constraints.
+
+The ECO adds only repeaters and changes only sizes, so B0 keeps A0's netlist
+from synthesis, registers and scan chains. It adds no flop, so no flop has to
+join a clock leaf or a scan chain.
+
+.. list-table:: B0 bounds and their checks
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Bound
+     - Check
+   * - Clock tree frozen
+     - ``clock_tree`` in the frozen table of the B0 sign-off configuration
+   * - Partition outlines and macro placement unchanged
+     - ``placement`` and ``outline`` in the frozen table (no start cell moved
+       or removed, die and core unchanged)
+   * - At most 3,000 instances added or moved
+     - ``make b0-count`` compares the B0 and A0 final databases and fails
+       above 3,000. ``make b0-count-bad`` moves 3,001 cells of the A0 database
+       and must see the count fail.
+   * - No new flop outside a clock leaf and a scan chain
+     - ``logic`` in the frozen table (only sizes and buffers may differ, and
+       registers keep their names)
+   * - Every other pin as in A0
+     - ``ports`` and ``pins`` in the frozen table, with ``pt_out_*`` alone
+       excepted
+
+Sign-off configuration
+----------------------
+
+B0 is signed off by ``signoff/achillea_hpu_b0.toml``, which ``make signoff``
+and ``make b0-signoff`` run into ``build/signoff/achillea_hpu_b0``. It reads
+the same limits as A0 and adds one port entry that holds the rank ports to at
+least 555 ps in ``func``. It judges the B0 final database and GDS, with A0's
+synthesized netlist, and reads the modes ``func`` and ``shift`` from the
+patched copies of the constraints in ``build/b0/constraints``. Its frozen table
+starts from the A0 final database and keeps ports, logic, clock tree,
+placement, pins and outline, except ``pt_out_*``. Pin order is not kept,
+because ``scan_en``, the westmost pin of A0's north edge, now has
+``pt_out_valid`` as its western neighbour. The bench, crossing, scan and
+macro entries are those of A0.
 
 Verification
 ============

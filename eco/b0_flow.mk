@@ -136,13 +136,28 @@ $(B0_VIEWS_DIR)/$(DESIGN_NAME).lef: | $(call b0_stage_dir,final)/final.odb
 	        > views_$$corner.log 2>&1 || { tail -30 views_$$corner.log; exit 1; }; \
 	    grep -E "^(Wrote|View)" views_$$corner.log; \
 	done
-	cp $(call b0_stage_dir,final)/final.spef $(@D)/$(DESIGN_NAME).spef
 	cp $(call b0_stage_dir,final)/final.v $(@D)/$(DESIGN_NAME).v
 	mv $(@D)/$(DESIGN_NAME).tmp.lef $@
 
-b0-views: b0-final $(B0_VIEWS_DIR)/$(DESIGN_NAME).lef
+# The records are the A0 views' records and each B0 stage's key, logs and reports
+b0-views: b0-final $(B0_VIEWS_DIR)/$(DESIGN_NAME).lef views
 	cp $(call b0_stage_dir,final)/final.gds $(B0_VIEWS_DIR)/$(DESIGN_NAME).gds
 	cp $(addprefix $(B0_SDC_DIR)/,$(DESIGN_NAME).sdc $(DESIGN_NAME)_func.sdc $(DESIGN_NAME)_shift.sdc) $(B0_VIEWS_DIR)/
+	ln -f $(call b0_stage_dir,final)/final.odb $(B0_VIEWS_DIR)/$(DESIGN_NAME).odb
+	for corner in $(VIEW_CORNERS); do \
+	    ln -f $(call b0_stage_dir,final)/final.spef $(B0_VIEWS_DIR)/$(DESIGN_NAME)_$$corner.spef; \
+	done
+	rm -f $(B0_VIEWS_DIR)/$(DESIGN_NAME).spef
+	rm -rf $(B0_VIEWS_DIR)/records
+	cp -r $(call stage_dir,views)/records $(B0_VIEWS_DIR)/records
+	@$(foreach stage,eco route final,echo "b0-$(stage) $(B0_KEY_$(stage))" >> $(B0_VIEWS_DIR)/records/keys.txt;)
+	@echo "b0-views $(B0_KEY_views)" >> $(B0_VIEWS_DIR)/records/keys.txt
+	@for stage in eco route final; do \
+	    source=$(B0_DIR)/$$stage-$$(grep "^b0-$$stage " $(B0_VIEWS_DIR)/records/keys.txt | cut -d' ' -f2); \
+	    mkdir -p $(B0_VIEWS_DIR)/records/b0-$$stage; \
+	    find $$source/ -maxdepth 1 \( -name '*.log' -o -name '*.txt' \) -exec cp {} $(B0_VIEWS_DIR)/records/b0-$$stage/ \; ; \
+	    [ ! -d $$source/reports ] || cp -r $$source/reports/. $(B0_VIEWS_DIR)/records/b0-$$stage/; \
+	done
 	ln -sfn views-$(B0_KEY_views) $(B0_DIR)/views
 
 # Count the instances that B0 adds or moves against the A0 database

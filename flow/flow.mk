@@ -161,8 +161,9 @@ eco_SETTINGS       = $(LATE_SETTINGS) $(eco_OWN_SETTINGS)
 eco_FILES          = $(if $(eco_SCRIPT),$(LATE_FILES) $(FLOW_SCRIPTS)/$(eco_SCRIPT))
 final_SETTINGS     = $(LATE_SETTINGS) RCX_RULES FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 final_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(final_SCRIPT) $(FLOW_SCRIPTS)/save_layout.tcl
-views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS
-views_FILES        = $(FLOW_SCRIPTS)/write_views.tcl
+views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS $(if $(PARTITION_LIBS),PARTITION_LIBS)
+views_FILES        = $(FLOW_SCRIPTS)/write_views.tcl $(PARTITION_LIBS) \
+                     $(foreach corner,typical fast,$(subst _slow.lib,_$(corner).lib,$(PARTITION_LIBS)))
 PREVIOUS_views     = final
 
 KEY_synth := $(call stage_key,$(TOOL_VERSIONS) $(call setting_values,$(synth_SETTINGS)),$(synth_FILES))
@@ -302,9 +303,11 @@ endif
 # Each corner's Liberty is written in a session of its own, because with several corners loaded every view gets
 # the slow corner's clock-to-output. The LEF is moved in last and marks the set complete.
 VIEW_CORNERS      = slow typical fast
-slow_VIEW_LIBS    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-typical_VIEW_LIBS = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-fast_VIEW_LIBS    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# A level that holds partitions reads each partition's view of the same corner, so that its own Liberty keeps the
+# arcs that pass through them.
+slow_VIEW_LIBS    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_LIBS)
+typical_VIEW_LIBS = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(subst _slow.lib,_typical.lib,$(PARTITION_LIBS))
+fast_VIEW_LIBS    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(subst _slow.lib,_fast.lib,$(PARTITION_LIBS))
 VIEWS_LEF         = $(call stage_dir,views)/$(DESIGN_NAME).lef
 
 $(VIEWS_LEF): | $(call stage_dir,final)/final.odb
@@ -323,7 +326,6 @@ $(VIEWS_LEF): | $(call stage_dir,final)/final.odb
 	        > views_$$corner.log 2>&1 || { tail -30 views_$$corner.log; exit 1; }; \
 	    grep -E "^(Wrote|View)" views_$$corner.log; \
 	done
-	cp $(call stage_dir,final)/final.spef $(@D)/$(DESIGN_NAME).spef
 	cp $(call stage_dir,final)/final.v $(@D)/$(DESIGN_NAME).v
 	mv $(@D)/$(DESIGN_NAME).tmp.lef $@
 
@@ -331,11 +333,30 @@ $(VIEWS_LEF): | $(call stage_dir,final)/final.odb
 # are copied afresh whenever they differ
 VIEW_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,$(DESIGN_NAME).sdc $(DESIGN_NAME)_func.sdc \
                      $(DESIGN_NAME)_shift.sdc $(if $(PARTITION_LIBS),,hpu_partition.sdc))
+# The database and each corner's SPEF are linked, not copied. The kit's extraction rules hold one RC corner, so
+# the three SPEF files are the same extraction. The run records are each stage's key, logs and reports.
+VIEW_RECORD_STAGES = $(filter-out $(if $(eco_SCRIPT),,eco),$(FLOW_STAGES))
 views: final $(VIEWS_LEF)
 	@for file in $(call stage_dir,final)/final.gds $(VIEW_SDC_FILES); do \
 	    target=$(call stage_dir,views)/$$(basename $$file | sed 's/^final\./$(DESIGN_NAME)./'); \
 	    cmp -s $$file $$target || cp $$file $$target; \
 	done
+	ln -f $(call stage_dir,final)/final.odb $(call stage_dir,views)/$(DESIGN_NAME).odb
+	for corner in $(VIEW_CORNERS); do \
+	    ln -f $(call stage_dir,final)/final.spef $(call stage_dir,views)/$(DESIGN_NAME)_$$corner.spef; \
+	done
+	rm -f $(call stage_dir,views)/$(DESIGN_NAME).spef
+	rm -rf $(call stage_dir,views)/records
+	mkdir -p $(call stage_dir,views)/records
+	@$(foreach stage,$(VIEW_RECORD_STAGES),echo "$(stage) $(KEY_$(stage))" >> $(call stage_dir,views)/records/keys.txt;)
+	@while read stage key; do \
+	    [ $$stage = views ] && continue; \
+	    source=$(BUILD_DIR)/$$stage-$$key; \
+	    test -d $$source || { echo "views: $$source is missing"; exit 1; }; \
+	    mkdir -p $(call stage_dir,views)/records/$$stage; \
+	    find $$source/ -maxdepth 1 \( -name '*.log' -o -name '*.txt' \) -exec cp {} $(call stage_dir,views)/records/$$stage/ \; ; \
+	    [ ! -d $$source/reports ] || cp -r $$source/reports/. $(call stage_dir,views)/records/$$stage/; \
+	done < $(call stage_dir,views)/records/keys.txt
 	ln -sfn views-$(KEY_views) $(BUILD_DIR)/views
 	mkdir -p $(PROJECT_DIR)/build/$(LEVEL)
 	ln -sfn ../flow/$(LEVEL)/views-$(KEY_views) $(PROJECT_DIR)/build/$(LEVEL)/views
