@@ -40,7 +40,7 @@ B0_SETTINGS_eco   = $(LATE_SETTINGS) B0_EXIT_SPAN B0_REPEATER_LENGTH B0_REPEATER
 B0_FILES_eco      = $(LATE_FILES) $(FLOW_SCRIPTS)/pin_rows.tcl $(B0_SCRIPTS)/b0_eco.tcl $(B0_SDC_SOURCES)
 B0_SETTINGS_route = $(LATE_SETTINGS) B0_CORES B0_ROUTE_END_ITERATION UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT \
                     ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
-B0_FILES_route    = $(LATE_FILES) $(B0_SCRIPTS)/b0_route.tcl
+B0_FILES_route    = $(LATE_FILES) $(B0_SCRIPTS)/b0_route.tcl $(FLOW_SCRIPTS)/hold_wires.tcl
 B0_SETTINGS_final = $(final_SETTINGS)
 B0_FILES_final    = $(final_FILES) $(B0_SCRIPTS)/b0_report.tcl $(B0_SDC_SOURCES)
 B0_PREVIOUS_eco   = $(B0_A0_FINAL)

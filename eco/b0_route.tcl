@@ -6,65 +6,9 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
-# Clear the pin access that the A0 route left in the database
-# The router writes its pin access back to every instance, and with the A0 access points still in place it stops
-# there on the held nets' pins (signal 11 in dbITerm::setAccessPoint).
-set masters [dict create]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        $iterm clearPrefAccessPoints
-    }
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-}
-foreach master [dict values $masters] {
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
-                $mpin clearPinAccess $index
-            }
-        }
-    }
-}
-
-# Hold every net that still has its A0 wires as a special net, drawn by the same shapes
-# The router then routes the nets without wires alone and takes every other wire as fixed metal. Started on the
-# whole database it would route the whole die again. The held nets' A0 guides go, because the router reads the
-# guides of every net, special or not.
-set path_iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set held {}
-set shapes 0
-set held_entries 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set point [odb::dbWirePathShape_point_get $path_shape]
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                odb::dbSBox_create $special_wire $via [$point getX] [$point getY] NONE
-            } else {
-                odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
-            }
-            incr shapes
-        }
-    }
-    $net setSpecial
-    $net clearGuides
-    $wire detach
-    lappend held $net $wire
-    incr held_entries [$wire length]
-}
-puts "held: [expr {[llength $held] / 2}] nets, $shapes shapes"
+# Hold every net that still has its A0 wires as fixed metal
+source $::env(FLOW_SCRIPTS)/hold_wires.tcl
+lassign [hold_wires $block] held held_entries
 
 # Route the changed nets globally with the A0 global route's settings
 foreach layer {M2 M3 M4 M5 M6 M7} {
@@ -94,21 +38,7 @@ set drc_report $reports/route_drc.rpt
 detailed_route -droute_end_iter $::env(B0_ROUTE_END_ITERATION) -output_drc $drc_report -verbose 1
 
 # Give the held nets back as regular nets with their own wires
-# Each held net's wire was detached from it while the router ran, because a held net whose wire stayed attached came
-# out of the router without it.
-set entries 0
-foreach {net wire} $held {
-    odb::dbNet_destroySWires $net
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $wire attach $net
-    incr entries [$wire length]
-}
-if {$entries != $held_entries} {
-    error "route: the held nets' wires changed from $held_entries to $entries entries"
-}
+release_wires $held $held_entries
 
 # Count the router's markers and the nets left open
 set markers 0

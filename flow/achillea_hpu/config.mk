@@ -121,9 +121,9 @@ export ROUTE_END_ITERATION = 20
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired on the route's extracted wires, because placement estimates missed
-# the routed clock and data wires (hold -30.2 ps at the fast corner after the first build's route). The detailed
-# router, started in a session of its own, also repairs every marker that the route left, so the stage takes about
-# as long as the route stage's last passes.
+# the routed clock and data wires (hold -30.2 ps at the fast corner after the first build's route). Only the nets
+# that the repair changed are routed again, with every other wire held, so the markers that the route stage left
+# stay. Started on every net, the router took as long as the route stage.
 eco_SCRIPT = top_eco.tcl
 eco_OWN_SETTINGS = ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT ECO_ROUTE_END_ITERATION \
                    ECO_ROUTE_ATTEMPTS

@@ -123,13 +123,16 @@ foreach net [$block getNets] {
 }
 dict set counts wires_destroyed $rerouted
 
-# Route again
-# The route stage's global route left overflow over the partitions, so congestion is allowed here as there. Both
-# routers, started on a database read from disk, route every net again.
+# Route the changed nets globally, then hold every other net's wires as fixed metal
+# Started on a database read from disk, the detailed router would route every net again, which takes as long as
+# the route stage. The markers that the route stage left therefore stay.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+source $::env(FLOW_SCRIPTS)/hold_wires.tcl
+lassign [hold_wires $block] held held_entries
+dict set counts wires_held [expr {[llength $held] / 2}]
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not changed. That net's wire
-# is destroyed too and the route run again.
+# The router can stop on a pin without an access point (DRT-1231). A routed net there loses its wire too and the
+# route is run again. A held net's pin there stops the stage.
 set drc_report $reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(STAGE_DIR)/eco_route_$attempt.log
@@ -144,12 +147,17 @@ for {set attempt 1} {1} {incr attempt} {
     foreach {line pin} $pins {
         set iterm [$block findITerm $pin]
         set net [expr {$iterm ne "NULL" ? [$iterm getNet] : [[$block findBTerm $pin] getNet]}]
+        if {[$net isSpecial]} {
+            error "detailed route: $pin of held net [$net getName] has no access point"
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         puts "DRT-1231 on $pin: net [$net getName] is routed again"
     }
 }
+
+release_wires $held $held_entries
 
 # Count the router's markers and the nets left open
 set markers 0
