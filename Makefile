@@ -42,7 +42,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	for check in scan-sim scan-sim-bad xprop-sim xprop-sim-bad reports reports-bad bench-bad b0-count b0-count-bad \
-	             views-list views-list-bad; do \
+	             b0-reports views-list views-list-bad; do \
 	    $(MAKE) $$check || { echo "== $$check: FAILED"; status=1; }; \
 	done; \
 	exit $$status
