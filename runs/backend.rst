@@ -719,10 +719,112 @@ The busiest cut now takes 2,239 of them (46%), against the target of at most 60%
 the pass-through's stage one (577), the near dispatch bus (411 nets from 207 sources, since repair buffers it as
 one chain with loads hung on its far end), the engine's memory request (320) and rank 0's read data (258).
 
-Not run on the merged top: the eco stage, GDS and sign-off. The detailed route of grt d9018a10 (route 0bf790b9, up
-to 20 passes at 12 threads) was started and had not ended when this record was written. The pass-through's wires are not
-laid as a planned band on M6: OpenROAD has no per-net layer range, and a band held by region adjustments left
-107,123 units of overflow in a trial (``runs/m6_capacity.rst``).
+Detailed route of the merged top
+--------------------------------
+
+The detailed route of grt d9018a10 (route 0bf790b9, the flow of commit ccd0395, up to 20 passes at 12 threads)
+ran for 5 hours 11 minutes, 5 hours 4 minutes of them in the detailed router. The markers fell quickly over the first five passes and slowly after, while each pass
+took longer on fewer cores: from pass 11 on the router spent most of each pass on a few workers, at about two
+cores' worth of CPU time.
+
+.. list-table:: Markers after each pass of route 0bf790b9 (from the stage's log)
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Minutes
+   * - 0
+     - 64,953
+     - 28.7
+   * - 1
+     - 21,038
+     - 35.2
+   * - 2
+     - 17,515
+     - 24.5
+   * - 3
+     - 4,931
+     - 19.0
+   * - 4
+     - 3,072
+     - 12.9
+   * - 5
+     - 2,384
+     - 9.3
+   * - 6
+     - 2,037
+     - 10.1
+   * - 7
+     - 1,720
+     - 8.2
+   * - 8
+     - 1,640
+     - 7.8
+   * - 9
+     - 1,404
+     - 8.3
+   * - 10
+     - 1,004
+     - 9.9
+   * - 11
+     - 758
+     - 12.8
+   * - 12
+     - 648
+     - 15.6
+   * - 13
+     - 598
+     - 20.6
+   * - 14
+     - 524
+     - 20.0
+   * - 15
+     - 408
+     - 18.7
+   * - 16
+     - 281
+     - 11.7
+   * - 17
+     - 398
+     - 11.1
+   * - 18
+     - 295
+     - 6.2
+   * - 19
+     - 246
+     - 4.9
+   * - final check
+     - 233
+     - 8.8
+
+No net is left open. Of the 233 markers, 199 are Rect Only on M4 and M5, and 200 lie in the strips north and south
+of the partition row, where the port pins and their registers stand (``scripts/reports/marker_regions.tcl`` on the
+stage's report). The busiest 10 um bins are at x 180 to 210 um in the south strip (54 markers), below ``u_lane1``'s
+rank port. In the first build's route (f951d921) the same script put 20,881 of 41,997 markers in the south strip and
+15,034 in the north strip.
+
+::
+
+    markers 233
+    north strip     85  M2 2, M4 28, M5 51, M6 4
+    south strip    115  M1 4, M2 14, M4 14, M5 81, M6 1, V3 1
+    front end        9  M5 9
+    channels        15  M4 12, M5 3
+    over partitions  9  M5 9
+
+Timing on the route's extracted wires, before the eco stage's repair: func setup -122.1 ps at SS (TNS -11.9 ns) and
+hold -34.9 ps at FF (TNS -3.2 ns), shift setup met and shift hold -30.9 ps at FF. The worst setup path runs from
+``u_handoff_west.pending_q[1]`` to ``u_config.idle_q``, and its capture clock arrives 177 ps before its launch
+clock (694.6 against 872.1 ps). The stage's electrical report lists 676 pins over the 320 ps slew limit at SS, worst 574.9 ps
+at ``_49368_/B1``; the eco stage repairs slew before setup and hold.
+
+The eco stage used to start the detailed router on every net of the routed database read from disk: on the
+first build it began from 83,891 markers and took 43 minutes for two passes, as long as a route. It now holds
+every wire that its repair leaves alone as fixed metal and routes the changed nets alone, as B0's route does
+(``flow/scripts/hold_wires.tcl``). The markers that the route stage leaves therefore stay, and the route stage's
+passes are the only repair of them. The pass-through's wires are not laid as a planned band on M6: OpenROAD has
+no per-net layer range, and a band held by region adjustments left 107,123 units of overflow in a trial
+(``runs/m6_capacity.rst``).
 
 Not run
 -------

@@ -351,3 +351,14 @@ up to date. The runs keep their old names below.
      - not run
      - 11,612
      - ``backend.rst``, ``cut_demand.rst``
+   * - achillea_hpu
+     - route 0bf790b9
+     - ccd0395 (20 passes at 12 threads)
+     - detailed route, merged RTL, before the eco stage
+     - -122.1
+     - -11,875
+     - -34.9 ps at FF
+     - 55 cells (its global route)
+     - 233 router markers
+     - not read
+     - ``backend.rst``, Detailed route of the merged top
