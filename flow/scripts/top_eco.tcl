@@ -63,12 +63,18 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance and fanout, then setup, then hold
-# Hold gets more margin than before the route, because the route that follows changes the wires again. The hold
-# repair keeps setup slack from getting worse.
+# The hold repair keeps setup slack from getting worse. It stops with RSZ-0060 when it reaches its buffer limit,
+# and the stage then goes on with the buffers placed so far, whose remaining misses the stage's reports give.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+                -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
+    if {![string match "*RSZ-0060*" $message] && ![string match "*Max buffer count*" $message]} {
+        error $message
+    }
+    puts "hold repair stopped at its limit of $::env(ECO_HOLD_BUFFER_PERCENT)% new buffers"
+}
 report_slack repaired
 
 # Sort instances into new, resized and moved
