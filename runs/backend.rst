@@ -818,6 +818,13 @@ hold -34.9 ps at FF (TNS -3.2 ns), shift setup met and shift hold -30.9 ps at FF
 clock (694.6 against 872.1 ps). The stage's electrical report lists 676 pins over the 320 ps slew limit at SS, worst 574.9 ps
 at ``_49368_/B1``; the eco stage repairs slew before setup and hold.
 
+The first eco run on this route (eco ab4ccd42, commit a7c5db1) repaired 836 slew misses (226 cells resized, 860
+buffers in 730 nets) and brought func setup from -122.1 to -52.0 ps at SS (TNS -10.3 ns, 302 cells resized, 16
+buffers), the worst endpoint then ``scan_out[10]``. Its hold repair found 3,215 endpoints within its 15 ps margin
+and stopped the stage with RSZ-0060 at its limit of 2,722 buffers (3%), with hold at -8.5 ps. The stage now goes on
+from that limit with the buffers placed, at 5% and a 10 ps margin (commit 532a9b4), and the misses left stay in its
+reports.
+
 The eco stage used to start the detailed router on every net of the routed database read from disk: on the
 first build it began from 83,891 markers and took 43 minutes for two passes, as long as a route. It now holds
 every wire that its repair leaves alone as fixed metal and routes the changed nets alone, as B0's route does

@@ -34,7 +34,7 @@ and commit.
 | SLVT share | at most 35% of cells | 0% at every level | no SLVT cell added | placement and route reports |
 | Top global route | no overflow | 55 congested cells; func setup -39.9 ps (TNS -0.26 ns), hold -2.2 ps at FF; shift setup met; busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3, commit 22ea58a) | not run on the merged A0 | `runs/backend.rst`, Third build of the top |
 | Top detailed route | routed clean | 233 router markers after 20 passes (199 of them Rect Only on M4 and M5, 200 in the strips north and south of the partition row), no net left open; 5 h 4 min of detailed routing | not run on the merged A0. On final efb0f1ae: 21,274 markers in the north-west corner | route 0bf790b9 (flow of commit ccd0395, 12 threads); B0 route 658d5306, commit b89d597 |
-| Top timing after the route, SS setup and FF hold | met in both modes | before the eco stage's repair: func setup -122.1 ps (TNS -11.9 ns) at SS, hold -34.9 ps (TNS -3.2 ns) at FF; shift setup met, hold -30.9 ps at FF. Worst path `u_handoff_west.pending_q[1]` to `u_config.idle_q`, whose capture clock arrives 177 ps before the launch clock | on final efb0f1ae: func setup -240.1 ps, rank inputs +7.5 ps at 555 ps | route 0bf790b9; B0 route 658d5306 |
+| Top timing after the route, SS setup and FF hold | met in both modes | before the eco stage's repair: func setup -122.1 ps (TNS -11.9 ns) at SS, hold -34.9 ps (TNS -3.2 ns) at FF; shift setup met, hold -30.9 ps at FF. Worst path `u_handoff_west.pending_q[1]` to `u_config.idle_q`, whose capture clock arrives 177 ps before the launch clock | on final efb0f1ae: func setup -240.1 ps, rank inputs +7.5 ps at 555 ps | route 0bf790b9, and the first eco run on it (eco ab4ccd42: setup -52.0 ps after repair, hold repair stopped at its buffer limit at -8.5 ps); B0 route 658d5306 |
 | Top sign-off | SIGNOFF PASS | not run on the merged RTL. Last: SIGNOFF OPEN on final efb0f1ae, 22 checks pass, every miss pending (func setup -227.6 ps, 878 slew misses, IR 3.34% / 3.83%, 8,888 DRC markers, 1,903 LVS shorts, 180.9 mW) | not run | `signoff run` in full on final efb0f1ae (commit 0a54af3) |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | 2.68% VDD, 2.66% VSS; the top's own 2.26% / 2.27%, a miss of the grid of that build. The M6 straps of the merged top solve to 10.0 / 9.4 mV (1.4%) on the same layout | not run | `make reports-ir` on final efb0f1ae; `runs/ir_drop.rst` |
 | B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final efb0f1ae: 338 added, 5 resized, none moved (797 with fill); frozen 7 of 7 | `make achillea_hpu_b0` (eco adca8adf, route 658d5306), commit b89d597 |
@@ -70,14 +70,15 @@ Closed on this commit:
   of both partitions and both revisions of the top, and `make views-list` lists them in `runs/views.rst`;
   `make views-list-bad` sees a set without a view fail. The chip-integration notes are in `doc/integration.rst`,
   and the plan and interface give B0 beside A0.
-- The eco stage of the top routes only the nets that its repair changed, with every other wire held as B0's route
-  does. Started on every net it took as long as the route stage.
 
 Open, each with its figure in `signoff/pending`, the run records or the review table:
 
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - The top's global route on this commit: 55 congested cells and func setup -39.9 ps at SS (the end of scan chain 11 at pass-through stage two, the east release slots into the lock stage at -23.8 ps, one seed register into the hash stage). The pass-through's wires are not laid as a planned band on M6, since OpenROAD has no per-net layer range (`runs/m6_capacity.rst`).
+- The eco stage of the top now routes only the nets that its repair changed, with every other wire held as B0's
+  route does (started on every net it took as long as the route stage), and goes on when its hold repair reaches
+  its buffer limit. It has not yet run to its end on the merged top.
 - The top's detailed route on the merged RTL (route 0bf790b9): 233 router markers, func setup -122.1 ps and hold -34.9 ps before repair. Its eco stage, GDS, views and sign-off
   have not been run, and `signoff/pending` still holds the rows of final efb0f1ae (RTL before the merges).
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
