@@ -825,6 +825,13 @@ and stopped the stage with RSZ-0060 at its limit of 2,722 buffers (3%), with hol
 from that limit with the buffers placed, at 5% and a 10 ps margin (commit 532a9b4), and the misses left stay in its
 reports.
 
+The second eco run (eco of commit 532a9b4) needed only 760 hold buffers for 884 endpoints at the 10 ps margin, and
+its repair ended at func setup -52.0 ps (endpoint TNS -72 ps) with hold met at FF. Its held-wire route of the
+changed nets then left 29,650 markers after its first pass (Short on M2 5,375, M4 2,704 and M3 2,532), where a
+route of every net begins from some 65,000. The new and resized cells stand under held wires of neighbouring nets,
+which the router may not move, so their pins short to them. The run was stopped there. Releasing the wires of
+every net that crosses a changed cell's outline, and routing those nets with the changed ones, is the next step.
+
 The eco stage used to start the detailed router on every net of the routed database read from disk: on the
 first build it began from 83,891 markers and took 43 minutes for two passes, as long as a route. It now holds
 every wire that its repair leaves alone as fixed metal and routes the changed nets alone, as B0's route does

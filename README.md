@@ -78,7 +78,9 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The top's global route on this commit: 55 congested cells and func setup -39.9 ps at SS (the end of scan chain 11 at pass-through stage two, the east release slots into the lock stage at -23.8 ps, one seed register into the hash stage). The pass-through's wires are not laid as a planned band on M6, since OpenROAD has no per-net layer range (`runs/m6_capacity.rst`).
 - The eco stage of the top now routes only the nets that its repair changed, with every other wire held as B0's
   route does (started on every net it took as long as the route stage), and goes on when its hold repair reaches
-  its buffer limit. It has not yet run to its end on the merged top.
+  its buffer limit. On route 0bf790b9 its repair reached func setup -52.0 ps with hold met (760 hold buffers), but
+  its route left 29,650 markers after the first pass, because the new cells stand under held wires of other nets;
+  the run was stopped, and the stage has not yet run to its end on the merged top.
 - The top's detailed route on the merged RTL (route 0bf790b9): 233 router markers, func setup -122.1 ps and hold -34.9 ps before repair. Its eco stage, GDS, views and sign-off
   have not been run, and `signoff/pending` still holds the rows of final efb0f1ae (RTL before the merges).
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
