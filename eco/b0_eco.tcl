@@ -323,6 +323,18 @@ foreach net [$block getNets] {
         lappend rerouted $name
     }
 }
+
+# Route again the nets whose wires on M1 and M2 (with the vias from them) pass over a new or resized cell, within
+# 0.1 um of its outline
+# Held as fixed metal in the route, such wires short the cell's pins.
+source $::env(FLOW_SCRIPTS)/hold_wires.tcl
+set changed_insts {}
+foreach name [dict keys $changed] {
+    lappend changed_insts [$block findInst $name]
+}
+set over [destroy_wires_in $block [inst_boxes $changed_insts [expr {$dbu / 10}]] {M1 M2}]
+dict set counts nets_over_cells [llength $over]
+lappend rerouted {*}$over
 dict set counts nets_rerouted [llength $rerouted]
 set file [open $reports/rerouted_nets.txt w]
 puts $file [join [lsort $rerouted] \n]

@@ -2,8 +2,8 @@
 # Read after flow/flow.mk with LEVEL=achillea_hpu, so that B0 chains from the A0 top's final stage and its key.
 
 B0_DIR       = $(PROJECT_DIR)/build/b0
-B0_SCRIPTS   = $(PROJECT_DIR)/eco
-B0_CORES    ?= 4
+export B0_SCRIPTS = $(PROJECT_DIR)/eco
+B0_CORES    ?= 12
 
 # Constraints
 # The A0 constraints are copied and patched, and B0 reads only the copy.
@@ -32,15 +32,18 @@ export B0_REPEATER_CELL   ?= BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export B0_RANK_MARGIN     ?= 5
 export B0_RANK_TRIALS     ?= 40
 export B0_FILL_REACH      ?= 5
-export B0_ROUTE_END_ITERATION ?= $(ROUTE_END_ITERATION)
+export B0_ROUTE_END_ITERATION ?= $(ECO_ROUTE_END_ITERATION)
+export B0_ROUTE_ROUNDS        ?= $(ECO_ROUTE_ROUNDS)
 
 # Stage keys, chained from the A0 final stage
 B0_SETTINGS_eco   = $(LATE_SETTINGS) B0_EXIT_SPAN B0_REPEATER_LENGTH B0_REPEATER_CELL B0_RANK_MARGIN B0_RANK_TRIALS \
                     B0_FILL_REACH
-B0_FILES_eco      = $(LATE_FILES) $(FLOW_SCRIPTS)/pin_rows.tcl $(B0_SCRIPTS)/b0_eco.tcl $(B0_SDC_SOURCES)
-B0_SETTINGS_route = $(LATE_SETTINGS) B0_CORES B0_ROUTE_END_ITERATION UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT \
-                    ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
-B0_FILES_route    = $(LATE_FILES) $(B0_SCRIPTS)/b0_route.tcl $(FLOW_SCRIPTS)/hold_wires.tcl
+B0_FILES_eco      = $(LATE_FILES) $(FLOW_SCRIPTS)/pin_rows.tcl $(FLOW_SCRIPTS)/hold_wires.tcl $(B0_SCRIPTS)/b0_eco.tcl \
+                    $(B0_SDC_SOURCES)
+B0_SETTINGS_route = $(LATE_SETTINGS) B0_CORES B0_ROUTE_END_ITERATION B0_ROUTE_ROUNDS ECO_MARKER_WINDOW \
+                    UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
+B0_FILES_route    = $(LATE_FILES) $(addprefix $(B0_SCRIPTS)/,b0_route.tcl b0_route_first.tcl b0_route_finish.tcl) \
+                    $(FLOW_SCRIPTS)/hold_wires.tcl $(FLOW_SCRIPTS)/eco_round.tcl
 B0_SETTINGS_final = $(final_SETTINGS)
 B0_FILES_final    = $(final_FILES) $(B0_SCRIPTS)/b0_report.tcl $(B0_SDC_SOURCES)
 B0_PREVIOUS_eco   = $(B0_A0_FINAL)

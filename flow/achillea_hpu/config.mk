@@ -121,16 +121,23 @@ export ROUTE_END_ITERATION = 20
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired on the route's extracted wires, because placement estimates missed
-# the routed clock and data wires (hold -30.2 ps at the fast corner after the first build's route). Only the nets
-# that the repair changed are routed again, with every other wire held, so the markers that the route stage left
-# stay. Started on every net, the router took as long as the route stage.
+# the routed clock and data wires (hold -30.2 ps at the fast corner after the first build's route). A clean-up step
+# first routes the clock trunk again to a spacing-only rule, and the nets of the route stage's markers with it.
+# After the repair, only the nets that it changed and the nets whose wires pass over a changed cell are routed
+# again, with every other wire held. Started on every net, the router took as long as the route stage.
 eco_SCRIPT = top_eco.tcl
+eco_OWN_FILES = $(addprefix $(FLOW_SCRIPTS)/,top_eco_clean.tcl top_eco_repair.tcl top_eco_finish.tcl eco_round.tcl \
+                eco_extract.tcl)
 eco_OWN_SETTINGS = ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT ECO_ROUTE_END_ITERATION \
-                   ECO_ROUTE_ATTEMPTS
+                   ECO_ROUTE_ROUNDS ECO_MARKER_WINDOW
 export ECO_SLEW_MARGIN         = 10
 export ECO_SETUP_MARGIN        = 10
 eco_CORES = 12
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_BUFFER_PERCENT = 5
-export ECO_ROUTE_END_ITERATION = 10
-export ECO_ROUTE_ATTEMPTS      = 3
+# Each route round gets six passes: on the clean-up step's first run the passes after the fifth took its markers
+# only from 223 to 137, all where routed nets met held metal. The next round frees the nets within 0.3 um of those
+# markers; a window of 1 um freed 5,400 nets around the route stage's 233 markers, as many as a new route.
+export ECO_ROUTE_END_ITERATION = 6
+export ECO_ROUTE_ROUNDS        = 3
+export ECO_MARKER_WINDOW       = 0.3

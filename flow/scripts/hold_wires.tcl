@@ -26,7 +26,9 @@ proc clear_pin_access {block} {
 # The router then routes the nets without wires alone and takes every other wire as fixed metal. Started on the
 # whole database it would route the whole die again. The held nets' guides go, because the router reads the guides
 # of every net, special or not. Each held net's wire is detached while the router runs, because a held net whose
-# wire stayed attached came out of the router without it. Returns the held nets and wires, and the wires' length.
+# wire stayed attached came out of the router without it. Each held net's guides are kept and given back with its
+# wire, so that a later incremental global route starts from every net's route. Returns the held nets, wires and
+# guides, and the wires' length.
 proc hold_wires {block} {
     clear_pin_access $block
     set path_iterator [odb::new_dbWirePathItr]
@@ -57,20 +59,25 @@ proc hold_wires {block} {
                 incr shapes
             }
         }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
         $net setSpecial
         $net clearGuides
         $wire detach
-        lappend held $net $wire
+        lappend held $net $wire $guides
         incr entries [$wire length]
     }
-    puts "held: [expr {[llength $held] / 2}] nets, $shapes shapes"
+    puts "held: [expr {[llength $held] / 3}] nets, $shapes shapes"
     return [list $held $entries]
 }
 
 # Give the held nets back as regular nets with their own wires
 proc release_wires {held expected_entries} {
     set entries 0
-    foreach {net wire} $held {
+    foreach {net wire guides} $held {
         odb::dbNet_destroySWires $net
         $net clearSpecial
         if {[$net getWire] ne "NULL"} {
@@ -78,8 +85,146 @@ proc release_wires {held expected_entries} {
         }
         $wire attach $net
         incr entries [$wire length]
+        # A new guide goes to the head of the net's list, so they are made last first to keep their order
+        $net clearGuides
+        foreach guide [lreverse $guides] {
+            lassign $guide layer via_layer box congested jumper to_term
+            set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            $new setIsJumper $jumper
+            $new setIsConnectedToTerm $to_term
+        }
     }
     if {$entries != $expected_entries} {
         error "held wires changed from $expected_entries to $entries entries"
     }
+}
+
+# Outlines of instances, grown by margin (database units) on every side
+proc inst_boxes {insts margin} {
+    set boxes {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    return $boxes
+}
+
+# Boxes of the markers in a detailed router's report, grown by margin (database units) on every side
+proc marker_boxes {block report margin} {
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline -line \
+            {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [exec cat $report]] {
+        lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+                           [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+    }
+    if {[llength $boxes] != [regexp -all -line {^\s*violation type:} [exec cat $report]]} {
+        error "$report: a marker without a box"
+    }
+    return $boxes
+}
+
+# Destroy the wires of every routed net that has a shape in one of the boxes on one of the layers (a via counts on
+# its bottom layer); the nets keep their guides. Returns the names of the nets whose wires went.
+proc destroy_wires_in {block boxes layers} {
+    set bin 2000
+    set bins [dict create]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                dict lappend bins $bx,$by $box
+            }
+        }
+    }
+    set path_iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set destroyed {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        set over 0
+        $path_iterator begin $wire
+        while {!$over && [$path_iterator getNextPath $path]} {
+            while {!$over && [$path_iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni $layers} continue
+                set sx0 [$shape xMin]
+                set sy0 [$shape yMin]
+                set sx1 [$shape xMax]
+                set sy1 [$shape yMax]
+                for {set bx [expr {$sx0 / $bin}]} {!$over && $bx <= $sx1 / $bin} {incr bx} {
+                    for {set by [expr {$sy0 / $bin}]} {!$over && $by <= $sy1 / $bin} {incr by} {
+                        if {![dict exists $bins $bx,$by]} continue
+                        foreach box [dict get $bins $bx,$by] {
+                            lassign $box x0 y0 x1 y1
+                            if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                                set over 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$over} {
+            odb::dbWire_destroy $wire
+            lappend destroyed [$net getName]
+        }
+    }
+    return $destroyed
+}
+
+# Route the nets without wires in detail with every other net held, writing the log to prefix.log and the markers
+# to prefix.rpt. Returns the number of markers.
+# The detailed router runs once in a session: started a second time in the same session, it rejected the restored
+# guides of nets that it had held the first time (DRT-0218, guide not connected to design), which a new session
+# reading the same database accepted. A stop on a pin without an access point (DRT-1231) therefore stops the stage.
+proc route_held {block prefix end_iteration} {
+    lassign [hold_wires $block] held held_entries
+    set report $prefix.rpt
+    file delete $report
+    tee -file $prefix.log [list detailed_route -droute_end_iter $end_iteration -output_drc $report -verbose 1]
+    release_wires $held $held_entries
+    set markers 0
+    if {[file exists $report]} {
+        set markers [regexp -all -line {^\s*violation type:} [exec cat $report]]
+    } else {
+        set file [open $report w]
+        close $file
+    }
+    puts "route [file tail $prefix]: $markers markers"
+    return $markers
+}
+
+# Run route rounds after a first one, each in a session of its own (eco_round.tcl), at this session's thread count
+# Round N reads stem_N-1.odb and the markers in stem_N-1.rpt, frees every net with a wire within window (um) of a
+# marker on any layer, routes them with every other net held, and writes stem_N.odb and stem_N.rpt. The rounds stop
+# at the first without markers or after rounds in all. Returns the last round's number.
+proc route_rounds {stem rounds window end_iteration} {
+    for {set round 2} {$round <= $rounds} {incr round} {
+        if {[regexp -all -line {^\s*violation type:} [exec cat [set stem]_[expr {$round - 1}].rpt]] == 0} {
+            return [expr {$round - 1}]
+        }
+        set ::env(ROUND_INPUT) [set stem]_[expr {$round - 1}].odb
+        set ::env(ROUND_MARKERS) [set stem]_[expr {$round - 1}].rpt
+        set ::env(ROUND_PREFIX) [set stem]_$round
+        set ::env(ROUND_WINDOW) $window
+        set ::env(ROUND_END_ITERATION) $end_iteration
+        exec openroad -exit -no_init -no_splash -threads [ord::thread_count] $::env(FLOW_SCRIPTS)/eco_round.tcl \
+            >& [set stem]_$round.session.log
+        puts "round $round: [exec tail -1 [set stem]_$round.session.log]"
+    }
+    return $rounds
 }
