@@ -3,7 +3,7 @@
 
 B0_DIR       = $(PROJECT_DIR)/build/b0
 export B0_SCRIPTS = $(PROJECT_DIR)/eco
-B0_CORES    ?= 12
+B0_CORES    ?= 8
 
 # Constraints
 # The A0 constraints are copied and patched, and B0 reads only the copy.
