@@ -40,7 +40,7 @@ B0_SETTINGS_eco   = $(LATE_SETTINGS) B0_EXIT_SPAN B0_REPEATER_LENGTH B0_REPEATER
                     B0_FILL_REACH
 B0_FILES_eco      = $(LATE_FILES) $(FLOW_SCRIPTS)/pin_rows.tcl $(FLOW_SCRIPTS)/hold_wires.tcl $(B0_SCRIPTS)/b0_eco.tcl \
                     $(B0_SDC_SOURCES)
-B0_SETTINGS_route = $(LATE_SETTINGS) B0_CORES B0_ROUTE_END_ITERATION B0_ROUTE_ROUNDS ECO_MARKER_WINDOW \
+B0_SETTINGS_route = $(LATE_SETTINGS) B0_CORES B0_ROUTE_END_ITERATION B0_ROUTE_ROUNDS \
                     UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
 B0_FILES_route    = $(LATE_FILES) $(addprefix $(B0_SCRIPTS)/,b0_route.tcl b0_route_first.tcl b0_route_finish.tcl) \
                     $(FLOW_SCRIPTS)/hold_wires.tcl $(FLOW_SCRIPTS)/eco_round.tcl

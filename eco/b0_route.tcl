@@ -1,7 +1,7 @@
 # B0 routing of the changed nets
 # Each step runs in a session of its own at this session's thread count, because the detailed router runs once in
 # a session (hold_wires.tcl, route_held): b0_route_first.tcl routes the changed nets globally and then in detail
-# with every other net held, rounds of eco_round.tcl free and route the nets near the markers left, and
+# with every other net held, rounds of eco_round.tcl route again the nets that the markers left name, and
 # b0_route_finish.tcl counts and writes the stage's database and wires.
 
 source $::env(FLOW_SCRIPTS)/hold_wires.tcl
@@ -15,7 +15,7 @@ proc run_session {script log} {
 }
 
 run_session b0_route_first.tcl $dir/route_first.log
-set last [route_rounds $dir/route $::env(B0_ROUTE_ROUNDS) $::env(ECO_MARKER_WINDOW) $::env(B0_ROUTE_END_ITERATION)]
+set last [route_rounds $dir/route $::env(B0_ROUTE_ROUNDS) $::env(B0_ROUTE_END_ITERATION)]
 set ::env(FINISH_INPUT) $dir/route_$last.odb
 set ::env(FINISH_MARKERS) $dir/route_$last.rpt
 set ::env(FINISH_ROUNDS) $last

@@ -39,4 +39,5 @@ release_wires $held $held_entries
 # held-wire route left 21,274 markers there after its passes; new cells stood under held wires, whose nets b0_eco.tcl
 # now routes again.
 route_held $block $::env(STAGE_DIR)/route_1 $::env(B0_ROUTE_END_ITERATION)
-write_db $::env(STAGE_DIR)/route_1.odb
+write_db $::env(STAGE_DIR)/route_1.tmp.odb
+file rename -force $::env(STAGE_DIR)/route_1.tmp.odb $::env(STAGE_DIR)/route_1.odb

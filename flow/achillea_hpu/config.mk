@@ -129,15 +129,14 @@ eco_SCRIPT = top_eco.tcl
 eco_OWN_FILES = $(addprefix $(FLOW_SCRIPTS)/,top_eco_clean.tcl top_eco_repair.tcl top_eco_finish.tcl eco_round.tcl \
                 eco_extract.tcl)
 eco_OWN_SETTINGS = ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT ECO_ROUTE_END_ITERATION \
-                   ECO_ROUTE_ROUNDS ECO_MARKER_WINDOW
+                   ECO_ROUTE_ROUNDS
 export ECO_SLEW_MARGIN         = 10
 export ECO_SETUP_MARGIN        = 10
 eco_CORES = 12
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_BUFFER_PERCENT = 5
 # Each route round gets six passes: on the clean-up step's first run the passes after the fifth took its markers
-# only from 223 to 137, all where routed nets met held metal. The next round frees the nets within 0.3 um of those
-# markers; a window of 1 um freed 5,400 nets around the route stage's 233 markers, as many as a new route.
+# only from 223 to 137, all where routed nets met held metal. The next round routes again the nets that the markers
+# name, the held ones among them.
 export ECO_ROUTE_END_ITERATION = 6
 export ECO_ROUTE_ROUNDS        = 3
-export ECO_MARKER_WINDOW       = 0.3

@@ -5,4 +5,5 @@ set ::env(STAGE_INPUT) $::env(EXTRACT_INPUT)
 source $::env(FLOW_SCRIPTS)/load.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(EXTRACT_OUTPUT)
+write_spef $::env(EXTRACT_OUTPUT).tmp
+file rename -force $::env(EXTRACT_OUTPUT).tmp $::env(EXTRACT_OUTPUT)

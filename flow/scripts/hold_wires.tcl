@@ -110,19 +110,24 @@ proc inst_boxes {insts margin} {
     return $boxes
 }
 
-# Boxes of the markers in a detailed router's report, grown by margin (database units) on every side
-proc marker_boxes {block report margin} {
-    set dbu [$block getDbUnitsPerMicron]
-    set boxes {}
-    foreach {match x0 y0 x1 y1} [regexp -all -inline -line \
-            {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [exec cat $report]] {
-        lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-                           [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+# The nets that a detailed router's markers name, supplies aside
+# A marker names nets, instances or supplies; the supplies' wires are the grid's. The report writes names as the
+# database keeps them, escaped brackets included, or else unescaped.
+proc marker_nets {block report} {
+    set names [dict create]
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $report]] {
+        if {$name in {VDD VSS}} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set name [string map {\\[ [ \\] ]} $name]
+            set net [$block findNet $name]
+        }
+        if {$net eq "NULL"} {
+            error "$report: marker net $name is not in the database"
+        }
+        dict set names $name 1
     }
-    if {[llength $boxes] != [regexp -all -line {^\s*violation type:} [exec cat $report]]} {
-        error "$report: a marker without a box"
-    }
-    return $boxes
+    return [dict keys $names]
 }
 
 # Destroy the wires of every routed net that has a shape in one of the boxes on one of the layers (a via counts on
@@ -209,18 +214,22 @@ proc route_held {block prefix end_iteration} {
 }
 
 # Run route rounds after a first one, each in a session of its own (eco_round.tcl), at this session's thread count
-# Round N reads stem_N-1.odb and the markers in stem_N-1.rpt, frees every net with a wire within window (um) of a
-# marker on any layer, routes them with every other net held, and writes stem_N.odb and stem_N.rpt. The rounds stop
-# at the first without markers or after rounds in all. Returns the last round's number.
-proc route_rounds {stem rounds window end_iteration} {
+# Round N reads stem_N-1.odb and the markers in stem_N-1.rpt, routes again every net that those markers name with
+# every other net held, and writes stem_N.odb and stem_N.rpt. Most markers that a round leaves lie between a net
+# that it routed and a held one; the next round frees the held one as well. Freeing every net within 0.3 um of the
+# markers instead (2,016 nets around 187 markers) gave 18,211 markers after the next round's first pass. The rounds
+# stop at the first without markers or after rounds in all; a round whose database is already in the stage folder
+# (from a stopped run of the same key) is not run again. Returns the last round's number.
+proc route_rounds {stem rounds end_iteration} {
     for {set round 2} {$round <= $rounds} {incr round} {
-        if {[regexp -all -line {^\s*violation type:} [exec cat [set stem]_[expr {$round - 1}].rpt]] == 0} {
+        set before [set stem]_[expr {$round - 1}]
+        if {[regexp -all -line {^\s*violation type:} [exec cat $before.rpt]] == 0} {
             return [expr {$round - 1}]
         }
-        set ::env(ROUND_INPUT) [set stem]_[expr {$round - 1}].odb
-        set ::env(ROUND_MARKERS) [set stem]_[expr {$round - 1}].rpt
+        if {[file exists [set stem]_$round.odb]} continue
+        set ::env(ROUND_INPUT) $before.odb
+        set ::env(ROUND_MARKERS) $before.rpt
         set ::env(ROUND_PREFIX) [set stem]_$round
-        set ::env(ROUND_WINDOW) $window
         set ::env(ROUND_END_ITERATION) $end_iteration
         exec openroad -exit -no_init -no_splash -threads [ord::thread_count] $::env(FLOW_SCRIPTS)/eco_round.tcl \
             >& [set stem]_$round.session.log

@@ -31,31 +31,15 @@ if {[dict size $rerouted] == 0} {
 }
 
 # Route again every net that the route stage's markers name
-# A marker names nets, instances or supplies; the supplies' wires are the grid's and are not routed here. Freeing
-# every net within 1 um of the markers as well (5,400 nets) gave 31,951 markers after the first pass and 17,966
-# after the second, at 11 minutes a pass; the markers' own nets alone gave 1,719 and 691.
+# Freeing every net within 1 um of the markers as well (5,400 nets) gave 31,951 markers after the first pass and
+# 17,966 after the second, at 11 minutes a pass; the markers' own nets alone gave 1,719 and 691.
 set route_drc [file dirname $::env(STAGE_INPUT)]/reports/route_drc.rpt
-set marker_lines 0
-foreach line [split [exec cat $route_drc] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    incr marker_lines
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-        if {$name in {VDD VSS}} continue
-        # The report writes names as the database keeps them, escaped brackets included, or else unescaped
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set name [string map {\\[ [ \\] ]} $name]
-            set net [$block findNet $name]
-        }
-        if {$net eq "NULL"} {
-            error "eco clean-up: marker net $name is not in the database"
-        }
-        if {![dict exists $rerouted $name]} {
-            dict set rerouted $name marker
-        }
+dict set counts route_markers [regexp -all -line {^\s*violation type:} [exec cat $route_drc]]
+foreach name [marker_nets $block $route_drc] {
+    if {![dict exists $rerouted $name]} {
+        dict set rerouted $name marker
     }
 }
-dict set counts route_markers $marker_lines
 foreach name [dict keys $rerouted] {
     set net [$block findNet $name]
     if {![llength [$net getGuides]]} {
@@ -80,4 +64,5 @@ dict for {key value} $counts {
 }
 close $file
 puts [exec cat $reports/clean.txt]
-write_db $::env(STAGE_DIR)/clean_1.odb
+write_db $::env(STAGE_DIR)/clean_1.tmp.odb
+file rename -force $::env(STAGE_DIR)/clean_1.tmp.odb $::env(STAGE_DIR)/clean_1.odb

@@ -158,4 +158,5 @@ dict for {key value} $counts {
 }
 close $file
 puts [exec cat $reports/repair.txt]
-write_db $::env(STAGE_DIR)/eco_1.odb
+write_db $::env(STAGE_DIR)/eco_1.tmp.odb
+file rename -force $::env(STAGE_DIR)/eco_1.tmp.odb $::env(STAGE_DIR)/eco_1.odb
