@@ -135,8 +135,8 @@ export ECO_SETUP_MARGIN        = 10
 eco_CORES = 12
 export ECO_HOLD_MARGIN         = 10
 export ECO_HOLD_BUFFER_PERCENT = 5
-# Each route round gets six passes: on the clean-up step's first run the passes after the fifth took its markers
-# only from 223 to 137, all where routed nets met held metal. The next round routes again the nets that the markers
-# name, the held ones among them.
+# The route after each step gets six passes: on the clean-up step the passes after the fifth took its markers only
+# from 207 to 187, all where routed nets met held metal. One round: a second round that routed again the nets that
+# the 187 markers name (160 nets) ended its six passes at 897 markers (3,099 after its first pass).
 export ECO_ROUTE_END_ITERATION = 6
-export ECO_ROUTE_ROUNDS        = 3
+export ECO_ROUTE_ROUNDS        = 1

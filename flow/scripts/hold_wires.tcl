@@ -218,22 +218,31 @@ proc route_held {block prefix end_iteration} {
 # every other net held, and writes stem_N.odb and stem_N.rpt. Most markers that a round leaves lie between a net
 # that it routed and a held one; the next round frees the held one as well. Freeing every net within 0.3 um of the
 # markers instead (2,016 nets around 187 markers) gave 18,211 markers after the next round's first pass. The rounds
-# stop at the first without markers or after rounds in all; a round whose database is already in the stage folder
-# (from a stopped run of the same key) is not run again. Returns the last round's number.
+# stop at the first without markers, at a round that leaves no fewer markers than the one before, whose result is
+# then dropped, or after rounds in all. A round whose database is already in the stage folder (from a stopped run
+# of the same key) is not run again. Returns the number of the round whose result stands.
 proc route_rounds {stem rounds end_iteration} {
+    set count {file {regexp -all -line {^\s*violation type:} [exec cat $file]}}
     for {set round 2} {$round <= $rounds} {incr round} {
         set before [set stem]_[expr {$round - 1}]
-        if {[regexp -all -line {^\s*violation type:} [exec cat $before.rpt]] == 0} {
+        set markers_before [apply $count $before.rpt]
+        if {$markers_before == 0} {
             return [expr {$round - 1}]
         }
-        if {[file exists [set stem]_$round.odb]} continue
-        set ::env(ROUND_INPUT) $before.odb
-        set ::env(ROUND_MARKERS) $before.rpt
-        set ::env(ROUND_PREFIX) [set stem]_$round
-        set ::env(ROUND_END_ITERATION) $end_iteration
-        exec openroad -exit -no_init -no_splash -threads [ord::thread_count] $::env(FLOW_SCRIPTS)/eco_round.tcl \
-            >& [set stem]_$round.session.log
-        puts "round $round: [exec tail -1 [set stem]_$round.session.log]"
+        if {![file exists [set stem]_$round.odb]} {
+            set ::env(ROUND_INPUT) $before.odb
+            set ::env(ROUND_MARKERS) $before.rpt
+            set ::env(ROUND_PREFIX) [set stem]_$round
+            set ::env(ROUND_END_ITERATION) $end_iteration
+            exec openroad -exit -no_init -no_splash -threads [ord::thread_count] $::env(FLOW_SCRIPTS)/eco_round.tcl \
+                >& [set stem]_$round.session.log
+        }
+        set markers [apply $count [set stem]_$round.rpt]
+        puts "round $round: $markers markers, $markers_before before"
+        if {$markers >= $markers_before} {
+            puts "round $round: no fewer markers than round [expr {$round - 1}], whose result stands"
+            return [expr {$round - 1}]
+        }
     }
     return $rounds
 }
