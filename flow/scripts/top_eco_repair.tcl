@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
+# Give every pin its access points again
+# The held-wire route clears them and writes back only those of the pins that it routes, and the global routes
+# that the resizer reads are found from the access points: without them it saw 1,000 and more pins missing from
+# their nets' routes (EST-0026) and stopped (RSZ-0074).
+pin_access
+
 # Read the clean-up step's extracted wires at both corners
 # The resizer estimates the nets that it changes from the global routes, which are loaded first.
 proc annotate {spef} {
