@@ -129,7 +129,7 @@ eco_SCRIPT = top_eco.tcl
 eco_OWN_FILES = $(addprefix $(FLOW_SCRIPTS)/,top_eco_clean.tcl top_eco_repair.tcl top_eco_finish.tcl eco_round.tcl \
                 eco_extract.tcl)
 eco_OWN_SETTINGS = ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT ECO_ROUTE_END_ITERATION \
-                   ECO_ROUTE_ROUNDS
+                   ECO_ROUTE_ROUNDS UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
 export ECO_SLEW_MARGIN         = 10
 export ECO_SETUP_MARGIN        = 10
 eco_CORES = 12

@@ -191,6 +191,35 @@ proc destroy_wires_in {block boxes layers} {
     return $destroyed
 }
 
+# Route the nets without wires globally with every other net held, with the top's global-route settings
+# Every net that still has its wires is held while the global router runs, so that it routes only the others
+# and writes their guides; the held nets keep theirs. No incremental global route is used: its routes are found
+# from the pins' access points, which the held-wire route clears and writes back only for the pins that it routes,
+# and on such a database the repair stopped (GRT-0703, no segment connects to the pin position).
+proc route_free_nets_globally {block report} {
+    lassign [hold_wires $block] held held_entries
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        if {$layer in $::env(UPPER_ROUTING_LAYERS)} {
+            set_global_routing_layer_adjustment $layer $::env(UPPER_ROUTING_ADJUSTMENT)
+        } else {
+            set_global_routing_layer_adjustment $layer $::env(ROUTING_ADJUSTMENT)
+        }
+    }
+    # VIA67 stays out of the router's default vias, as in the top's global route stage (runs/m6_capacity.rst)
+    set default_vias {}
+    foreach via [[[ord::get_db] getTech] getVias] {
+        if {[$via isDefault] && [$via getName] ne "VIA67"} {
+            lappend default_vias [odb::dbStringProperty_create $via OR_DEFAULT ""]
+        }
+    }
+    global_route -allow_congestion -critical_nets_percentage 0 -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+        -congestion_report_file $report
+    foreach property $default_vias {
+        odb::dbProperty_destroy $property
+    }
+    release_wires $held $held_entries
+}
+
 # Route the nets without wires in detail with every other net held, writing the log to prefix.log and the markers
 # to prefix.rpt. Returns the number of markers.
 # The detailed router runs once in a session: started a second time in the same session, it rejected the restored

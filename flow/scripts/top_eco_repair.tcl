@@ -11,20 +11,17 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
-# Give every pin its access points again
-# The held-wire route clears them and writes back only those of the pins that it routes, and the global routes
-# that the resizer reads are found from the access points: without them it saw 1,000 and more pins missing from
-# their nets' routes (EST-0026) and stopped (RSZ-0074).
-pin_access
-
 # Read the clean-up step's extracted wires at both corners
-# The resizer estimates the nets that it changes from the global routes, which are loaded first.
+# The resizer estimates the nets that it changes from placement. From the global routes it saw 1,000 and more pins
+# missing from their nets' routes on the clean-up step's database (EST-0026), because the held-wire route clears
+# the pins' access points and writes back only those of the pins that it routes, and it stopped (RSZ-0074). With
+# the access points made again first (pin_access), setup repair crashed (signal 11) in its first move.
 proc annotate {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 set route_spef $::env(REPAIR_SPEF)
 annotate $route_spef
 
@@ -75,7 +72,6 @@ foreach net [$block getNets] {
 # Repair slew, capacitance and fanout, then setup, then hold
 # The hold repair keeps setup slack from getting worse. It stops with RSZ-0060 when it reaches its buffer limit,
 # and the stage then goes on with the buffers placed so far, whose remaining misses the stage's reports give.
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
@@ -153,10 +149,10 @@ set file [open $reports/nets_over_cells.txt w]
 puts $file [join $over \n]
 close $file
 
-# Route the changed nets globally, then in detail with every other net's wires held as fixed metal
+# Route the changed nets globally, then in detail, with every other net's wires held as fixed metal
 # Started on a database read from disk, the detailed router would route every net again, which takes as long as
 # the route stage.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+route_free_nets_globally $block $reports/eco_congestion.rpt
 dict set counts first_round_markers [route_held $block $::env(STAGE_DIR)/eco_1 $::env(ECO_ROUTE_END_ITERATION)]
 set file [open $reports/repair.txt w]
 dict for {key value} $counts {
