@@ -129,7 +129,12 @@ eco_SCRIPT = top_eco.tcl
 eco_OWN_FILES = $(addprefix $(FLOW_SCRIPTS)/,top_eco_clean.tcl top_eco_repair.tcl top_eco_finish.tcl eco_round.tcl \
                 eco_extract.tcl)
 eco_OWN_SETTINGS = ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_BUFFER_PERCENT ECO_ROUTE_END_ITERATION \
-                   ECO_ROUTE_ROUNDS UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
+                   ECO_ROUTE_ROUNDS ECO_REPAIR UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
+# The repair step is off: on route 0bf790b9 it met hold and reached func setup -13.5 ps at SS on placement
+# estimates (709 slew buffers, 856 hold buffers, 473 cells resized), but the route of the 10,338 nets that it
+# changed or that pass over a changed cell left 116,089 markers after the first pass (20 minutes), more than a
+# route of every net. The stage is then the clean-up step alone, and the route's timing misses stay open.
+export ECO_REPAIR              = 0
 export ECO_SLEW_MARGIN         = 10
 export ECO_SETUP_MARGIN        = 10
 eco_CORES = 12

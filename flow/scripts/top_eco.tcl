@@ -6,6 +6,7 @@
 #   2. eco_extract.tcl extracts the result, and top_eco_repair.tcl repairs slew, capacitance, setup and hold on
 #      those wires and routes what it changed, and again rounds of eco_round.tcl follow;
 #   3. top_eco_finish.tcl counts, checks and writes the stage's database and wires.
+# Step 2 runs only with ECO_REPAIR set to 1.
 
 source $::env(FLOW_SCRIPTS)/hold_wires.tcl
 set dir $::env(STAGE_DIR)
@@ -25,16 +26,21 @@ proc run_session {script log output} {
 run_session top_eco_clean.tcl $dir/clean.log $dir/clean_1.odb
 set last [route_rounds $dir/clean $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_END_ITERATION)]
 
-set ::env(EXTRACT_INPUT) $dir/clean_$last.odb
-set ::env(EXTRACT_OUTPUT) $dir/clean.spef
-run_session eco_extract.tcl $dir/clean_extract.log $dir/clean.spef
+# The repair step runs only with ECO_REPAIR set to 1; without it the stage is the clean-up step alone
+set stem clean
+if {$::env(ECO_REPAIR)} {
+    set ::env(EXTRACT_INPUT) $dir/clean_$last.odb
+    set ::env(EXTRACT_OUTPUT) $dir/clean.spef
+    run_session eco_extract.tcl $dir/clean_extract.log $dir/clean.spef
 
-set ::env(REPAIR_INPUT) $dir/clean_$last.odb
-set ::env(REPAIR_SPEF) $dir/clean.spef
-run_session top_eco_repair.tcl $dir/repair.log $dir/eco_1.odb
-set last [route_rounds $dir/eco $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_END_ITERATION)]
+    set ::env(REPAIR_INPUT) $dir/clean_$last.odb
+    set ::env(REPAIR_SPEF) $dir/clean.spef
+    run_session top_eco_repair.tcl $dir/repair.log $dir/eco_1.odb
+    set stem eco
+    set last [route_rounds $dir/eco $::env(ECO_ROUTE_ROUNDS) $::env(ECO_ROUTE_END_ITERATION)]
+}
 
-set ::env(FINISH_INPUT) $dir/eco_$last.odb
-set ::env(FINISH_MARKERS) $dir/eco_$last.rpt
+set ::env(FINISH_INPUT) $dir/[set stem]_$last.odb
+set ::env(FINISH_MARKERS) $dir/[set stem]_$last.rpt
 set ::env(FINISH_ROUNDS) $last
 run_session top_eco_finish.tcl $dir/finish.log $::env(STAGE_OUTPUT)

@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file copy -force $::env(FINISH_MARKERS) $reports/eco_drc.rpt
 
-set counts [dict create]
-foreach line [split [string trim [exec cat $reports/repair.txt]] \n] {
-    dict set counts {*}$line
+set counts [dict create repair $::env(ECO_REPAIR)]
+if {$::env(ECO_REPAIR)} {
+    foreach line [split [string trim [exec cat $reports/repair.txt]] \n] {
+        dict set counts {*}$line
+    }
 }
 dict set counts route_rounds $::env(FINISH_ROUNDS)
 dict set counts router_violations [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
