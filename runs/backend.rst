@@ -840,6 +840,84 @@ passes are the only repair of them. The pass-through's wires are not laid as a p
 no per-net layer range, and a band held by region adjustments left 107,123 units of overflow in a trial
 (``runs/m6_capacity.rst``).
 
+Eco stage on the merged top: clean-up, repair and held-wire routes
+------------------------------------------------------------------
+
+Runs of this section: the eco stage on route 0bf790b9, commits 4f2966e to the head of this record. Each detailed
+route ran at 12 threads.
+
+**Rect Only markers come from the trunk's wide wires.** Of route 0bf790b9's 233 markers, 202 are Rect Only on M4
+to M6, and every one is on a clock trunk or tap net (``clock_trunk_*``, ``clock_tap_*``), which carried a rule of
+double width and spacing. Read from the database at ``clock_trunk_north_leaf0_out`` (62.98, 250.05 um): a 48 nm
+M5 wire ends at y 250.040 um on a VIA56 whose 46 nm landing reaches to 250.037 um, and at ``clock_tap_u_lane3_out``
+a 24 nm pin-access segment of M5 joins the 48 nm wire. Either union of shapes is no rectangle, which the kit forbids
+on those layers. The tree's other rules (double spacing at the default width) left none.
+
+**Clean-up step** (``flow/scripts/top_eco_clean.tcl``): the 28 trunk and tap nets get a rule of double spacing at
+the default width, and they and the nets that the route's markers name (64 nets in all) are routed again with
+every other net held as fixed metal (81,402 nets, 2.18 million shapes). Markers after each of the seven passes:
+1,719, 691, 396, 285, 223, 207, 187; 15 minutes in the detailed router. No Rect Only marker is left; the 187 are
+Short (M2 26, M4 22, M6 14, M3 12, M5 2), Metal Spacing (M6 26, M2 21, M4 20, M3 9, M5 6, M7 2), end-of-line rules
+on M2 to M5 (27) and one cut spacing on V4, where the routed nets meet held ones. Timing on the step's extracted
+wires, before any repair: func setup -116.8 ps at SS (TNS -9.9 ns), hold -28.9 ps at FF (TNS -2.4 ns); on the route
+stage's wires the same figures were -122.1 ps and -34.9 ps, so the trunk's narrower wires cost no slack.
+
+**Freeing more nets made the held-wire route worse**, in every form tried:
+
+.. list-table:: Held-wire routes of the eco stage on route 0bf790b9
+   :header-rows: 1
+
+   * - Nets routed again
+     - Nets
+     - Markers after the first pass
+     - Markers at the end
+   * - the clean-up step: trunk and the route's marker nets
+     - 64
+     - 1,719
+     - 187 after 7 passes
+   * - the same, and every net within 1 um of a route marker (stopped)
+     - about 5,400
+     - 31,951 (17,966 after the second pass, 11 minutes a pass)
+     - stopped
+   * - a second round: every net within 0.3 um of the 187 markers (stopped)
+     - 2,016
+     - 18,211
+     - stopped
+   * - a second round: the nets that the 187 markers name (stopped)
+     - 160
+     - 3,099
+     - 897 after 6 passes, against 187 before
+   * - the repair's changed nets and the nets whose M1/M2 wires pass over a changed cell (stopped)
+     - 10,338
+     - 116,089 (20 minutes)
+     - stopped
+
+Most markers lie where a routed net meets a held one, and the router may move only the first. Routing again the
+held neighbours of a marker moves the conflict outward rather than removing it: in the congested strips every
+net freed is routed among held wires too. The eco stage therefore runs one route after each step, and a round
+that leaves no fewer markers than the one before stands down (``route_rounds`` in
+``flow/scripts/hold_wires.tcl``).
+
+**Repair step** (``flow/scripts/top_eco_repair.tcl``, on the clean-up step's wires): 837 slew misses repaired
+(226 cells resized, 709 buffers in 731 nets), setup from -116.8 to -13.5 ps at SS on placement estimates of the
+changed nets (247 resized, 11 buffers, 20 removed; the one endpoint left is ``scan_out[10]``), and hold met with
+856 buffers over 1,044 endpoints at a 10 ps margin. The detailed placer placed the 2,524 new and resized cells, every other cell locked. Its held-wire
+route then began with 116,089 markers (table above), so the repair step is off (``ECO_REPAIR = 0`` in
+``flow/achillea_hpu/config.mk``) and the eco stage is the clean-up step alone; the route's setup, hold and slew
+misses stay open.
+
+Tool behaviour met on the way, each with its cure in the scripts:
+
+- A second ``detailed_route`` in one OpenROAD session rejected restored guides of nets that it had held the first
+  time (DRT-0218, guide not connected to design); a new session reading the same database accepted them. Every
+  detailed route of the eco stage and of B0 now runs in a session of its own.
+- The held-wire route clears the pins' access points and writes back only those of the pins that it routes. On its
+  database the resizer's global-route parasitics missed over 1,000 pins (EST-0026) and stopped (RSZ-0074); with the
+  access points made again by ``pin_access``, setup repair crashed (signal 11) in its first move; with placement
+  estimates, the incremental global route stopped (GRT-0703). The changed nets now get their global routes with
+  every routed net held (``route_free_nets_globally``), as B0's route does.
+- Held nets keep their guides through the detailed route, in their order (a new guide goes to the head of the list).
+
 Not run
 -------
 

@@ -362,3 +362,14 @@ up to date. The runs keep their old names below.
      - 233 router markers
      - not read
      - ``backend.rst``, Detailed route of the merged top
+   * - achillea_hpu
+     - eco 9e18145d, final 2569e520
+     - of this record (clean-up step alone, 12 threads)
+     - trunk at double spacing, route markers' nets routed again; no timing repair
+     - -116.8
+     - -9,876
+     - -28.9 ps at FF
+     - 55 cells (its global route)
+     - 187 router markers, 0 Rect Only
+     - 11,612
+     - ``backend.rst``, Eco stage on the merged top

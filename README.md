@@ -11,12 +11,11 @@ the top, made as an ECO on the routed A0 database.
 ![Detailed route of the merged A0 top (route 0bf790b9): front end at the west, the five partitions in one row under the top's M6 and M7 wiring](runs/achillea_hpu_route_small.png)
 
 Signed off: the partitions `probe_lane` and `insert_engine` (SIGNOFF PASS, 27 checks each). Not signed off: the
-top in either revision. The A0 top with the lane pair merges has been run to its detailed route (route 0bf790b9),
-whose result is given below (flow of commit ccd0395); its eco stage, GDS, views and sign-off, and B0 on it, have
-not finished. The last
-full sign-off of a top (final efb0f1ae, commit 0a54af3, RTL before the merges) gave SIGNOFF OPEN, and the rows of
-`signoff/pending` still give that run's figures. Release 1.0 has not been made. Each figure below names its run
-and commit.
+top in either revision. The merged A0 top is built to GDS and its hand-off views (final 2569e520, eco 9e18145d,
+commit 0cc4b3e) and `signoff run` in full gives SIGNOFF_TOP_VERDICT: routing, DRC, LVS shorts, setup, hold and slew
+miss, and each miss is a row of `signoff/pending`; IR drop now passes. B0 is not built on the merged A0: its route
+did not converge and was stopped. Release 1.0 has not been made. Figures below come from the runs that they name;
+this README's figures are from commit 0cc4b3e and its runs.
 
 ## Targets and results
 
@@ -31,14 +30,14 @@ and commit.
 | Sign-off of the partitions | SIGNOFF PASS | both SIGNOFF PASS (27 passed each), DRC 0, LVS clean; IR drop 0.42% and 0.27% against 1.0%; 34.1 and 14.8 mW | the same partitions | same runs |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1; die at most 137,800 um2 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | same outline | floorplan stages |
 | Lock table depth | 30 to 48 | 36 | same RTL as A0 | `runs/lock_depth.rst` |
-| SLVT share | at most 35% of cells | 0% at every level | no SLVT cell added | placement and route reports |
+| SLVT share | at most 35% of cells | 0% at every level (final 2569e520: 22,268 LVT, 56,061 RVT, no SLVT) | no SLVT cell added | final stage cell counts |
 | Top global route | no overflow | 55 congested cells; func setup -39.9 ps (TNS -0.26 ns), hold -2.2 ps at FF; shift setup met; busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3, commit 22ea58a) | not run on the merged A0 | `runs/backend.rst`, Third build of the top |
-| Top detailed route | routed clean | 233 router markers after 20 passes (199 of them Rect Only on M4 and M5, 200 in the strips north and south of the partition row), no net left open; 5 h 4 min of detailed routing | not run on the merged A0. On final efb0f1ae: 21,274 markers in the north-west corner | route 0bf790b9 (flow of commit ccd0395, 12 threads); B0 route 658d5306, commit b89d597 |
-| Top timing after the route, SS setup and FF hold | met in both modes | before the eco stage's repair: func setup -122.1 ps (TNS -11.9 ns) at SS, hold -34.9 ps (TNS -3.2 ns) at FF; shift setup met, hold -30.9 ps at FF. Worst path `u_handoff_west.pending_q[1]` to `u_config.idle_q`, whose capture clock arrives 177 ps before the launch clock | on final efb0f1ae: func setup -240.1 ps, rank inputs +7.5 ps at 555 ps | route 0bf790b9, and the first eco run on it (eco ab4ccd42: setup -52.0 ps after repair, hold repair stopped at its buffer limit at -8.5 ps); B0 route 658d5306 |
-| Top sign-off | SIGNOFF PASS | not run on the merged RTL. Last: SIGNOFF OPEN on final efb0f1ae, 22 checks pass, every miss pending (func setup -227.6 ps, 878 slew misses, IR 3.34% / 3.83%, 8,888 DRC markers, 1,903 LVS shorts, 180.9 mW) | not run | `signoff run` in full on final efb0f1ae (commit 0a54af3) |
-| IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | 2.68% VDD, 2.66% VSS; the top's own 2.26% / 2.27%, a miss of the grid of that build. The M6 straps of the merged top solve to 10.0 / 9.4 mV (1.4%) on the same layout | not run | `make reports-ir` on final efb0f1ae; `runs/ir_drop.rst` |
-| B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final efb0f1ae: 338 added, 5 resized, none moved (797 with fill); frozen 7 of 7 | `make achillea_hpu_b0` (eco adca8adf, route 658d5306), commit b89d597 |
-| Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions complete (`runs/views.rst`); A0 not built on the merged RTL | not built on the merged A0 | `scripts/list_views.sh` on the partitions, commit 39b0857 |
+| Top detailed route | routed clean | route stage: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail) | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 2569e520 (commit 0cc4b3e); B0 route 3b26a41f |
+| Top timing after the route, SS setup and FF hold | met in both modes | func setup -116.8 ps at SS (TNS -9.9 ns, 320 endpoints), worst `u_handoff_west.pending_q[1]` to `u_config.idle_q` (capture clock 177 ps before launch); output setup -69.6 ps (`scan_out[11]`); hold -33.6 ps at SS, -28.9 ps at FF (134 endpoints); 674 slew pins over 320 ps at SS. No timing repair on the routed wires: the eco stage's repair met hold and reached -13.5 ps on placement estimates, but the route of what it changed began at 116,089 markers | not built | `signoff run` on final 2569e520; eco 8d230561 (repair step, stopped) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF_TOP_VERDICT on final 2569e520: every miss pending (routing 193 markers, DRC_SHORT, 22 LVS shorts, setup, output setup, hold, slew); IR drop, power, equivalence, gate simulation, mutants and the rest pass | not run | `signoff run` in full, commit 0cc4b3e |
+| IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | signoff's IR check passes on final 2569e520 with the M6 straps of 0.288 um at 7.2 um (IR_FIGURE). The own summed report was not run on this final; on final efb0f1ae it read 2.68% / 2.66%, the top's own 2.26% / 2.27% | not run | `signoff run` on final 2569e520; `make reports-ir` on final efb0f1ae |
+| B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 2569e520: 505 added, 3 resized, 577 pins moved, 330 fill cells removed (eco 1ddb3079); its route was stopped, so no count on a routed B0 | `make achillea_hpu_b0`, commit 0cc4b3e |
+| Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`, A0 views 7d6f020e from final 2569e520) | not built | `scripts/list_views.sh` on the three sets, commit 0cc4b3e |
 
 ## What is closed and what is open
 
@@ -76,27 +75,28 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - The top's global route on this commit: 55 congested cells and func setup -39.9 ps at SS (the end of scan chain 11 at pass-through stage two, the east release slots into the lock stage at -23.8 ps, one seed register into the hash stage). The pass-through's wires are not laid as a planned band on M6, since OpenROAD has no per-net layer range (`runs/m6_capacity.rst`).
-- The eco stage of the top now routes only the nets that its repair changed, with every other wire held as B0's
-  route does (started on every net it took as long as the route stage), and goes on when its hold repair reaches
-  its buffer limit. On route 0bf790b9 its repair reached func setup -52.0 ps with hold met (760 hold buffers), but
-  its route left 29,650 markers after the first pass, because the new cells stand under held wires of other nets;
-  the run was stopped, and the stage has not yet run to its end on the merged top.
-- The top's detailed route on the merged RTL (route 0bf790b9): 233 router markers, func setup -122.1 ps and hold -34.9 ps before repair. Its eco stage, GDS, views and sign-off
-  have not been run, and `signoff/pending` still holds the rows of final efb0f1ae (RTL before the merges).
+- The top's routing, DRC and LVS (final 2569e520): 193 router markers, DRC_SHORT and 22 shorts. The eco stage's
+  clean-up step removed the 202 Rect Only markers of the double-width trunk (the trunk now has double spacing at
+  the default width), but the markers left lie where routed nets meet held ones in the strips, and every way of
+  routing more nets again with the rest held made more markers (`runs/backend.rst`, Eco stage on the merged top).
+  The trunk's rule is changed in the eco stage, not yet at the tree (`flow/scripts/top_cts.tcl`), because that
+  would take a new five-hour route.
+- The top's timing (final 2569e520): func setup -116.8 ps, output setup -69.6 ps, hold -33.6 ps at SS and
+  -28.9 ps at FF, 674 slew misses at SS. The eco stage's repair on the routed wires met hold and reached -13.5 ps
+  on placement estimates, but the held-wire route of the 10,338 nets that it changed or passed over began at
+  116,089 markers, so the repair is off (`ECO_REPAIR = 0`) and the misses stay pending.
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
   the 5% derate on unshared clock path needs at about 800 ps of insertion (`runs/clock_tree.rst`). A tree that
   clocks the input registers ahead cut the hold cells by a third, but its gated branches stood about 100 ps
   ahead of their neighbours and setup fell to -181.1 ps at global route, so the flow keeps the earlier tree.
-- IR drop at the top: signoff's solver draws a partition's whole current on one row of its pin nodes, which reads
-  3.34% / 3.83% on final efb0f1ae. The own solve with the current where the cells stand also missed 2.0% there
-  (2.26%), so that row is a design miss, not a fault of the command. The new M6 straps are not yet measured on a
-  routed layout.
-- B0: built only on final efb0f1ae (before the merges), where its route left 21,274 markers in the north-west
-  corner because A0's fixed wiring leaves too few tracks there. It is not signed off and has no pending rows yet,
-  and its hand-off views are not built. `make b0-reports` (flat timing, pass-through latency and rank budgets on
-  the B0 layout) has not been run.
-- Release 1.0 is not made: it needs a `make signoff` from a clean checkout and `signoff run --release` on each
-  configuration.
+- IR drop at the top: signoff's check passes on final 2569e520 with the new M6 straps, and its two pending rows
+  are gone. The project's own summed report (`make reports-ir`) has not been run on that final.
+- B0: its ECO on final 2569e520 adds 505 cells, resizes 3 and moves the 577 pass-through exit pins, within
+  the 3,000 bound, but its held-wire route of 1,885 nets began at 39,863 markers and still had 35,813 after its
+  second pass, and was stopped (the same cause as the A0 eco's route). B0 is not signed off, has no pending rows,
+  and its views and `make b0-reports` are not built.
+- Release 1.0 is not made: it needs a `make signoff` from a clean checkout, which the top's five-hour route puts
+  out of one session's reach, and `signoff run --release` on each configuration.
 - Review rows still open (`doc/design_review.rst`): D2, D8 and the rows whose evidence is the top's route, and the
   layout rows of the merge review (A2 to A4, A7, A8) as far as they need a route.
 - The four-state check runs on Yosys output, because Icarus rejects the named struct patterns in
@@ -117,7 +117,7 @@ here are Yosys's ABC).
 | `make bench` | Design and bench checks of every level |
 | `make model` | The lock protocol models (rumur) and the release queue bound proof (`make release-bound`, SymbiYosys) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make LEVEL-STAGE` | One flow stage, for example `make probe_lane-final`; stages are synth, floorplan, macros, pins, taps, pdn, scan, place, cts, grt, route, eco (the top's slew, setup and hold repair on its routed database), final and views. The top's layout stages first bring the partitions' views up to date |
+| `make LEVEL-STAGE` | One flow stage, for example `make probe_lane-final`; stages are synth, floorplan, macros, pins, taps, pdn, scan, place, cts, grt, route, eco (at the top: the clean-up route of the trunk and the route's markers, and, with `ECO_REPAIR = 1`, slew, setup and hold repair on the routed wires), final and views. The top's layout stages first bring the partitions' views up to date |
 | `make scan-sim`, `make xprop-sim`, `make reports` | The project's own checks alone; each has a `-bad` target that plants a fault and must see it fail |
 | `make bench-bad` | Bench runs on seven planted RTL faults (among them a chain's entries released when its answer is queued, chain records kept through a block reset, a pair merge that always serves one lane first), each of which must fail |
 | `make achillea_hpu_b0` | B0, built from the A0 top's final database by the scripts in `eco/`; `make b0-count` counts the instances that it adds or moves against 3,000, and `make b0-count-bad` must see a planted database fail |
