@@ -906,6 +906,26 @@ route then began with 116,089 markers (table above), so the repair step is off (
 ``flow/achillea_hpu/config.mk``) and the eco stage is the clean-up step alone; the route's setup, hold and slew
 misses stay open.
 
+**Final 2569e520 and its sign-off** (eco 9e18145d, the clean-up step alone; ``signoff run`` in full at -j 6 on
+commit 0cc4b3e, 79 minutes): SIGNOFF FAIL, 21 checks pass. The figures:
+
+::
+
+    routing   193 markers, 23 of 27 rule items fail (Corner Spacing M3 37, M2 16; EOL keep-out M3 15, M2 12)
+    drc       4 of 7 items fail on 286 of 1,430 windows: M4.W.3 1,480, M3.S.6 30, M2.S.6 13, M4.S.2 4
+    lvs       22 shorts, 0 of 81,484 nets open
+    setup     func -116.8 ps at SS, 320 of 27,555 endpoints, 9.6 ns in all; output setup -69.6 ps (scan_out[11])
+    hold      -33.6 ps at SS, -24.0 ps at TT, -28.9 ps at FF, both modes (26 / 111 / 134 endpoints)
+    slew      674 pins over 0.32 ns at SS, 29 at TT, 15 at FF
+    ir        VDD 13.8 mV (1.97%), VSS 8.4 mV (1.20%), against 2.0%: pass
+    power     177.9 mW
+    cells     78,329 at the top (22,268 LVT, 56,061 RVT, no SLVT), 135,678 fill
+
+The checks that failed beyond the pending rows were slack (hold had no row), ir (its two rows of final efb0f1ae
+still stood though the drop now passes), levels (the partitions' sign-off runs predate RTL edits of the merges,
+though their layouts are unchanged) and record (its figures were recorded on final efb0f1ae). The pending rows
+now give this run's figures. The layout picture is ``runs/achillea_hpu_layout.png``.
+
 Tool behaviour met on the way, each with its cure in the scripts:
 
 - A second ``detailed_route`` in one OpenROAD session rejected restored guides of nets that it had held the first

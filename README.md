@@ -12,8 +12,8 @@ the top, made as an ECO on the routed A0 database.
 
 Signed off: the partitions `probe_lane` and `insert_engine` (SIGNOFF PASS, 27 checks each). Not signed off: the
 top in either revision. The merged A0 top is built to GDS and its hand-off views (final 2569e520, eco 9e18145d,
-commit 0cc4b3e) and `signoff run` in full gives SIGNOFF_TOP_VERDICT: routing, DRC, LVS shorts, setup, hold and slew
-miss, and each miss is a row of `signoff/pending`; IR drop now passes. B0 is not built on the merged A0: its route
+commit 0cc4b3e) and `signoff run` in full gives SIGNOFF FAIL: routing, DRC, LVS shorts, setup, hold and slew miss, and
+`signoff/pending` now has a row for each of them; IR drop now passes (1.97% / 1.20%). B0 is not built on the merged A0: its route
 did not converge and was stopped. Release 1.0 has not been made. Figures below come from the runs that they name;
 this README's figures are from commit 0cc4b3e and its runs.
 
@@ -34,8 +34,8 @@ this README's figures are from commit 0cc4b3e and its runs.
 | Top global route | no overflow | 55 congested cells; func setup -39.9 ps (TNS -0.26 ns), hold -2.2 ps at FF; shift setup met; busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3, commit 22ea58a) | not run on the merged A0 | `runs/backend.rst`, Third build of the top |
 | Top detailed route | routed clean | route stage: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail) | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 2569e520 (commit 0cc4b3e); B0 route 3b26a41f |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup -116.8 ps at SS (TNS -9.9 ns, 320 endpoints), worst `u_handoff_west.pending_q[1]` to `u_config.idle_q` (capture clock 177 ps before launch); output setup -69.6 ps (`scan_out[11]`); hold -33.6 ps at SS, -28.9 ps at FF (134 endpoints); 674 slew pins over 320 ps at SS. No timing repair on the routed wires: the eco stage's repair met hold and reached -13.5 ps on placement estimates, but the route of what it changed began at 116,089 markers | not built | `signoff run` on final 2569e520; eco 8d230561 (repair step, stopped) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF_TOP_VERDICT on final 2569e520: every miss pending (routing 193 markers, DRC_SHORT, 22 LVS shorts, setup, output setup, hold, slew); IR drop, power, equivalence, gate simulation, mutants and the rest pass | not run | `signoff run` in full, commit 0cc4b3e |
-| IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | signoff's IR check passes on final 2569e520 with the M6 straps of 0.288 um at 7.2 um (IR_FIGURE). The own summed report was not run on this final; on final efb0f1ae it read 2.68% / 2.66%, the top's own 2.26% / 2.27% | not run | `signoff run` on final 2569e520; `make reports-ir` on final efb0f1ae |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on final 2569e520: routing (193 markers), DRC (M4.W.3 1,480, M3.S.6 30, M2.S.6 13, M4.S.2 4 on 286 of 1,430 windows), LVS (22 shorts, no open), slew and the rate goal are open; the checks that fail beyond the pending rows are slack (hold had no row), ir (its rows, now passing, were still listed), levels (the partitions' runs predate RTL edits of the merges) and record (figures moved since the last `--record`); 177.9 mW; equivalence, gate simulation, mutants, power and 17 more pass | not run | `signoff run` in full, commit 0cc4b3e |
+| IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | signoff's IR check passes on final 2569e520 with the M6 straps of 0.288 um at 7.2 um (VDD 13.8 mV, 1.97%; VSS 8.4 mV, 1.20%). The own summed report was not run on this final; on final efb0f1ae it read 2.68% / 2.66%, the top's own 2.26% / 2.27% | not run | `signoff run` on final 2569e520; `make reports-ir` on final efb0f1ae |
 | B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 2569e520: 505 added, 3 resized, 577 pins moved, 330 fill cells removed (eco 1ddb3079); its route was stopped, so no count on a routed B0 | `make achillea_hpu_b0`, commit 0cc4b3e |
 | Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`, A0 views 7d6f020e from final 2569e520) | not built | `scripts/list_views.sh` on the three sets, commit 0cc4b3e |
 
@@ -75,7 +75,7 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - The top's global route on this commit: 55 congested cells and func setup -39.9 ps at SS (the end of scan chain 11 at pass-through stage two, the east release slots into the lock stage at -23.8 ps, one seed register into the hash stage). The pass-through's wires are not laid as a planned band on M6, since OpenROAD has no per-net layer range (`runs/m6_capacity.rst`).
-- The top's routing, DRC and LVS (final 2569e520): 193 router markers, DRC_SHORT and 22 shorts. The eco stage's
+- The top's routing, DRC and LVS (final 2569e520): 193 router markers, four DRC rules (M4.W.3 1,480 markers) and 22 shorts. The eco stage's
   clean-up step removed the 202 Rect Only markers of the double-width trunk (the trunk now has double spacing at
   the default width), but the markers left lie where routed nets meet held ones in the strips, and every way of
   routing more nets again with the rest held made more markers (`runs/backend.rst`, Eco stage on the merged top).
