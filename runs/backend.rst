@@ -924,7 +924,10 @@ commit 0cc4b3e, 79 minutes): SIGNOFF FAIL, 21 checks pass. The figures:
 The checks that failed beyond the pending rows were slack (hold had no row), ir (its two rows of final efb0f1ae
 still stood though the drop now passes), levels (the partitions' sign-off runs predate RTL edits of the merges,
 though their layouts are unchanged) and record (its figures were recorded on final efb0f1ae). The pending rows
-now give this run's figures. The layout picture is ``runs/achillea_hpu_layout.png``.
+now give this run's figures. The partitions' full runs that followed (commit 3570fe7) passed 27 checks each and
+failed only record, on the bench's moved figures; ``--only bench --record`` at each level, and ``--only
+bench,design,size,parasitics,slack --record`` at the top, wrote the new figures into ``runs/signoff.csv``. The
+top's timed endpoints and wire length are not recorded again. The layout picture is ``runs/achillea_hpu_layout.png``.
 
 Tool behaviour met on the way, each with its cure in the scripts:
 

@@ -1,12 +1,12 @@
 name,figure,value
-achillea_hpu,bench_busy_rate,0.622
-achillea_hpu,bench_chain_rate,0.774
+achillea_hpu,bench_busy_rate,0.632
+achillea_hpu,bench_chain_rate,0.791
 achillea_hpu,bench_cycles_per_probe,2.01
 achillea_hpu,bench_cycles_per_probe_random,2.32
 achillea_hpu,bench_cycles_per_probe_reuse,2.896
-achillea_hpu,bench_full_rate,0.003
+achillea_hpu,bench_full_rate,0.004
 achillea_hpu,bench_hit_latency_cycles,8
-achillea_hpu,bench_open_chains_burst,15
+achillea_hpu,bench_open_chains_burst,14
 achillea_hpu,bench_open_chains_held,16
 achillea_hpu,bench_open_chains_max,10
 achillea_hpu,cell_area_um2,11522.8
@@ -14,22 +14,22 @@ achillea_hpu,core_area_um2,136068
 achillea_hpu,die_area_um2,137792
 achillea_hpu,excepted_endpoints,2288
 achillea_hpu,exceptions,9
-achillea_hpu,hold_slack_ns,0.006721
+achillea_hpu,hold_slack_ns,-0.033591
 achillea_hpu,max_delays_ns,32.222
 achillea_hpu,period_ns,1.111
 achillea_hpu,power_mw,180.851
-achillea_hpu,setup_slack_ns,-0.227597
-achillea_hpu,synth_cells,46223
+achillea_hpu,setup_slack_ns,-0.116759
+achillea_hpu,synth_cells,49254
 achillea_hpu,timed_endpoints,67598
 achillea_hpu,wire_length_um,1.89649e+06
-insert_engine,bench_busy_rate,0.622
-insert_engine,bench_chain_rate,0.774
+insert_engine,bench_busy_rate,0.632
+insert_engine,bench_chain_rate,0.791
 insert_engine,bench_cycles_per_probe,2.01
 insert_engine,bench_cycles_per_probe_random,2.32
 insert_engine,bench_cycles_per_probe_reuse,2.896
-insert_engine,bench_full_rate,0.003
+insert_engine,bench_full_rate,0.004
 insert_engine,bench_hit_latency_cycles,8
-insert_engine,bench_open_chains_burst,15
+insert_engine,bench_open_chains_burst,14
 insert_engine,bench_open_chains_held,16
 insert_engine,bench_open_chains_max,10
 insert_engine,cell_area_um2,2830.88
@@ -44,14 +44,14 @@ insert_engine,setup_slack_ns,0.00278
 insert_engine,synth_cells,17162
 insert_engine,timed_endpoints,15442
 insert_engine,wire_length_um,174592
-probe_lane,bench_busy_rate,0.622
-probe_lane,bench_chain_rate,0.774
+probe_lane,bench_busy_rate,0.632
+probe_lane,bench_chain_rate,0.791
 probe_lane,bench_cycles_per_probe,2.01
 probe_lane,bench_cycles_per_probe_random,2.32
 probe_lane,bench_cycles_per_probe_reuse,2.896
-probe_lane,bench_full_rate,0.003
+probe_lane,bench_full_rate,0.004
 probe_lane,bench_hit_latency_cycles,8
-probe_lane,bench_open_chains_burst,15
+probe_lane,bench_open_chains_burst,14
 probe_lane,bench_open_chains_held,16
 probe_lane,bench_open_chains_max,10
 probe_lane,cell_area_um2,4365.84

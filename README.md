@@ -10,8 +10,11 @@ the top, made as an ECO on the routed A0 database.
 
 ![Detailed route of the merged A0 top (route 0bf790b9): front end at the west, the five partitions in one row under the top's M6 and M7 wiring](runs/achillea_hpu_route_small.png)
 
-Signed off: the partitions `probe_lane` and `insert_engine` (SIGNOFF PASS, 27 checks each). Not signed off: the
-top in either revision. The merged A0 top is built to GDS and its hand-off views (final 2569e520, eco 9e18145d,
+Signed off: the partitions `probe_lane` and `insert_engine` (SIGNOFF PASS, 27 checks each, on commit 0110052).
+Their full runs on commit 3570fe7 passed the same 27 checks and failed only `record`: the shared bench's figures
+moved with the top's RTL merges (chain rate 0.774 to 0.791, full rate 0.003 to 0.004, burst chains 15 to 14), and
+`signoff run --only bench --record` has since written the new figures into `runs/signoff.csv`; no full run followed
+that. Not signed off: the top in either revision. The merged A0 top is built to GDS and its hand-off views (final 2569e520, eco 9e18145d,
 commit 0cc4b3e) and `signoff run` in full gives SIGNOFF FAIL: routing, DRC, LVS shorts, setup, hold and slew miss, and
 `signoff/pending` now has a row for each of them; IR drop now passes (1.97% / 1.20%). B0 is not built on the merged A0: its route
 did not converge and was stopped. Release 1.0 has not been made. Figures below come from the runs that they name;
@@ -34,7 +37,7 @@ this README's figures are from commit 0cc4b3e and its runs.
 | Top global route | no overflow | 55 congested cells; func setup -39.9 ps (TNS -0.26 ns), hold -2.2 ps at FF; shift setup met; busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3, commit 22ea58a) | not run on the merged A0 | `runs/backend.rst`, Third build of the top |
 | Top detailed route | routed clean | route stage: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail) | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 2569e520 (commit 0cc4b3e); B0 route 3b26a41f |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup -116.8 ps at SS (TNS -9.9 ns, 320 endpoints), worst `u_handoff_west.pending_q[1]` to `u_config.idle_q` (capture clock 177 ps before launch); output setup -69.6 ps (`scan_out[11]`); hold -33.6 ps at SS, -28.9 ps at FF (134 endpoints); 674 slew pins over 320 ps at SS. No timing repair on the routed wires: the eco stage's repair met hold and reached -13.5 ps on placement estimates, but the route of what it changed began at 116,089 markers | not built | `signoff run` on final 2569e520; eco 8d230561 (repair step, stopped) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on final 2569e520: routing (193 markers), DRC (M4.W.3 1,480, M3.S.6 30, M2.S.6 13, M4.S.2 4 on 286 of 1,430 windows), LVS (22 shorts, no open), slew and the rate goal are open; the checks that fail beyond the pending rows are slack (hold had no row), ir (its rows, now passing, were still listed), levels (the partitions' runs predate RTL edits of the merges) and record (figures moved since the last `--record`); 177.9 mW; equivalence, gate simulation, mutants, power and 17 more pass | not run | `signoff run` in full, commit 0cc4b3e |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on final 2569e520: routing (193 markers), DRC (M4.W.3 1,480, M3.S.6 30, M2.S.6 13, M4.S.2 4 on 286 of 1,430 windows), LVS (22 shorts, no open), slew and the rate goal are open; the checks that fail beyond the pending rows are slack (hold had no row), ir (its rows, now passing, were still listed), levels (the partitions' runs predate RTL edits of the merges) and record (figures moved since the last `--record`; bench, slack and size figures recorded since by `--only ... --record`, timed endpoints and wire length not); 177.9 mW; equivalence, gate simulation, mutants, power and 17 more pass | not run | `signoff run` in full, commit 0cc4b3e |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | signoff's IR check passes on final 2569e520 with the M6 straps of 0.288 um at 7.2 um (VDD 13.8 mV, 1.97%; VSS 8.4 mV, 1.20%). The own summed report was not run on this final; on final efb0f1ae it read 2.68% / 2.66%, the top's own 2.26% / 2.27% | not run | `signoff run` on final 2569e520; `make reports-ir` on final efb0f1ae |
 | B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 2569e520: 505 added, 3 resized, 577 pins moved, 330 fill cells removed (eco 1ddb3079); its route was stopped, so no count on a routed B0 | `make achillea_hpu_b0`, commit 0cc4b3e |
 | Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`, A0 views 7d6f020e from final 2569e520) | not built | `scripts/list_views.sh` on the three sets, commit 0cc4b3e |
