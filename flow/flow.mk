@@ -161,7 +161,8 @@ eco_SETTINGS       = $(LATE_SETTINGS) $(eco_OWN_SETTINGS)
 eco_FILES          = $(if $(eco_SCRIPT),$(LATE_FILES) $(FLOW_SCRIPTS)/$(eco_SCRIPT) $(FLOW_SCRIPTS)/hold_wires.tcl \
                      $(eco_OWN_FILES))
 final_SETTINGS     = $(LATE_SETTINGS) RCX_RULES FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
-final_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(final_SCRIPT) $(FLOW_SCRIPTS)/save_layout.tcl
+# The partitions' layouts are merged into a top's GDS, so their content joins its final key
+final_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(final_SCRIPT) $(FLOW_SCRIPTS)/save_layout.tcl $(ADDITIONAL_GDS)
 views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS $(if $(PARTITION_LIBS),PARTITION_LIBS)
 views_FILES        = $(FLOW_SCRIPTS)/write_views.tcl $(PARTITION_LIBS) \
                      $(foreach corner,typical fast,$(subst _slow.lib,_$(corner).lib,$(PARTITION_LIBS)))
