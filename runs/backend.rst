@@ -941,6 +941,61 @@ Tool behaviour met on the way, each with its cure in the scripts:
   every routed net held (``route_free_nets_globally``), as B0's route does.
 - Held nets keep their guides through the detailed route, in their order (a new guide goes to the head of the list).
 
+SRAM supply vias and M4.W.3
+---------------------------
+
+Runs of this section: final stages a314e295 (probe_lane), the insert_engine final of the same commit and 0554c2b9
+(top, over eco 9e18145d), commit 817a113.
+
+The 1,480 M4.W.3 markers of final 2569e520's sign-off all lie inside the partitions (x about 39, 44, 170, 175,
+396 to 407, 436 and 452 um), two at each via. Read from the top's GDS at (39.2, 101.2) um: the shape is the M4 of
+``VIA45_1_2_58_58``, a via of two cuts that pdngen draws between the SRAMs' M4 supply pins and the M5 straps, 120 by
+96 nm. The kit's rule M4.W.3 forbids an M4 width that is an even multiple of the 24 nm minimum, and the SRAM models
+have no layout with which the via's M4 could merge. The same via stands in each partition's own GDS (3,102 in
+``probe_lane``, 877 in ``insert_engine``); the partitions' own sign-off runs passed DRC because their sampled
+windows held none of them, while the top's 1,430 windows held some of the 13,285 in the die.
+
+The final stage (``flow/scripts/final.tcl``) now narrows the M4 landing of every via whose M4 height is an even
+multiple of 24 nm by 12 nm on each side: 96 to 72 nm, inside the pin, the cuts where they were. Only the via's
+definition changes. The partitions' LEF and Liberty views came out byte-identical to the ones before, so the
+top's stages up to the eco stage kept their keys; the top's final key now reads the partitions' GDS, which it had
+not. Both partitions then passed ``signoff run`` in full again (SIGNOFF PASS, 28 checks each; setup +4.1 / +2.8 ps,
+hold +1.9 / +8.5 ps, unchanged).
+
+Timing of route 0bf790b9 against its global route
+-------------------------------------------------
+
+Runs of this section: grt d9018a10 (global-route parasitics) and route 0bf790b9 (its extracted SPEF), read with
+OpenSTA in the flow's two-corner session, func constraints; ``scripts/diag/clock_arrivals.tcl`` and
+``scripts/diag/compare_arrivals.py`` on commit 817a113 and after.
+
+Setup at SS fell from -39.9 to -122.1 ps and hold at FF from -2.2 to -34.9 ps between the global route and the
+route. Endpoint by endpoint:
+
+- Hold: 136 endpoints miss after the route, 119 of them scan inputs (SI), 93 in ``u_response_arbiter`` and 18 in
+  ``u_dispatch``. Each lost 11 to 42 ps (median 35 ps) against its global-route slack. At the global route, 21
+  endpoints stood below 0 ps, 689 below 10 ps and 8,299 below 20 ps; a 20 ps margin there would have padded 8,299
+  endpoints to reach 131 of the 136.
+- Setup: 351 endpoints miss after the route, 194 in ``u_dispatch`` and 107 in ``u_lock_table``; the 216 of them
+  that stood within 30 ps at the global route lost 65 ps at the median, the worst ``u_config.idle_q`` (-1.4 to
+  -122.1 ps).
+- Clock arrival at the registers, route against global route, mean per unit: -45 ps in ``u_rank_arbiter1``,
+  -30 to -42 ps in the other rank arbiters, ``u_result_east``, ``u_engine_bus``, ``u_config``, ``u_host_port``,
+  ``u_lock_table`` and ``u_pass_through``; about 0 in ``u_dispatch`` and ``u_handoff_merge``; +12 to +14 ps in
+  ``u_response_arbiter``, ``u_release_west`` and ``u_result_west``. So the registers of the north-west branches
+  were clocked some 45 ps after the rest, where the global route had them together.
+- Traced stage by stage: the trunk down to ``clock_trunk_north_west`` and ``clock_trunk_south_west`` was about
+  20 ps faster on the route's wires (the double-width rule halved the trunk's resistance, which the global route,
+  run without the rule, did not count). From ``clock_trunk_north_west`` to the leaves of the north-west corner the
+  route was 13 to 15 ps slower per stage: the router led the double-spaced trunk round the congested corner, where
+  the global route's 55 congested cells lie (x 40 to 60 um, y 220 to 250 um, with the pass-through's second stage).
+
+What changed for the next route (``flow/scripts/top_cts.tcl``, ``flow/scripts/top_global_route.tcl``): the tree
+gives the trunk the spacing-only rule from the start, so its routed resistance is the default width's, as the
+global route counts it; the global route keeps that rule on the trunk's 28 nets, so that it takes the detour
+itself; and after the global route, slew, setup and hold are repaired again on the global route's parasitics
+(written to a SPEF and read back), at a hold margin of 10 ps, inside an incremental route.
+
 Not run
 -------
 

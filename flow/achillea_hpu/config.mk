@@ -104,7 +104,13 @@ cts_SCRIPT = top_cts.tcl
 # Global routing
 grt_SCRIPT = top_global_route.tcl
 grt_OWN_FILES = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
-grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT CONGESTION_ITERATIONS
+grt_OWN_SETTINGS = UPPER_ROUTING_LAYERS UPPER_ROUTING_ADJUSTMENT CONGESTION_ITERATIONS GRT_SLEW_MARGIN GRT_HOLD_MARGIN
+# Margins of the repair on the global route's wires. Of route 0bf790b9's 136 hold misses at the fast corner, 131
+# stood within 20 ps of hold here, but so did 8,299 endpoints in all, and the misses came from the north-west
+# trunk's detour rather than from every path alike: the margin stays at 10 ps (689 endpoints), and the trunk now
+# keeps its rule through the global route. Its worst slew read 575 ps against 521 ps here.
+export GRT_SLEW_MARGIN = 20
+export GRT_HOLD_MARGIN = 10
 export UPPER_ROUTING_LAYERS     = M6 M7
 export ROUTING_ADJUSTMENT       = 0.15
 export UPPER_ROUTING_ADJUSTMENT = 0.05

@@ -354,10 +354,14 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 report_clock_latency -clock clk
 
-# Route the trunk with double width and spacing
-create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+# Route the trunk with double spacing at the default width
+# A rule of double width and spacing left 202 of route 0bf790b9's 233 markers as Rect Only on M4 to M6 (where a wide
+# wire ends in a via whose landing is narrower, or a narrow pin-access segment joins it, the union is no rectangle),
+# and its 48 nm M4 breaks the kit's rule that an M4 width be an odd multiple of 24 nm. Double spacing keeps the
+# neighbours' coupling down and is drawn in rectangles only.
+create_ndr -name clock_trunk_spaced -spacing {M4:M5 0.048 M6:M7 0.064}
 foreach net [concat $trunk_nets $tap_nets] {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr clock_trunk_spaced -net [$net getName]
 }
 
 # Legalize the tree's buffers

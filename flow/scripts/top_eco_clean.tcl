@@ -4,7 +4,8 @@
 # where a wide wire ends in a via whose landing is narrower, or where the router joins a narrow pin-access segment to
 # it, the union of the shapes is no rectangle, which the kit forbids on those layers. With the default width and
 # double spacing the trunk keeps its neighbours' coupling down and is drawn in rectangles only. This step comes ahead
-# of the timing repair, so that the repair reads the trunk's new wires from their extraction.
+# of the timing repair, so that the repair reads the trunk's new wires from their extraction. The tree stage now
+# gives the trunk that rule from the start; on such a database this step routes the markers' nets alone.
 # Writes clean_1.odb and clean_1.rpt into the stage folder, and its counts into reports/clean.txt.
 
 source $::env(FLOW_SCRIPTS)/load_corners.tcl
@@ -15,19 +16,27 @@ set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 set counts [dict create]
 
-# Give the trunk nets the spacing-only rule
-create_ndr -name clock_trunk_spaced -spacing {M4:M5 0.048 M6:M7 0.064}
+# Give the trunk nets the spacing-only rule, where the tree still gave them double width
+# The tree stage now gives the trunk the spacing-only rule itself; a database whose trunk has neither rule is an error.
 set rerouted [dict create]
+set spaced 0
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    if {$rule eq "NULL"} continue
+    if {[$rule getName] eq "clock_trunk"} {
+        if {[$block findNonDefaultRule clock_trunk_spaced] eq "NULL"} {
+            create_ndr -name clock_trunk_spaced -spacing {M4:M5 0.048 M6:M7 0.064}
+        }
         assign_ndr -ndr clock_trunk_spaced -net [$net getName]
         dict set rerouted [$net getName] trunk
+    } elseif {[$rule getName] eq "clock_trunk_spaced"} {
+        incr spaced
     }
 }
 dict set counts trunk_nets [dict size $rerouted]
-if {[dict size $rerouted] == 0} {
-    error "eco clean-up: no net has the clock_trunk rule"
+dict set counts trunk_nets_spaced_at_tree $spaced
+if {[dict size $rerouted] == 0 && $spaced == 0} {
+    error "eco clean-up: no net has a clock trunk rule"
 }
 
 # Route again every net that the route stage's markers name

@@ -29,13 +29,19 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     }
 }
 
-# Route the clock nets without their non-default rules here, and give the rules back before the database is written
+# Route the tree's own nets without their non-default rules here, and give the rules back before the database is
+# written; the trunk keeps its rule
 # With the trunk's and the tree roots' double-width rules, three congestion passes had not ended after 20
-# minutes, and took 3 minutes without them. The detailed router still routes those nets to their rules.
+# minutes, and took 3 minutes without them. The detailed router still routes those nets to their rules. Routed
+# without its rule, the trunk read 20 ps slower at the south leaves and 15 ps faster at the north-west ones than
+# on route 0bf790b9's wires, where the router led the double-spaced wires round the congested north-west corner:
+# the registers there were clocked some 45 ps later than the global route foretold, which left 136 hold misses
+# (93 of them in u_response_arbiter) and 301 setup misses in u_dispatch and u_lock_table that the repair here had
+# not seen. The trunk's 28 nets now keep their spacing-only rule through the global route.
 set clock_rules {}
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk_spaced"} {
         lappend clock_rules $net $rule
         $net setNonDefaultRule NULL
     }
@@ -49,6 +55,7 @@ proc route_globally {args} {
     global_route -allow_congestion -critical_nets_percentage 0 \
         -congestion_iterations $::env(CONGESTION_ITERATIONS) -congestion_report_file $report {*}$args
     set ::congested 0
+    set ::congestion_report $report
     if {[file exists $report]} {
         set ::congested [regexp -all -line {violation type:} [exec cat $report]]
     }
@@ -82,6 +89,56 @@ foreach via [[[ord::get_db] getTech] getVias] {
     }
 }
 route_globally
+
+# Repair again on the global route's wires
+# After route 0bf790b9, slew read 674 pins over the limit at the slow corner, setup -122.1 ps and hold -34.9 ps at
+# the fast corner, against -39.9 and -2.2 ps here on this stage's own wires after a clean repair on placement
+# estimates: the nets that the route takes round the congested strips are longer than their placement estimate.
+# The global route's parasitics are written to a SPEF and read back, so that every net that the repairs leave
+# alone keeps them, the clock's among them, and a new or split net gets a placement estimate. With the global
+# route's parasitics themselves the resizer routes each changed net again before its next move: repair_design
+# took 20 minutes, and hold repair over 8,208 endpoints had made no step after 19 minutes. The incremental route
+# is opened ahead of the repairs, so that it routes every net that they and detailed placement change.
+# The estimator writes one file for each corner, named after it.
+set grt_spef $::env(STAGE_DIR)/grt_repair.spef
+estimate_parasitics -global_routing -spef_file $grt_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    set file $::env(STAGE_DIR)/grt_repair_$corner.spef
+    if {![file exists $file]} {
+        error "global route: no SPEF written at $file"
+    }
+    read_spef -corner $corner $file
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+set report $::env(STAGE_DIR)/reports/congestion_[incr ::route_pass].rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report
+# The incremental route's report lists the congestion along the nets that it routed, not the whole die's, so the
+# stage's count stays the whole route's and this one is recorded beside it.
+set ::incremental_congested 0
+if {[file exists $report]} {
+    set ::incremental_congested [regexp -all -line {violation type:} [exec cat $report]]
+}
+puts "Global route pass $::route_pass (incremental): $::incremental_congested congested cells along the nets routed again"
+file delete {*}[glob $::env(STAGE_DIR)/grt_repair_*.spef]
+
+# Every signal net of two pins or more needs a global route for the detailed router
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    error "global route: [llength $unguided] nets have no global route, for example [lrange $unguided 0 4]"
+}
+estimate_parasitics -global_routing
 foreach property $default_vias {
     odb::dbProperty_destroy $property
 }
@@ -107,7 +164,8 @@ gui::show "source $::env(FLOW_SCRIPTS)/save_congestion.tcl" false
 # Record the overflow that the last pass left, which the detailed router must clear
 set file [open $reports/global_route.txt w]
 puts $file "congested_cells $::congested"
+puts $file "incremental_congested_cells $::incremental_congested"
 close $file
 if {$::congested} {
-    puts "WARNING: global route left $::congested congested cells, see $reports/congestion_$::route_pass.rpt"
+    puts "WARNING: global route left $::congested congested cells, see $::congestion_report"
 }
