@@ -159,10 +159,14 @@ otherwise, with the reason.
      - Top global route with its congestion map.
      - open: with the lane pair merges and M6 on the kit's tracks, the top's
        global route (grt d9018a10, commit 6573863) leaves 55 congested cells,
-       against 10,747 before (grt 12ceb9b3). The busiest cut, between
-       ``u_lane0`` and ``u_lane1``, carries 2,239 nets on about 4,900 tracks
-       after the reserve (46%). The detailed route of the merged top is not
-       finished (Achillea-HPU run records, Back end, Third build of the top).
+       against 10,747 before (grt 12ceb9b3), and the next route's 53 (grt
+       a5853606, commit abe984a), all at the north-west corner. The busiest
+       cut, between ``u_lane0`` and ``u_lane1``, carries 2,239 nets on about
+       4,900 tracks after the reserve (46%). The merged top is routed (route
+       0bf790b9) but not clean: 193 markers in sign-off's routing check on
+       final 0554c2b9 (commit 817a113), in the strips and at the north-west
+       corner (Achillea-HPU run records, Back end, Eco stage on the merged
+       top).
    * - R14
      - The plan gave the top regions about 50% utilization, but 2,400 um2 of
        cells in about 27,000 um2 is about 9%.
@@ -347,10 +351,12 @@ otherwise, with the reason.
      - serious
      - The port registers get their own skew group with a latency limit, and the A0 tree is closed against the 555 ps budget.
      - Sign-off timing of the routed A0 database at 555 ps (B0 port budgets read on A0).
-     - open: on the routed A0 top the rank inputs read +13.3, +3.3, -8.5 and
-       -0.2 ps at 555 ps (``make reports``, B0 budgets read on the A0
-       layout), so ranks 2 and 3 miss. Synthesis merges the four arbiters'
-       ``rd_ready`` registers into one flop, which is not at the pins.
+     - open: on the routed merged A0 top (final 0554c2b9, commit 817a113)
+       the rank inputs read +18.7, -11.8, +5.8 and +7.3 ps at 555 ps and the
+       outputs +168.6 ps or more (``make reports``, B0 budgets read on the
+       A0 layout, SS with the tree propagated), so rank 1's inputs miss. Each
+       arbiter now keeps its own ``rd_ready`` register (four flops in flow
+       synthesis).
    * - D3
      - The engine's 827 partition pins, its memory port among them, all stood on its 43.6 um north edge, with the memory port 330 to 440 um from the outer arbiters.
      - serious
@@ -391,7 +397,8 @@ otherwise, with the reason.
        (final efb0f1ae) to 2,239 (grt d9018a10, commit 6573863), 46% of the
        tracks after the reserve, and the global route leaves 55 congested
        cells where it left 10,747. The row closes with a clean detailed route
-       of the merged top, which is not finished.
+       of the merged top; route 0bf790b9 left 193 markers after the eco
+       stage's clean-up (final 0554c2b9, commit 817a113).
    * - D9
      - Beat 3 of each bucket goes from the lane's pins straight into staging macro 3, against the rule that a partition input is captured in a register within two cells.
      - minor
@@ -470,7 +477,12 @@ with the testbench and the proof of this review.
      - open: on grt d9018a10 the release slots from ``u_release_east`` into
        the lock stage miss setup by 23.8 ps at SS; no path from
        ``u_result_east`` is among the 20 worst (all of them -15.5 ps or
-       better). The detailed route is not finished.
+       better). On the routed top (final 0554c2b9, commit 817a113) func setup
+       misses by up to 116.8 ps at SS, and 107 of route 0bf790b9's 351 setup
+       misses end in ``u_lock_table``, where the route clocked the registers
+       some 30 ps earlier than the global route; their start points were not
+       broken down by unit. On the next route's global route (grt a5853606)
+       func setup reads -28.6 ps.
    * - A3
      - The plan's cut estimates after the merges (2,498 and 2,481 wires)
        exceeded the only capacity it stated, about 2,330 M6 tracks, and gave
@@ -547,9 +559,12 @@ with the testbench and the proof of this review.
        (x below 36 um), not over ``u_lane0``. The west end of the spine holds
        pass-through stage two, as the plan puts it for the B0 exit.
      - B0 ECO on the merged top's routed database.
-     - open: the merged top is not routed. B0 on the last routed top (final
-       efb0f1ae, before the merges) left 21,274 router markers in the
-       north-west corner.
+     - open: B0's ECO on the merged top's routed database (final 2569e520,
+       commit 0cc4b3e) adds 505 cells, resizes 3 and moves the 577 exit pins
+       to the west end of the north edge, but its held-wire route of 1,885
+       nets began at 39,863 markers and had 35,813 after its second pass, and
+       was stopped; the north-west corner also holds the top's 53 to 55
+       congested global-route cells.
    * - A9
      - The reset table did not name the merges' state, nor the outcome for a
        request caught in a merge by a core reset.

@@ -364,7 +364,7 @@ up to date. The runs keep their old names below.
      - ``backend.rst``, Detailed route of the merged top
    * - achillea_hpu
      - eco 9e18145d, final 2569e520
-     - of this record (clean-up step alone, 12 threads)
+     - 0cc4b3e (clean-up step alone, 12 threads)
      - trunk at double spacing, route markers' nets routed again; no timing repair
      - -116.8
      - -9,876
@@ -373,3 +373,47 @@ up to date. The runs keep their old names below.
      - 187 router markers, 0 Rect Only
      - 11,612
      - ``backend.rst``, Eco stage on the merged top
+   * - probe_lane, insert_engine
+     - final a314e295 and the engine's final of the same commit
+     - 817a113
+     - final stage again on the same routes: the SRAM supply vias' M4 drawn 72 nm; views byte-identical
+     - +4.1, +2.8
+     - 0
+     - +1.9, +8.5 ps at FF
+     - 0
+     - 0 on the sampled windows; SIGNOFF PASS, 28 checks each
+     - 4,366, 2,831
+     - ``backend.rst``, SRAM supply vias and M4.W.3
+   * - achillea_hpu
+     - final 0554c2b9 (eco 9e18145d)
+     - 817a113
+     - final stage with the partitions' new GDS; ``signoff run --record`` in full: SIGNOFF OPEN, 23 checks pass
+     - -116.8
+     - -9,624
+     - -28.9 ps at FF
+     - 55 cells (its global route)
+     - M3.S.6 30, M2.S.6 13, M4.S.2 4; M4.W.3 none; 193 router markers
+     - 11,612
+     - ``backend.rst``, SRAM supply vias and M4.W.3
+   * - achillea_hpu
+     - cts ea6ff993, grt a5853606
+     - abe984a (grt at 8 threads)
+     - global route with the trunk's spacing-only rule kept, and slew, setup and hold repaired again on its parasitics
+     - -28.6
+     - -61
+     - +3.4 ps at FF
+     - 53 cells
+     - not run
+     - not read
+     - ``backend.rst``, Timing of route 0bf790b9 against its global route
+   * - achillea_hpu
+     - route 314913aa
+     - abe984a (20 passes at 12 threads)
+     - detailed route over grt a5853606, not finished at this record (64,006 markers after pass 0)
+     - not read
+     - not read
+     - not read
+     - 53 cells (its global route)
+     - not read
+     - not read
+     - ``backend.rst``

@@ -10,15 +10,15 @@ the top, made as an ECO on the routed A0 database.
 
 ![Detailed route of the merged A0 top (route 0bf790b9): front end at the west, the five partitions in one row under the top's M6 and M7 wiring](runs/achillea_hpu_route_small.png)
 
-Signed off: the partitions `probe_lane` and `insert_engine` (SIGNOFF PASS, 27 checks each, on commit 0110052).
-Their full runs on commit 3570fe7 passed the same 27 checks and failed only `record`: the shared bench's figures
-moved with the top's RTL merges (chain rate 0.774 to 0.791, full rate 0.003 to 0.004, burst chains 15 to 14), and
-`signoff run --only bench --record` has since written the new figures into `runs/signoff.csv`; no full run followed
-that. Not signed off: the top in either revision. The merged A0 top is built to GDS and its hand-off views (final 2569e520, eco 9e18145d,
-commit 0cc4b3e) and `signoff run` in full gives SIGNOFF FAIL: routing, DRC, LVS shorts, setup, hold and slew miss, and
-`signoff/pending` now has a row for each of them; IR drop now passes (1.97% / 1.20%). B0 is not built on the merged A0: its route
-did not converge and was stopped. Release 1.0 has not been made. Figures below come from the runs that they name;
-this README's figures are from commit 0cc4b3e and its runs.
+Signed off: the partitions `probe_lane` and `insert_engine`, SIGNOFF PASS with 28 checks each in full runs on
+commit 817a113, after the SRAM supply vias' M4 was narrowed (their layouts are otherwise unchanged, and their LEF
+and Liberty views came out byte-identical). Not signed off: the top in either revision. The merged A0 top is built
+to GDS and its hand-off views (final 0554c2b9 over eco 9e18145d and route 0bf790b9, commit 817a113), and
+`signoff run` in full gives SIGNOFF OPEN: 23 checks pass, and routing, DRC, LVS shorts, setup, hold, slew and the
+rate goal miss, each with its row in `signoff/pending`. A new route of the top with the trunk's rule and the global
+route's repair changed (route 314913aa, commit abe984a) had not finished at this commit. B0 is not built on the
+merged A0: its route did not converge and was stopped. Release 1.0 has not been made. Figures below come from the
+runs that they name; this README's figures are from commits 817a113 and abe984a and their runs.
 
 ## Targets and results
 
@@ -29,18 +29,18 @@ this README's figures are from commit 0cc4b3e and its runs.
 | Cells of the top (own, buffers and ties aside) | limit 46,000 (locked, with the size check's allowance) | 49,259 in flow synthesis with the merges (46,228 before); 78,329 cells at global route with buffers, hold cells and 11,542 taps | A0's netlist with repeaters | flow synthesis and grt d9018a10, commit 6573863 |
 | Coverage, lines and branches (top, lane, engine) | at least 90% | 99.86/99.51%, 100/100%, 99.5/98.6% | same RTL as A0 | sign-off runs on commits 0732537 (top) and 52252c6 |
 | Mutants caught, all and control (top, lane, engine) | 26 of 30 and 14 of 20 | 29 and 19, 27 and 19, 26 and 19 | same RTL as A0 | `--only mutants` on commit f6297b3 (top), 52252c6 |
-| Routed timing of the partitions at SS and FF, both modes | setup and hold met | lane setup +4.1 ps, hold +1.9 ps; engine setup +2.8 ps, hold +8.5 ps | the same partitions | final runs 79ad39f8 and 7acedd99 (layouts of commit a20736a), `signoff run` in full on commit 0110052 |
-| Sign-off of the partitions | SIGNOFF PASS | both SIGNOFF PASS (27 passed each), DRC 0, LVS clean; IR drop 0.42% and 0.27% against 1.0%; 34.1 and 14.8 mW | the same partitions | same runs |
+| Routed timing of the partitions at SS and FF, both modes | setup and hold met | lane setup +4.1 ps, hold +1.9 ps; engine setup +2.8 ps, hold +8.5 ps | the same partitions | final runs a314e295 and the engine's of the same commit (routes of commit a20736a), `signoff run` in full on commit 817a113 |
+| Sign-off of the partitions | SIGNOFF PASS | both SIGNOFF PASS (28 passed each), DRC 0 on their sampled windows, LVS clean; IR drop 0.42% and 0.27% against 1.0%; 34.1 and 14.8 mW | the same partitions | same runs |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1; die at most 137,800 um2 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | same outline | floorplan stages |
 | Lock table depth | 30 to 48 | 36 | same RTL as A0 | `runs/lock_depth.rst` |
-| SLVT share | at most 35% of cells | 0% at every level (final 2569e520: 22,268 LVT, 56,061 RVT, no SLVT) | no SLVT cell added | final stage cell counts |
-| Top global route | no overflow | 55 congested cells; func setup -39.9 ps (TNS -0.26 ns), hold -2.2 ps at FF; shift setup met; busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3, commit 22ea58a) | not run on the merged A0 | `runs/backend.rst`, Third build of the top |
-| Top detailed route | routed clean | route stage: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail) | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 2569e520 (commit 0cc4b3e); B0 route 3b26a41f |
-| Top timing after the route, SS setup and FF hold | met in both modes | func setup -116.8 ps at SS (TNS -9.9 ns, 320 endpoints), worst `u_handoff_west.pending_q[1]` to `u_config.idle_q` (capture clock 177 ps before launch); output setup -69.6 ps (`scan_out[11]`); hold -33.6 ps at SS, -28.9 ps at FF (134 endpoints); 674 slew pins over 320 ps at SS. No timing repair on the routed wires: the eco stage's repair met hold and reached -13.5 ps on placement estimates, but the route of what it changed began at 116,089 markers | not built | `signoff run` on final 2569e520; eco 8d230561 (repair step, stopped) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on final 2569e520: routing (193 markers), DRC (M4.W.3 1,480, M3.S.6 30, M2.S.6 13, M4.S.2 4 on 286 of 1,430 windows), LVS (22 shorts, no open), slew and the rate goal are open; the checks that fail beyond the pending rows are slack (hold had no row), ir (its rows, now passing, were still listed), levels (the partitions' runs predate RTL edits of the merges) and record (figures moved since the last `--record`; bench, slack and size figures recorded since by `--only ... --record`, timed endpoints and wire length not); 177.9 mW; equivalence, gate simulation, mutants, power and 17 more pass | not run | `signoff run` in full, commit 0cc4b3e |
-| IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | signoff's IR check passes on final 2569e520 with the M6 straps of 0.288 um at 7.2 um (VDD 13.8 mV, 1.97%; VSS 8.4 mV, 1.20%). The own summed report was not run on this final; on final efb0f1ae it read 2.68% / 2.66%, the top's own 2.26% / 2.27% | not run | `signoff run` on final 2569e520; `make reports-ir` on final efb0f1ae |
+| SLVT share | at most 35% of cells | 0% at every level (final 0554c2b9: 22,268 LVT, 56,061 RVT, no SLVT) | no SLVT cell added | final stage cell counts |
+| Top global route | no overflow | grt a5853606 (next route's, commit abe984a): 53 congested cells, all at the north-west corner; func setup -28.6 ps (TNS -0.06 ns), hold +3.4 ps at FF, shift hold -3.3 ps at FF; 41 slew lines in its report. grt d9018a10 (route 0bf790b9's): 55 cells, -39.9 ps, -2.2 ps, busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3) | not run on the merged A0 | `runs/backend.rst`, Third build of the top and Timing of route 0bf790b9 against its global route |
+| Top detailed route | routed clean | route 0bf790b9: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail). Route 314913aa (trunk spaced from the tree) not finished at this commit | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 0554c2b9 (commit 817a113); B0 route 3b26a41f |
+| Top timing after the route, SS setup and FF hold | met in both modes | func setup -116.8 ps at SS (TNS -9.6 ns, 320 endpoints), worst `u_handoff_west.pending_q[1]` to `u_config.idle_q` (capture clock 177 ps before launch); output setup -69.6 ps (`scan_out[11]`); hold -33.6 ps at SS, -28.9 ps at FF (134 endpoints); 674 slew pins over 320 ps at SS. The route clocked the north-west registers about 45 ps after the rest, where the global route had them together. No timing repair on the routed wires: the eco stage's repair met hold and reached -13.5 ps on placement estimates, but the route of what it changed began at 116,089 markers | not built | `signoff run` on final 0554c2b9; eco 8d230561 (repair step, stopped) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on final 0554c2b9, 23 checks pass, every miss a pending row: routing (193 markers), DRC (M3.S.6 30, M2.S.6 13, M4.S.2 4 on 286 of 1,430 windows; M4.W.3 gone), LVS (22 shorts, no open), setup, output setup, hold, slew and the rate goal; 177.9 mW; 71,402 timed endpoints; equivalence, gate simulation, mutants, power, IR, levels and 17 more pass; figures recorded with `--record` | not run | `signoff run --record` in full, commit 817a113 |
+| IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | `make reports-ir` on final 0554c2b9: summed VDD 12.98 mV (1.85%) at `u_lane1`, VSS 12.11 mV (1.73%) at `u_lane2`; the top's own 1.43% / 1.34% with each partition's current spread over its pin nodes; pass. signoff's IR check on the same final: VDD 13.8 mV (1.97%), VSS 8.4 mV (1.20%), against 2.0%: pass | not run | `make reports` and `signoff run`, commit 817a113 |
 | B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 2569e520: 505 added, 3 resized, 577 pins moved, 330 fill cells removed (eco 1ddb3079); its route was stopped, so no count on a routed B0 | `make achillea_hpu_b0`, commit 0cc4b3e |
-| Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`, A0 views 7d6f020e from final 2569e520) | not built | `scripts/list_views.sh` on the three sets, commit 0cc4b3e |
+| Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`: probe_lane views 576b7573, insert_engine 195c4ea7, A0 cc50504a from final 0554c2b9) | not built | `scripts/list_views.sh` on the three sets, commit abe984a |
 
 ## What is closed and what is open
 
@@ -64,8 +64,16 @@ Closed on this commit:
   keeps that rule off M6 on the kit's tracks (`runs/m6_capacity.rst`).
 - Every net across the partition cuts is named by `make reports` (`runs/cut_demand.rst`).
 - The summed IR report adds each partition's own worst drop to the top's drop at its pin nodes, with the power
-  of the workload run (`runs/ir_drop.rst`).
+  of the workload run (`runs/ir_drop.rst`). On final 0554c2b9 it reads 1.85% on VDD and 1.73% on VSS (limit 3%),
+  the top's own 1.43% / 1.34% (limit 2.0%), and signoff's IR check passes at the top (1.97% / 1.20%) and in
+  each partition (0.42%, 0.27%).
+- `make scan-sim` and `make xprop-sim` pass on the final netlists of commit 817a113 at every level, and their
+  `-bad` runs fail as they must.
 - Each rank arbiter keeps its own `rd_ready` register (four flops in flow synthesis).
+- DRC rule M4.W.3: its 1,480 markers at the top were the M4 of the SRAM supply vias inside the partitions (96 nm,
+  an even multiple of the 24 nm minimum), which the partitions' sampled windows had missed; the final stage now
+  draws that M4 72 nm, and the top's sign-off on final 0554c2b9 reads none (`runs/backend.rst`, SRAM supply vias
+  and M4.W.3).
 - The hand-off set of every level: the routed database, GDS, LEF, the Liberty of each corner (one session a
   corner, from constraints without drivers, the top's reading each partition's view of the same corner), the
   netlist, SPEF under each corner's name, the SDC of each mode and the run records. `make handoff` builds the sets
@@ -77,27 +85,38 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
-- The top's global route on this commit: 55 congested cells and func setup -39.9 ps at SS (the end of scan chain 11 at pass-through stage two, the east release slots into the lock stage at -23.8 ps, one seed register into the hash stage). The pass-through's wires are not laid as a planned band on M6, since OpenROAD has no per-net layer range (`runs/m6_capacity.rst`).
-- The top's routing, DRC and LVS (final 2569e520): 193 router markers, four DRC rules (M4.W.3 1,480 markers) and 22 shorts. The eco stage's
-  clean-up step removed the 202 Rect Only markers of the double-width trunk (the trunk now has double spacing at
-  the default width), but the markers left lie where routed nets meet held ones in the strips, and every way of
-  routing more nets again with the rest held made more markers (`runs/backend.rst`, Eco stage on the merged top).
-  The trunk's rule is changed in the eco stage, not yet at the tree (`flow/scripts/top_cts.tcl`), because that
-  would take a new five-hour route.
-- The top's timing (final 2569e520): func setup -116.8 ps, output setup -69.6 ps, hold -33.6 ps at SS and
-  -28.9 ps at FF, 674 slew misses at SS. The eco stage's repair on the routed wires met hold and reached -13.5 ps
-  on placement estimates, but the held-wire route of the 10,338 nets that it changed or passed over began at
-  116,089 markers, so the repair is off (`ECO_REPAIR = 0`) and the misses stay pending.
+- The top's global route: 53 congested cells at the north-west corner and func setup -28.6 ps at SS on grt
+  a5853606 (commit abe984a), 55 cells and -39.9 ps on grt d9018a10 (route 0bf790b9's). The pass-through's wires
+  are not laid as a planned band on M6, since OpenROAD has no per-net layer range (`runs/m6_capacity.rst`).
+- The top's routing, DRC and LVS (final 0554c2b9): 193 router markers, three DRC rules (M3.S.6 30, M2.S.6 13,
+  M4.S.2 4, at the router's markers) and 22 shorts. The eco stage's clean-up step removed the 202 Rect Only
+  markers of the double-width trunk, but the markers left lie where routed nets meet held ones in the strips, and
+  every way of routing more nets again with the rest held made more markers (`runs/backend.rst`, Eco stage on the
+  merged top). The tree now gives the trunk double spacing at the default width from the start
+  (`flow/scripts/top_cts.tcl`), and route 314913aa on that tree had not finished at this commit.
+- The top's timing (final 0554c2b9): func setup -116.8 ps, output setup -69.6 ps, hold -33.6 ps at SS and
+  -28.9 ps at FF, 674 slew misses at SS. Read against its global route, route 0bf790b9 clocked the north-west
+  registers about 45 ps after the rest (the trunk routed without its rule in the global route, and led round the
+  congested north-west corner in the detailed route), which gave 93 of the 136 hold misses in
+  `u_response_arbiter` and most setup misses in `u_dispatch` and `u_lock_table` (`runs/backend.rst`, Timing of
+  route 0bf790b9 against its global route). The next route's global route keeps the trunk's rule and repairs
+  slew, setup and hold again on its own parasitics (grt a5853606: setup -28.6 ps, hold +3.4 ps at FF). The eco
+  stage's repair on the routed wires met hold and reached -13.5 ps on placement estimates, but the held-wire route
+  of the 10,338 nets that it changed or passed over began at 116,089 markers, so the repair is off
+  (`ECO_REPAIR = 0`) and the misses stay pending. The clock tree's skew is not yet balanced on routed wires.
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
   the 5% derate on unshared clock path needs at about 800 ps of insertion (`runs/clock_tree.rst`). A tree that
   clocks the input registers ahead cut the hold cells by a third, but its gated branches stood about 100 ps
   ahead of their neighbours and setup fell to -181.1 ps at global route, so the flow keeps the earlier tree.
-- IR drop at the top: signoff's check passes on final 2569e520 with the new M6 straps, and its two pending rows
-  are gone. The project's own summed report (`make reports-ir`) has not been run on that final.
+- DRC is read by sign-off on a fifth of each die's 10 um windows. The partitions passed on theirs while 13,285 of
+  their SRAM supply vias broke M4.W.3 (seen at the top); the same sampling may hide other markers at any level.
 - B0: its ECO on final 2569e520 adds 505 cells, resizes 3 and moves the 577 pass-through exit pins, within
   the 3,000 bound, but its held-wire route of 1,885 nets began at 39,863 markers and still had 35,813 after its
   second pass, and was stopped (the same cause as the A0 eco's route). B0 is not signed off, has no pending rows,
-  and its views and `make b0-reports` are not built.
+  and its views and `make b0-reports` are not built; it is not built again on final 0554c2b9, whose wires are
+  those of final 2569e520, because the next A0 route replaces them. Read on the A0 layout (`make reports`, final
+  0554c2b9), B0's 555 ps rank budgets leave the inputs +18.7, -11.8, +5.8 and +7.3 ps on ranks 0 to 3 and the
+  outputs +168.6 ps or more, and the pass-through holds 577 bits through exactly two stages.
 - Release 1.0 is not made: it needs a `make signoff` from a clean checkout, which the top's five-hour route puts
   out of one session's reach, and `signoff run --release` on each configuration.
 - Review rows still open (`doc/design_review.rst`): D2, D8 and the rows whose evidence is the top's route, and the
