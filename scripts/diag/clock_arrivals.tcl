@@ -1,6 +1,6 @@
 # Clock arrival at every register clock pin of the top, for comparing one stage's wires with another's
 # Diagnostic, not a sign-off check. Run through the flow's settings, for example:
-#   DIAG_DB=build/flow/achillea_hpu/grt-KEY/grt.odb DIAG_OUT=/tmp/grt.txt \
+#   DIAG_DB=$PWD/build/flow/achillea_hpu/grt-KEY/grt.odb DIAG_OUT=/tmp/grt.txt \
 #   make -f flow/flow.mk LEVEL=achillea_hpu open STAGE=place SCRIPT=scripts/diag/clock_arrivals.tcl NUM_CORES=6
 # With DIAG_SPEF set, the wires are read from that SPEF; without it, from the database's global route.
 # Writes one line per clock pin: its name and its latest rising arrival over the two corners, in ps.
