@@ -409,7 +409,7 @@ up to date. The runs keep their old names below.
    * - achillea_hpu
      - route 314913aa
      - abe984a (20 passes at 12 threads)
-     - detailed route over grt a5853606, not finished at this record (64,006 markers after pass 0)
+     - detailed route over grt a5853606, not finished at this record (1,377 markers after pass 6, none Rect Only)
      - not read
      - not read
      - not read

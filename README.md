@@ -35,7 +35,7 @@ runs that they name; this README's figures are from commits 817a113 and abe984a 
 | Lock table depth | 30 to 48 | 36 | same RTL as A0 | `runs/lock_depth.rst` |
 | SLVT share | at most 35% of cells | 0% at every level (final 0554c2b9: 22,268 LVT, 56,061 RVT, no SLVT) | no SLVT cell added | final stage cell counts |
 | Top global route | no overflow | grt a5853606 (next route's, commit abe984a): 53 congested cells, all at the north-west corner; func setup -28.6 ps (TNS -0.06 ns), hold +3.4 ps at FF, shift hold -3.3 ps at FF; 41 pins over the slew limit at SS in its stage report, against 186 on grt d9018a10. grt d9018a10 (route 0bf790b9's): 55 cells, -39.9 ps, -2.2 ps, busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 / -19.0 ps, 2,680 nets (grt 12ceb9b3) | not run on the merged A0 | `runs/backend.rst`, Third build of the top and Timing of route 0bf790b9 against its global route |
-| Top detailed route | routed clean | route 0bf790b9: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail). Route 314913aa (trunk spaced from the tree) not finished at this commit | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 0554c2b9 (commit 817a113); B0 route 3b26a41f |
+| Top detailed route | routed clean | route 0bf790b9: 233 router markers after 20 passes (202 Rect Only on the double-width trunk), 5 h 4 min. Eco clean-up step (trunk at double spacing, default width; the markers' nets routed again with every other net held): 187 markers, none Rect Only; signoff's routing check reads 193 (23 of 27 rule items fail). Route 314913aa (trunk spaced from the tree) not finished at this commit: 1,377 markers after pass 6, none Rect Only (route 0bf790b9: 2,037) | not built on the merged A0: its held-wire route of 1,885 nets began at 39,863 markers and had 35,813 after its second pass, and was stopped | route 0bf790b9 (commit ccd0395), eco 9e18145d and final 0554c2b9 (commit 817a113); B0 route 3b26a41f |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup -116.8 ps at SS (TNS -9.6 ns, 320 endpoints), worst `u_handoff_west.pending_q[1]` to `u_config.idle_q` (capture clock 177 ps before launch); output setup -69.6 ps (`scan_out[11]`); hold -33.6 ps at SS, -28.9 ps at FF (134 endpoints); 674 slew pins over 320 ps at SS. The route clocked the north-west registers about 45 ps after the rest, where the global route had them together. No timing repair on the routed wires: the eco stage's repair met hold and reached -13.5 ps on placement estimates, but the route of what it changed began at 116,089 markers | not built | `signoff run` on final 0554c2b9; eco 8d230561 (repair step, stopped) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on final 0554c2b9, 23 checks pass, every miss a pending row: routing (193 markers), DRC (M3.S.6 30, M2.S.6 13, M4.S.2 4 on 286 of 1,430 windows; M4.W.3 gone), LVS (22 shorts, no open), setup, output setup, hold, slew and the rate goal; 177.9 mW; 71,402 timed endpoints; equivalence, gate simulation, mutants, power, IR, levels and 17 more pass; figures recorded with `--record` | not run | `signoff run --record` in full, commit 817a113 |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | `make reports-ir` on final 0554c2b9: summed VDD 12.98 mV (1.85%) at `u_lane1`, VSS 12.11 mV (1.73%) at `u_lane2`; the top's own 1.43% / 1.34% with each partition's current spread over its pin nodes; pass. signoff's IR check on the same final: VDD 13.8 mV (1.97%), VSS 8.4 mV (1.20%), against 2.0%: pass | not run | `make reports` and `signoff run`, commit 817a113 |
