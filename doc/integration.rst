@@ -73,7 +73,7 @@ edges and from the west on the north and south edges.
    * - ``pt_out_`` (B0)
      - 577
      - north
-     - 2.0 to 158.0
+     - 2.0 to 62.0
      - M5 and M7
    * - ``pt_in_``
      - 577
@@ -113,10 +113,12 @@ south or west end, and alternate between the two layers. A pin is 0.3 um long,
 reaching into the die from the edge, and 0.024 um wide on M4 and M5 or
 0.032 um wide on M6 and M7. The LEF view gives the exact shape of every pin.
 
-In A0 the north edge carries no pin west of x = 274.968 um. B0 puts its 577
-``pt_out_`` pins in the west 160 um of that stretch, 0.27 um apart, with
-``pt_out_data[0]`` at the west end and ``pt_out_valid`` at the east end. Every
-other pin of B0 stands where it stands in A0, ``pt_in_`` included.
+In A0 the north edge carries no pin west of x = 274.968 um, and its west
+160 um are kept for B0. B0 puts its 577 ``pt_out_`` pins at the west end of
+that span, from x = 2 to 62 um, 0.10 um apart on M5 and M7 in turn (0.21 um
+on each layer), with ``pt_out_data[0]`` at the west end and ``pt_out_valid``
+at the east end. Every other pin of B0 stands where it stands in A0,
+``pt_in_`` included.
 
 Supply
 ======

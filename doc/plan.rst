@@ -1112,8 +1112,11 @@ Pins
 
 The west 160 um of the north edge carries no pin in A0 and keeps its tracks
 free for the B0 ``pt_out_`` pins. At a spacing of five M5 tracks (0.24 um) the
-577 pins take about 139 um of it. The B0 ECO spreads them evenly from x = 2 to
-158 um instead, 0.27 um apart, in bus order and on M5 and M7 in turn. The span
+577 pins take about 139 um of it. The B0 ECO packs them at the west end of
+the span instead, from x = 2 to 62 um, 0.10 um apart in bus order on M5 and M7
+in turn (0.21 um on each layer), so that every exit wire stays shorter than
+A0's longest and none runs east over stage two (Achillea-HPU run records, Back
+end, B0 exit pins at the west end of the span). The span
 of every pin group in each revision is given in Achillea-HPU integration notes,
 Pin plan.
 
@@ -1370,9 +1373,12 @@ runs the scripts in ``eco/`` on a copy of its database:
    to the copy. The A0 constraints already time the rank ports at 555 ps, so
    the patch changes only comments, and B0 reads only the copy.
 2. The 577 ``pt_out_`` pins move to the north edge (see `Pins`_).
-3. Each exit wire longer than 50 um from its output buffer to its new pin is
-   split halfway by a BUFx2 repeater, because the output buffers stay beside
-   stage two in the north-west corner.
+3. Each exit wire longer than 115 um from its output buffer to its new pin is
+   split halfway by a BUFx2 repeater placed in the top rows of the north
+   channel, because the output buffers stay beside stage two in the
+   north-west corner. A0's output buffers drive up to 113.6 um to the west
+   edge; with the pins at x = 2 to 62 um no B0 exit wire is longer than
+   84 um, so the ECO adds no repeater.
 4. Cells on the worst rank input path are upsized in place, one cell a trial,
    until the worst rank input setup slack is at least 5 ps or 40 trials have
    run. A size is tried only where it fits without moving a neighbour.
@@ -1386,7 +1392,7 @@ runs the scripts in ``eco/`` on a copy of its database:
    netlist, SPEF and hand-off views. Each routed stage reports timing in both
    modes against the B0 constraints.
 
-The ECO adds only repeaters and changes only sizes, so B0 keeps A0's netlist
+The ECO can add only repeaters and change only sizes, so B0 keeps A0's netlist
 from synthesis, registers and scan chains. It adds no flop, so no flop has to
 join a clock leaf or a scan chain.
 

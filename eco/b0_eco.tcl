@@ -66,7 +66,12 @@ foreach net [$block getNets] {
 }
 
 # Move the pass-through exit to the west end of the north edge
-# A0 keeps that stretch free of pins. The bits keep their bus order, on the north edge's vertical pin layers.
+# A0 keeps that stretch (B0_EXIT_SPAN um) free of pins. The bits keep their bus order, on the north edge's vertical
+# pin layers in turn, from x = 2 um to B0_EXIT_PINS_TO um. Spread over the whole span (x 2 to 158 um), the pins drew
+# the exit wires east along the north channel, over the pass-through's second stage, whose input band already fills
+# it: the first pass of B0's detailed route found 2.3 to 3.5 times A0's markers at x 0 to 200 um, y 200 to 250 um
+# (Achillea-HPU run records, Back end, B0 exit pins at the west end of the span). Packed at the west end, every
+# exit wire is shorter than A0's longest (113.6 um from the same output buffers to the west edge).
 source $::env(FLOW_SCRIPTS)/pin_rows.tcl
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
@@ -79,12 +84,18 @@ foreach bterm [$block getBTerms] {
     }
 }
 set exit_bits [bits_of {pt_out_*}]
-place_row $exit_bits north 2.0 [expr {$::env(B0_EXIT_SPAN) - 2.0}] {M5 M7}
-puts "pins: [llength $exit_bits] pass-through exit pins on the north edge, x 2.0 to [expr {$::env(B0_EXIT_SPAN) - 2.0}] um"
+if {$::env(B0_EXIT_PINS_TO) > $::env(B0_EXIT_SPAN) - 2.0} {
+    error "B0 ECO: the exit pins would reach x = $::env(B0_EXIT_PINS_TO) um, beyond the span that A0 keeps free"
+}
+place_row $exit_bits north 2.0 $::env(B0_EXIT_PINS_TO) {M5 M7}
+puts "pins: [llength $exit_bits] pass-through exit pins on the north edge, x 2.0 to $::env(B0_EXIT_PINS_TO) um"
 
 # Split the long exit wires with a repeater halfway
 # The output buffers stay in the north-west corner beside stage two, so a pin far east along the edge gets a
-# repeater between them.
+# repeater between them. The repeaters stand in the top rows of the north channel (B0_REPEATER_BAND um below the
+# core's upper edge), which hold almost no cells on A0, spread over those rows in turn. Placed on the driver's own
+# row instead, 503 repeaters were legalised into two clusters of the crowded rows at y 208 to 213 um and 230 to
+# 236 um (same record).
 proc center_of {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -94,6 +105,16 @@ set first_row [lindex [$block getRows] 0]
 lassign [$first_row getOrigin] row_x row_y
 set site_width [$first_row getSpacing]
 set row_height [[$first_row getSite] getHeight]
+set band_rows {}
+set core_top [[$block getCoreArea] yMax]
+set band_bottom [expr {$core_top - round($::env(B0_REPEATER_BAND) * $dbu)}]
+for {set y [expr {$row_y + (($band_bottom - $row_y + $row_height - 1) / $row_height) * $row_height}]} \
+        {$y + $row_height <= $core_top} {incr y $row_height} {
+    lappend band_rows $y
+}
+if {![llength $band_rows]} {
+    error "B0 ECO: no row within $::env(B0_REPEATER_BAND) um of the core's upper edge"
+}
 set repeaters 0
 foreach name $exit_bits {
     set bterm [$block findBTerm $name]
@@ -115,12 +136,13 @@ foreach name $exit_bits {
     [$repeater findITerm A] connect $feed
     [$repeater findITerm Y] connect $net
     set x [expr {round(($pin_x + $driver_x) / 2.0 * $dbu)}]
-    set y [expr {round($driver_y * $dbu)}]
-    $repeater setLocation [expr {$x - ($x - $row_x) % $site_width}] [expr {$y - ($y - $row_y) % $row_height}]
+    set y [lindex $band_rows [expr {$repeaters % [llength $band_rows]}]]
+    $repeater setLocation [expr {$x - ($x - $row_x) % $site_width}] $y
     $repeater setPlacementStatus PLACED
     incr repeaters
 }
-puts "repeaters: $repeaters exit nets longer than $::env(B0_REPEATER_LENGTH) um"
+puts "repeaters: $repeaters exit nets longer than $::env(B0_REPEATER_LENGTH) um, over [llength $band_rows] rows from y\
+    [expr {double([lindex $band_rows 0]) / $dbu}] um"
 
 # Upsize cells on the rank input paths until they meet the new budget
 # Each trial takes the worst rank input path, tries the next larger drive of each cell on it in place, and keeps

@@ -25,10 +25,15 @@ $(B0_SDC_DIR)/patched: $(B0_SDC_SOURCES)
 	touch $@
 
 # ECO settings
-# The exit span is the stretch of the north edge that the A0 pin plan leaves free.
+# The exit span is the stretch of the north edge that the A0 pin plan leaves free; the exit pins take its west end,
+# x 2 to 62 um, 0.10 um apart on M5 and M7 in turn (0.21 um on each layer). An exit wire longer than
+# B0_REPEATER_LENGTH gets a repeater: A0's output buffers drive up to 113.6 um to the west edge, and no B0 exit wire
+# is that long, so none gets one.
 export B0_EXIT_SPAN       ?= 160
-export B0_REPEATER_LENGTH ?= 50
+export B0_EXIT_PINS_TO    ?= 62
+export B0_REPEATER_LENGTH ?= 115
 export B0_REPEATER_CELL   ?= BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export B0_REPEATER_BAND   ?= 9
 export B0_RANK_MARGIN     ?= 5
 export B0_RANK_TRIALS     ?= 40
 export B0_FILL_REACH      ?= 5
@@ -41,8 +46,8 @@ export B0_ROUTE_END_ITERATION ?= $(if $(filter 1,$(B0_ROUTE_FULL)),$(ROUTE_END_I
 export B0_ROUTE_ROUNDS        ?= $(ECO_ROUTE_ROUNDS)
 
 # Stage keys, chained from the A0 final stage
-B0_SETTINGS_eco   = $(LATE_SETTINGS) B0_EXIT_SPAN B0_REPEATER_LENGTH B0_REPEATER_CELL B0_RANK_MARGIN B0_RANK_TRIALS \
-                    B0_FILL_REACH
+B0_SETTINGS_eco   = $(LATE_SETTINGS) B0_EXIT_SPAN B0_EXIT_PINS_TO B0_REPEATER_LENGTH B0_REPEATER_CELL B0_REPEATER_BAND B0_RANK_MARGIN \
+                    B0_RANK_TRIALS B0_FILL_REACH
 B0_FILES_eco      = $(LATE_FILES) $(FLOW_SCRIPTS)/pin_rows.tcl $(FLOW_SCRIPTS)/hold_wires.tcl $(B0_SCRIPTS)/b0_eco.tcl \
                     $(B0_SDC_SOURCES)
 B0_SETTINGS_route = $(LATE_SETTINGS) B0_CORES B0_ROUTE_FULL B0_ROUTE_END_ITERATION B0_ROUTE_ROUNDS \

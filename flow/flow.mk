@@ -163,7 +163,11 @@ eco_FILES          = $(if $(eco_SCRIPT),$(LATE_FILES) $(FLOW_SCRIPTS)/$(eco_SCRI
 final_SETTINGS     = $(LATE_SETTINGS) RCX_RULES FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 # The partitions' layouts are merged into a top's GDS, so their content joins its final key
 final_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(final_SCRIPT) $(FLOW_SCRIPTS)/save_layout.tcl $(ADDITIONAL_GDS)
-views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS $(if $(PARTITION_LIBS),PARTITION_LIBS)
+# Each input pin of a view carries the slew limit of the kit's own cells (their default_max_transition, in ps). It is
+# defined ahead of the keys, which are expanded at once.
+export VIEW_MAX_TRANSITION = 320
+views_SETTINGS     = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS VIEW_MAX_TRANSITION \
+                     $(if $(PARTITION_LIBS),PARTITION_LIBS)
 views_FILES        = $(FLOW_SCRIPTS)/write_views.tcl $(PARTITION_LIBS) \
                      $(foreach corner,typical fast,$(subst _slow.lib,_$(corner).lib,$(PARTITION_LIBS)))
 PREVIOUS_views     = final

@@ -22,7 +22,41 @@ read_spef $::env(VIEW_SPEF)
 # Write the Liberty of this corner
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(STAGE_DIR)/${design}_$corner.lib
+set lib $::env(STAGE_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+
+# Give every input pin the kit's slew limit
+# write_timing_model gives the inputs scalar setup and hold values and no max_transition, so the level above held
+# no partition pin to a slew limit: neither its repair nor sign-off's slew check saw the core reset reach a lane's
+# rst_n pin at 1.71 ns (Achillea-HPU run records, Back end, Slew limits on the partitions' inputs). Each input
+# pin's group gets the limit that the kit's own cells carry (VIEW_MAX_TRANSITION, in the view's time unit), right
+# after its direction.
+set file [open $lib]
+set text [read $file]
+close $file
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "views: $lib does not give its times in ps"
+}
+set lines {}
+set group ""
+set limited 0
+foreach line [split $text \n] {
+    lappend lines $line
+    if {[regexp {^\s*(pin|bus)\s*\(} $line -> kind]} {
+        set group $kind
+    } elseif {$group eq "pin" && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+        lappend lines "${indent}max_transition : $::env(VIEW_MAX_TRANSITION);"
+        incr limited
+        set group ""
+    }
+}
+if {$limited == 0} {
+    error "views: no input pin found in $lib"
+}
+set file [open $lib w]
+puts -nonewline $file [join $lines \n]
+close $file
+puts "View ${design}_$corner.lib: max_transition $::env(VIEW_MAX_TRANSITION) on $limited input pins"
 puts "Wrote ${design}_$corner.lib"
 
 # Write the LEF once, from the slow session
