@@ -461,3 +461,58 @@ up to date. The runs keep their old names below.
      - not read
      - not read
      - ``backend.rst``, B0 route from every net's guides
+   * - probe_lane, insert_engine
+     - views d7b8aaca, views 3a59b4d1
+     - 5d2c1d3
+     - views with ``max_transition`` 320 ps on every input pin (473 and 553 pins), written from the signed-off finals; Liberty otherwise unchanged, LEF unchanged
+     - as signed off
+     - as signed off
+     - as signed off
+     - as signed off
+     - as signed off
+     - as signed off
+     - ``backend.rst``, Slew limits on the partitions' inputs
+   * - achillea_hpu
+     - probe on final 251d2c9d with those views
+     - 5d2c1d3 (views)
+     - slew read at SS with the flow constraints and final 251d2c9d's SPEF: 768 pins over 0.32 ns, 551 of them partition inputs (worst ``u_lane3/rst_n`` 1.706 ns)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``backend.rst``, Slew limits on the partitions' inputs
+   * - achillea_hpu
+     - place ca65264b, cts cfbe628e, grt 60035f9f
+     - 5d2c1d3
+     - global route with the new views: placement repair 6,216 buffers in 2,204 nets; 29 slew lines at SS, one a partition pin
+     - -27.0
+     - -38
+     - met in both modes (func +6.3 ps, shift +2.6 ps at FF)
+     - 57 cells
+     - not routed
+     - not read
+     - ``backend.rst``, Slew limits on the partitions' inputs
+   * - achillea_hpu_b0
+     - eco 7502f53e, route 42762109
+     - 8480ec2 with the repeater band (12 threads)
+     - B0 ECO on final 251d2c9d with 503 repeaters in the north channel's top rows, then every net routed from its guides; stopped at 40% of pass 1 (88,087 after pass 0, 71,987 then)
+     - not read
+     - not read
+     - not read
+     - about 53 cells, as A0's
+     - not read
+     - not read
+     - ``backend.rst``, B0 exit repeaters in the north channel's top rows
+   * - achillea_hpu_b0
+     - eco 0785993c
+     - 5d2c1d3's script before two comments were reworded
+     - B0 ECO on final 251d2c9d with the exit pins at x 2 to 62 um: none added, moved or resized, 577 pins moved, 593 nets listed for routing; not routed
+     - -29.7 (stage report, scan_out)
+     - -37
+     - met (stage report)
+     - not read
+     - not read
+     - not read
+     - ``backend.rst``, B0 exit pins at the west end of the span

@@ -19,11 +19,17 @@ modes on every register endpoint: the eco stage swapped 776 cells to LVT and 2 t
 changes no wire. What misses: 26 router markers (9 of them shorts) at the north-west corner and the south edge,
 DRC rules M4.S.2 (4) and V4.S.1-2-3 (1) at the same places, two `scan_out` ports by up to 28.4 ps, 217 slew pins at SS, and the rate goal, each with its row in
 `signoff/pending`; and the project's own flat timing across the partitions misses func setup by 161.0 ps at SS, on
-the core reset's slow edge into two lanes, which sign-off's timing through the partitions' views does not see. B0 was routed again on this A0 final with a full route of every net (the held-wire
-route of its changed nets did not converge), but that route was stopped after four passes at 47,083 markers (A0's
-had 4,212 there), so B0 is not signed off and has no views.
+the core reset's slow edge into two lanes, which sign-off's timing through the partitions' views does not see. Those
+views carried no slew limit on their inputs: read against views that give each input 0.32 ns, 551 partition pins
+of this final are over it at SS, unseen by sign-off. The views writer now gives every input the limit, which
+changes every key of the top from its floorplan on; the top rebuilt so (grt 60035f9f: 29 slew lines, one of them a
+partition pin, commit 5d2c1d3) was still being routed when this was written, so the A0 figures below are those of the earlier views. B0's full
+routes on this A0 final were stopped (47,083 markers after four passes; 88,087 after the first with its repeaters
+moved, against A0's 64,006); its exit pins now sit at the west end of the span (x 2 to 62 um), where no exit wire
+needs a repeater, and that ECO is not routed yet. B0 is not signed off and has no views.
 Release 1.0 has not been made. Figures below come from the runs that they name; this README's A0 top figures are
-from commit b817a96 and its runs (route 314913aa from commit abe984a), the partitions' from commit 817a113.
+from commit b817a96 and its runs (route 314913aa from commit abe984a), the partitions' from commit 817a113; the
+partition views with input slew limits, grt 60035f9f and the B0 ECOs 7502f53e and 0785993c from commit 5d2c1d3.
 
 ## Targets and results
 
@@ -39,12 +45,12 @@ from commit b817a96 and its runs (route 314913aa from commit abe984a), the parti
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1; die at most 137,800 um2 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | same outline | floorplan stages |
 | Lock table depth | 30 to 48 | 36 | same RTL as A0 | `runs/lock_depth.rst` |
 | SLVT share | at most 35% of cells | 0% at every level (final 251d2c9d: 23,331 LVT, 56,468 RVT, no SLVT; the flow loads no SLVT library) | no SLVT cell added | final stage cell counts |
-| Top global route | no overflow | grt a5853606 (commit abe984a): 53 congested cells, all at the north-west corner; func setup -28.6 ps (TNS -0.06 ns), hold +3.4 ps at FF, shift hold -3.3 ps at FF; 41 pins over the slew limit at SS in its stage report. grt d9018a10 (route 0bf790b9's): 55 cells, -39.9 ps, busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | `runs/backend.rst`, Third build of the top and Timing of route 0bf790b9 against its global route |
-| Top detailed route | routed clean | route 314913aa (trunk spaced from the tree, 20 passes, 4 h 53 min): 26 router markers, none Rect Only, 20 of them in one 10 um square at the north-west corner among the pass-through's nets into its second stage; signoff's routing check reads the same 26 (9 of 13 rule items fail). The eco stage's held-wire clean-up left 176, so the route's wires stand. Route 0bf790b9 had 233 (202 Rect Only on the double-width trunk), 193 after its clean-up | full route of every net from its guides (route ce4c1664), stopped after pass 3 at 47,083 markers; the held-wire route of B0's changed nets on the earlier A0 began at 39,863 markers and was stopped | route 314913aa (commit abe984a), eco ffe20121 and final 251d2c9d (commit b817a96); `runs/backend.rst`, Route 314913aa |
+| Top global route | no overflow | grt a5853606 (commit abe984a): 53 congested cells, all at the north-west corner; func setup -28.6 ps (TNS -0.06 ns), hold +3.4 ps at FF, shift hold -3.3 ps at FF; 41 pins over the slew limit at SS in its stage report, the partitions' pins not counted. With the partitions' input slew limits in their views (grt 60035f9f, commit 5d2c1d3): 57 congested cells, func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines (one a partition pin). grt d9018a10 (route 0bf790b9's): 55 cells, -39.9 ps, busiest cut 2,239 nets on about 4,900 tracks after the router's reserve (46%). Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | `runs/backend.rst`, Third build of the top, Timing of route 0bf790b9 against its global route, and Slew limits on the partitions' inputs |
+| Top detailed route | routed clean | route 314913aa (trunk spaced from the tree, 20 passes, 4 h 53 min): 26 router markers, none Rect Only, 20 of them in one 10 um square at the north-west corner among the pass-through's nets into its second stage; signoff's routing check reads the same 26 (9 of 13 rule items fail). The eco stage's held-wire clean-up left 176, so the route's wires stand. Route 0bf790b9 had 233 (202 Rect Only on the double-width trunk), 193 after its clean-up | full route of every net from its guides: with 503 repeaters beside the output buffers (route ce4c1664) stopped after pass 3 at 47,083 markers; with them in the north channel's top rows (route 42762109) stopped in pass 1 (88,087 after pass 0); the ECO with the pins at the west end of the span (no repeater) not routed; the held-wire route of B0's changed nets on the earlier A0 began at 39,863 markers and was stopped | route 314913aa (commit abe984a), eco ffe20121 and final 251d2c9d (commit b817a96); `runs/backend.rst`, Route 314913aa |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup met at SS on every register endpoint and hold met at SS, TT and FF in both modes (signoff); output setup -28.4 ps at SS on `scan_out[10]` and `scan_out[1]` (a scan chain's last flop in the north-west corner, its path to the port already LVT); 217 slew pins over 320 ps at SS (worst 501 ps), 23 at TT and FF. The route's own report read -66.8 ps setup and -16.6 ps hold at SS before the eco stage's threshold-voltage step, which swapped 776 cells to LVT and 2 to RVT on the routed wires (stage report after it: -29.7 ps, the two ports alone; hold met) | not built | `signoff run` on final 251d2c9d, commit b817a96; eco ffe20121 |
 | Top sign-off | SIGNOFF PASS | final 251d2c9d: full run SIGNOFF FAIL, failed only in `slack` because the setup and hold pending rows had nothing left under them; with the rows removed, `--only slack` reads OPEN (output setup, pending). Open rows: routing (26 markers, 9 of 13 items), DRC (M4.S.2 4 and V4.S.1-2-3 1 on 286 of 1,430 windows), LVS (9 shorts, no open), output setup, slew (217 pins at SS) and the rate goal; 23 checks pass (equivalence, gate simulation, mutants, power 178.0 mW, IR 1.97% / 1.20%, levels and 17 more); figures recorded with `--record` | not run | `signoff run --record` in full, commit b817a96 |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | `make reports-ir` on final 251d2c9d: summed VDD 12.98 mV (1.85%) at `u_lane1`, VSS 12.11 mV (1.73%) at `u_lane2`; the top's own 1.43% / 1.34% with each partition's current spread over its pin nodes; pass. signoff's IR check on the same final: VDD 13.8 mV (1.97%), VSS 8.43 mV (1.20%), against 2.0%: pass | not run | `make reports` and `signoff run`, commit b817a96 |
-| B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 251d2c9d (eco bfbe2289): 503 added, none resized, 577 pins moved, 318 fill cells removed; its route was stopped, so no count on a routed B0 | `make achillea_hpu_b0`, commit b817a96 |
+| B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 251d2c9d, exit pins at x 2 to 62 um (eco 0785993c): none added, moved or resized, 577 pins moved, no fill removed; not routed, so no count on a routed B0. With the pins over x 2 to 158 um (eco bfbe2289): 503 repeaters added | `make b0-eco`, commit 5d2c1d3's script (eco 0785993c ran it before two comments were reworded); eco bfbe2289 at commit b817a96 |
 | Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`: probe_lane views 576b7573, insert_engine 195c4ea7, A0 fd49398e from final 251d2c9d) | not built | `scripts/list_views.sh` on the three sets, commit da24c86 |
 
 ## What is closed and what is open
@@ -124,20 +130,30 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   (-37.9 ps). The partitions' Liberty views give their inputs scalar setup and hold values and no
   `max_transition`, so neither the top's slew repair nor sign-off's slew check holds a partition pin to the
   0.32 ns limit, and the top's timing does not see how the slow edge slows the paths inside. Hold passes flat at
-  FF in both modes (+2.5 ps), and shift setup passes.
+  FF in both modes (+2.5 ps), and shift setup passes. Read against views that give each input 0.32 ns, 551
+  partition input pins of final 251d2c9d miss it at SS (the lanes' dispatch buses, the engine's seeds and the five
+  `rst_n` pins, worst 1.706 ns). The views writer now adds `max_transition` (0.32 ns, the kit's default) to each
+  input pin; the partitions' Liberty changes by those lines only, and the top rebuilt with it had one partition
+  pin over the limit at global route (grt 60035f9f, commit 5d2c1d3; `runs/backend.rst`, Slew limits on the
+  partitions' inputs). Its route had not finished when this was written.
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
   the 5% derate on unshared clock path needs at about 800 ps of insertion (`runs/clock_tree.rst`). A tree that
   clocks the input registers ahead cut the hold cells by a third, but its gated branches stood about 100 ps
   ahead of their neighbours and setup fell to -181.1 ps at global route, so the flow keeps the earlier tree.
 - DRC is read by sign-off on a fifth of each die's 10 um windows. The partitions passed on theirs while 13,285 of
   their SRAM supply vias broke M4.W.3 (seen at the top); the same sampling may hide other markers at any level.
-- B0: its ECO on final 251d2c9d (eco bfbe2289) adds 503 cells and moves the 577 pass-through exit pins, within
-  the 3,000 bound. Its route now routes every net again from its guides (route ce4c1664), because the held-wire
-  route of its changed nets did not converge on the earlier A0 (39,863 markers after its first pass); that route
-  was stopped after four passes (97,286 / 62,703 / 60,115 / 47,083 markers; A0's route 64,006 / 21,715 / 17,543 /
-  4,212). Probes of the first pass trace the extra markers to B0's changes, not to the method, the final stage or
-  the fill (`runs/backend.rst`, B0 route from every net's guides). B0 is not signed off, has no pending rows, and its views and `make b0-reports` are
-  not built. The B0 eco key did not follow the A0 final until commit b817a96, so earlier B0 builds could keep an
+- B0: its route routes every net again from its guides, because the held-wire route of its changed nets did not
+  converge on an earlier A0 (39,863 markers after its first pass). On final 251d2c9d, with 503 repeaters and the
+  exit pins spread over x 2 to 158 um (eco bfbe2289), that route was stopped after four passes (97,286 / 62,703 /
+  60,115 / 47,083 markers; A0's route 64,006 / 21,715 / 17,543 / 4,212); with the repeaters moved to the north
+  channel's empty top rows (eco 7502f53e), after its first pass (88,087) and at 40% of its second (71,987; A0
+  44,512). The first pass's marker maps put B0's excess in the north band, where the exit wires cross the rows of
+  the pass-through's second stage on their way east. The ECO now packs the 577 exit pins at the west end of the
+  span, x 2 to 62 um, 0.10 um apart on M5 and M7 in turn, where no exit wire is longer than A0's longest (72.7 um
+  against 113.6 um), so it adds no repeater: on final 251d2c9d (eco 0785993c) it adds, moves and resizes no
+  instance and moves only the 577 pins. That ECO was not routed (`runs/backend.rst`, B0 exit repeaters in the
+  north channel's top rows, and B0 exit pins at the west end of the span). B0 is not signed off, has no pending
+  rows, and its views and `make b0-reports` are not built. The B0 eco key did not follow the A0 final until commit b817a96, so earlier B0 builds could keep an
   eco made on an older A0 database.
   Read on the A0 layout (`make reports`, final 251d2c9d), B0's 555 ps rank budgets leave the inputs +62.1, +83.6,
   +29.4 and +47.6 ps on ranks 0 to 3 and the outputs +166.6 ps or more, and the pass-through holds 577 bits
