@@ -39,7 +39,7 @@ proc report_slack {label} {
 }
 report_slack before
 
-# Record each instance and each routed net's pins, to find what the ECO changes
+# Record each instance and each net's pins, to find what the ECO changes
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -59,9 +59,10 @@ foreach inst [$block getInsts] {
     dict set instances_before [$inst getName] \
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+# Nets without wires on A0 (an unread input, a net of one pin) are recorded too, so that only a changed one is routed
 set nets_before [dict create]
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial]} continue
     dict set nets_before [$net getName] [net_pins $net]
 }
 

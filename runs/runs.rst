@@ -506,9 +506,9 @@ up to date. The runs keep their old names below.
      - not read
      - ``backend.rst``, B0 exit repeaters in the north channel's top rows
    * - achillea_hpu_b0
-     - eco 0785993c
-     - 5d2c1d3's script before two comments were reworded
-     - B0 ECO on final 251d2c9d with the exit pins at x 2 to 62 um: none added, moved or resized, 577 pins moved, 593 nets listed for routing; not routed
+     - eco 0785993c, eco c19065eb
+     - 5d2c1d3's script before two comments were reworded; the next commit's
+     - B0 ECO on final 251d2c9d with the exit pins at x 2 to 62 um: none added, moved or resized, 577 pins moved, 593 nets listed for routing (577 with every net recorded, eco c19065eb); not routed
      - -29.7 (stage report, scan_out)
      - -37
      - met (stage report)

@@ -50,7 +50,7 @@ partition views with input slew limits, grt 60035f9f and the B0 ECOs 7502f53e an
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup met at SS on every register endpoint and hold met at SS, TT and FF in both modes (signoff); output setup -28.4 ps at SS on `scan_out[10]` and `scan_out[1]` (a scan chain's last flop in the north-west corner, its path to the port already LVT); 217 slew pins over 320 ps at SS (worst 501 ps), 23 at TT and FF. The route's own report read -66.8 ps setup and -16.6 ps hold at SS before the eco stage's threshold-voltage step, which swapped 776 cells to LVT and 2 to RVT on the routed wires (stage report after it: -29.7 ps, the two ports alone; hold met) | not built | `signoff run` on final 251d2c9d, commit b817a96; eco ffe20121 |
 | Top sign-off | SIGNOFF PASS | final 251d2c9d: full run SIGNOFF FAIL, failed only in `slack` because the setup and hold pending rows had nothing left under them; with the rows removed, `--only slack` reads OPEN (output setup, pending). Open rows: routing (26 markers, 9 of 13 items), DRC (M4.S.2 4 and V4.S.1-2-3 1 on 286 of 1,430 windows), LVS (9 shorts, no open), output setup, slew (217 pins at SS) and the rate goal; 23 checks pass (equivalence, gate simulation, mutants, power 178.0 mW, IR 1.97% / 1.20%, levels and 17 more); figures recorded with `--record` | not run | `signoff run --record` in full, commit b817a96 |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | `make reports-ir` on final 251d2c9d: summed VDD 12.98 mV (1.85%) at `u_lane1`, VSS 12.11 mV (1.73%) at `u_lane2`; the top's own 1.43% / 1.34% with each partition's current spread over its pin nodes; pass. signoff's IR check on the same final: VDD 13.8 mV (1.97%), VSS 8.43 mV (1.20%), against 2.0%: pass | not run | `make reports` and `signoff run`, commit b817a96 |
-| B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 251d2c9d, exit pins at x 2 to 62 um (eco 0785993c): none added, moved or resized, 577 pins moved, no fill removed; not routed, so no count on a routed B0. With the pins over x 2 to 158 um (eco bfbe2289): 503 repeaters added | `make b0-eco`, commit 5d2c1d3's script (eco 0785993c ran it before two comments were reworded); eco bfbe2289 at commit b817a96 |
+| B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 251d2c9d, exit pins at x 2 to 62 um (eco 0785993c, and c19065eb after the net record fix): none added, moved or resized, 577 pins moved, no fill removed; not routed, so no count on a routed B0. With the pins over x 2 to 158 um (eco bfbe2289): 503 repeaters added | `make b0-eco`, commit 5d2c1d3's script (eco 0785993c ran it before two comments were reworded); eco bfbe2289 at commit b817a96 |
 | Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`: probe_lane views 576b7573, insert_engine 195c4ea7, A0 fd49398e from final 251d2c9d) | not built | `scripts/list_views.sh` on the three sets, commit da24c86 |
 
 ## What is closed and what is open
@@ -151,7 +151,7 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   the pass-through's second stage on their way east. The ECO now packs the 577 exit pins at the west end of the
   span, x 2 to 62 um, 0.10 um apart on M5 and M7 in turn, where no exit wire is longer than A0's longest (72.7 um
   against 113.6 um), so it adds no repeater: on final 251d2c9d (eco 0785993c) it adds, moves and resizes no
-  instance and moves only the 577 pins. That ECO was not routed (`runs/backend.rst`, B0 exit repeaters in the
+  instance and moves only the 577 pins (eco c19065eb lists only their 577 nets for routing). That ECO was not routed (`runs/backend.rst`, B0 exit repeaters in the
   north channel's top rows, and B0 exit pins at the west end of the span). B0 is not signed off, has no pending
   rows, and its views and `make b0-reports` are not built. The B0 eco key did not follow the A0 final until commit b817a96, so earlier B0 builds could keep an
   eco made on an older A0 database.
