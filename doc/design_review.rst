@@ -566,7 +566,13 @@ with the testbench and the proof of this review.
        to the west end of the north edge, but its held-wire route of 1,885
        nets began at 39,863 markers and had 35,813 after its second pass, and
        was stopped; the north-west corner also holds the top's 53 to 55
-       congested global-route cells.
+       congested global-route cells. On final 251d2c9d the full routes of
+       B0 with 503 repeaters were stopped (88,087 to 97,286 markers after the
+       first pass, against A0's 64,006), and with the exit pins packed at
+       x = 2 to 62 um (no repeater) the held-wire route of the 577 exit nets
+       left 4,525 markers, most of them at A0's cluster of the ``pt_out``
+       output buffers (Achillea-HPU run records, Back end, B0 exit pins at the
+       west end of the span).
    * - A9
      - The reset table did not name the merges' state, nor the outcome for a
        request caught in a merge by a core reset.

@@ -987,7 +987,7 @@ chip meets them:
      - 555 ps
    * - Edge of the ``pt_out_valid`` and ``pt_out_data`` pins
      - west, north half
-     - north, west 160 um
+     - north, at the west end of the west 160 um (x = 2 to 62 um)
 
 ``pt_in_`` stays on the east edge in both. The pin plan and the budget of
 every port are given in Achillea-HPU integration notes.

@@ -516,3 +516,25 @@ up to date. The runs keep their old names below.
      - not read
      - not read
      - ``backend.rst``, B0 exit pins at the west end of the span
+   * - achillea_hpu_b0
+     - route b3bfe134 over eco c19065eb
+     - bb9ff41 with ``B0_ROUTE_FULL = 0`` (3 threads)
+     - the 577 exit nets routed with every A0 wire held, six passes and one round: 9,912 markers after pass 0, 4,525 at the end (1,966 at A0's cluster of ``pt_out`` output buffers, x 20 to 30 um, y 210 to 220 um); pass-through exit +118.5 ps setup, +88.9 ps hold
+     - -43.3
+     - -52
+     - -4.6 ps at FF (func)
+     - as A0's
+     - 4,525 router markers
+     - not read
+     - ``backend.rst``, B0 exit pins at the west end of the span
+   * - achillea_hpu_b0
+     - route 8ee592f8 (rounds from route b3bfe134's result)
+     - bb9ff41 with ``B0_ROUTE_FULL = 0``, ``B0_ROUTE_ROUNDS = 4`` (3 threads)
+     - a second round over the 1,427 nets that the markers name: 18,227 after its first pass, 15,141 after its second; stopped
+     - not read
+     - not read
+     - not read
+     - as A0's
+     - not read
+     - not read
+     - ``backend.rst``, B0 exit pins at the west end of the span
