@@ -538,3 +538,14 @@ up to date. The runs keep their old names below.
      - not read
      - not read
      - ``backend.rst``, B0 exit pins at the west end of the span
+   * - achillea_hpu
+     - place 88040e3f, cts cc116357, grt df7eab9e (probe, not kept)
+     - 5d2c1d3 with a fence for the 1,154 exit cells in the north-west corner's top 10 um (3 threads)
+     - global route; the fence moved the north-west congestion into x 50 to 60 um
+     - -43.8
+     - -73
+     - met in both modes
+     - 142 cells
+     - not routed
+     - not read
+     - ``backend.rst``, B0 exit pins at the west end of the span

@@ -151,8 +151,12 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   the pass-through's second stage on their way east. The ECO now packs the 577 exit pins at the west end of the
   span, x 2 to 62 um, 0.10 um apart on M5 and M7 in turn, where no exit wire is longer than A0's longest (72.7 um
   against 113.6 um), so it adds no repeater: on final 251d2c9d (eco 0785993c) it adds, moves and resizes no
-  instance and moves only the 577 pins (eco c19065eb lists only their 577 nets for routing). That ECO was not routed (`runs/backend.rst`, B0 exit repeaters in the
-  north channel's top rows, and B0 exit pins at the west end of the span). B0 is not signed off, has no pending
+  instance and moves only the 577 pins (eco c19065eb lists only their 577 nets for routing). Its full route was
+  not run; the held-wire route of its 577 exit nets left 4,525 markers (a second round was worse), 1,966 of them at
+  A0's cluster of `pt_out` output buffers and inverters (x 20 to 30 um, y 210 to 220 um). A placement probe that
+  fenced those cells into the north-west corner's top rows raised the global route's congested cells from 57 to
+  142, so the flow does not keep it (`scripts/diag/exit_fence_probe.patch`; `runs/backend.rst`, B0 exit
+  repeaters in the north channel's top rows, and B0 exit pins at the west end of the span). B0 is not signed off, has no pending
   rows, and its views and `make b0-reports` are not built. The B0 eco key did not follow the A0 final until commit b817a96, so earlier B0 builds could keep an
   eco made on an older A0 database.
   Read on the A0 layout (`make reports`, final 251d2c9d), B0's 555 ps rank budgets leave the inputs +62.1, +83.6,
