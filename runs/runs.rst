@@ -549,3 +549,14 @@ up to date. The runs keep their old names below.
      - not routed
      - not read
      - ``backend.rst``, B0 exit pins at the west end of the span
+   * - achillea_hpu
+     - place, cts 2921f619, grt 59b13947 (probe, not kept)
+     - e26c91a with ``PASS_WEST_REACH = 80`` (3 threads)
+     - global route; stage two's spine box reaching 80 um east spread the congestion along the north channel
+     - -110.1
+     - -1,238
+     - -35.1 ps func, -49.3 ps shift at FF
+     - 308 cells
+     - not routed
+     - not read
+     - ``backend.rst``, B0 exit pins at the west end of the span
