@@ -166,7 +166,11 @@ otherwise, with the reason.
        not clean: route 314913aa left 26 router markers, 20 of them in one
        10 um square of the north-west corner (Achillea-HPU run records, Back
        end, Route 314913aa); final 0554c2b9 (route 0bf790b9) had 193 in
-       sign-off's routing check.
+       sign-off's routing check. Rebuilt with the partitions' input slew
+       limits (grt 60035f9f, 57 congested cells), route 9cd887c6 left 285,
+       215 of them in the same square, and sign-off on final 9708e0a4 reads
+       218 markers and 47 shorts (Achillea-HPU run records, Back end, Route
+       9cd887c6 and full sign-off of final 9708e0a4).
    * - R14
      - The plan gave the top regions about 50% utilization, but 2,400 um2 of
        cells in about 27,000 um2 is about 9%.
@@ -351,9 +355,10 @@ otherwise, with the reason.
      - serious
      - The port registers get their own skew group with a latency limit, and the A0 tree is closed against the 555 ps budget.
      - Sign-off timing of the routed A0 database at 555 ps (B0 port budgets read on A0).
-     - open: on the routed merged A0 top (final 251d2c9d, commit b817a96)
-       every rank port meets 555 ps: inputs +62.1, +83.6, +29.4 and +47.6 ps
-       and outputs +296.5, +204.6, +228.6 and +166.6 ps on ranks 0 to 3
+     - open: on the routed A0 top (final 9708e0a4, stage keys of commit
+       19a878a) every rank port meets 555 ps: inputs +62.4, +46.8, +30.2 and
+       +45.8 ps and outputs +294.8, +199.4, +223.4 and +191.5 ps on ranks 0
+       to 3 (final 251d2c9d: inputs +29.4 ps or more)
        (``make reports``, B0 budgets read on the A0 layout, SS with the tree
        propagated); final 0554c2b9 left rank 1's inputs at -11.8 ps. Each
        arbiter keeps its own ``rd_ready`` register (four flops in flow
@@ -401,7 +406,8 @@ otherwise, with the reason.
        cells where it left 10,747. The row closes with a clean detailed route
        of the merged top; route 314913aa left 26 router markers (final
        251d2c9d, commit b817a96), route 0bf790b9 193 after the eco stage's
-       clean-up.
+       clean-up, and route 9cd887c6 285 (final 9708e0a4, the top rebuilt
+       with the partitions' input slew limits; sign-off reads 218).
    * - D9
      - Beat 3 of each bucket goes from the lane's pins straight into staging macro 3, against the rule that a partition input is captured in a register within two cells.
      - minor
@@ -481,7 +487,8 @@ with the testbench and the proof of this review.
        b817a96) sign-off reads func setup met at SS on every register
        endpoint, these paths included, after the eco stage swapped 776 cells
        on failing paths to LVT on the routed wires; only two ``scan_out``
-       output ports miss (-28.4 ps). Before the swaps the route's own report
+       output ports miss (-28.4 ps). The same holds on final 9708e0a4 (706
+       cells swapped; three ``scan_out`` ports miss by up to 7.8 ps). Before the swaps the route's own report
        read -66.8 ps (route 314913aa). On final 0554c2b9 (route 0bf790b9)
        func setup missed by up to 116.8 ps, 107 of its 351 misses in
        ``u_lock_table``.
@@ -572,7 +579,10 @@ with the testbench and the proof of this review.
        x = 2 to 62 um (no repeater) the held-wire route of the 577 exit nets
        left 4,525 markers, most of them at A0's cluster of the ``pt_out``
        output buffers (Achillea-HPU run records, Back end, B0 exit pins at the
-       west end of the span).
+       west end of the span). On final 9708e0a4 the same ECO (eco 58299ce6)
+       adds, moves and resizes nothing; its full route read 74,087 markers
+       after pass 0 and 30,676 after pass 1 (A0's route 67,073 and
+       23,056).
    * - A9
      - The reset table did not name the merges' state, nor the outcome for a
        request caught in a merge by a core reset.

@@ -189,9 +189,9 @@ rails and M3 and M5 straps. Its grid stops 1.08 um east and west and 0.54 um
 north and south of each partition, and its M6 straps reach the partitions' M5
 supply pins through vias at every crossing.
 
-The last full sign-off of the top (final efb0f1ae, commit 0a54af3, with the RTL
-before the lane pair merges and the earlier M6 straps) read 180.9 mW in the
-workload run at the typical corner. The partitions read 34.1 mW for a lane and
+The last full sign-off of the A0 top (final 9708e0a4, stage keys of commit
+19a878a) read 178.3 mW in the workload run at the typical corner, the
+partitions counted with their own runs. The partitions read 34.1 mW for a lane and
 14.8 mW for the engine (final 79ad39f8 and 7acedd99, commit a20736a). All three
 are estimates, because the SRAM power in them is the specification's estimate
 (Achillea-HPU run records, Back end).
@@ -478,6 +478,12 @@ no layout for its SRAM macros, and they are streamed as empty cells.
 The top's Liberty views read each partition's view of the same corner, so the
 arcs of ports that connect straight to partition pins (``scan_in[9:0]`` and
 ``scan_out[9:0]``, the ports of chains 0 to 9) are kept.
+
+Every input pin of every view carries ``max_transition : 320`` (ps), the kit's
+default limit, because ``write_timing_model`` writes none, and a level above
+that times with the views would otherwise hold no input to a slew limit. The
+input constraints stay scalar: setup and hold at an input do not follow the
+slew that arrives there, so keep every input within the limit.
 
 B0's views carry the same file names and the same cell name,
 ``achillea_hpu``, as A0's, so keep the two revisions in separate libraries.

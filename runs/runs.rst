@@ -560,3 +560,36 @@ up to date. The runs keep their old names below.
      - not routed
      - not read
      - ``backend.rst``, B0 exit pins at the west end of the span
+   * - achillea_hpu
+     - route 9cd887c6, eco 0f704128, final 9708e0a4, views 144c0bf7
+     - 5d2c1d3 (stage keys unchanged to 19a878a), 12 threads
+     - routed (20 passes, 5 h 01 min): 285 markers; eco: clean-up left 1,438 so the route's wires stand, 706 cells to LVT; final and views
+     - -8.8 (eco stage report; route stage -44.0)
+     - -20 (route stage -1,526)
+     - met at SS and FF in both modes
+     - 57 cells (grt 60035f9f)
+     - signoff: 218 router markers, 47 shorts; DRC 31 on 286 windows; LVS 39 shorts
+     - 11,922.5
+     - ``backend.rst``, Route 9cd887c6 and full sign-off of final 9708e0a4
+   * - achillea_hpu
+     - signoff on final 9708e0a4 (``--record``)
+     - stage keys of 19a878a
+     - SIGNOFF OPEN, 23 checks pass; output setup -7.8 ps (3 ``scan_out`` ports); slew 144 / 29 / 26 pins at SS / TT / FF with the partitions' inputs counted; IR 1.97% / 1.20%; 178.3 mW
+     - met on register endpoints
+     - 0 on register endpoints
+     - met (+2.8 ps)
+     - as grt 60035f9f
+     - M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1
+     - 11,922.5
+     - ``backend.rst``, Route 9cd887c6 and full sign-off of final 9708e0a4
+   * - achillea_hpu
+     - pdn 77a9cc0d, place 802d63f7, cts b4fac14b, grt 5ac6ab77 (probe, not kept)
+     - 19a878a with ``PDN_STACK_PITCH = 2.16`` (3 threads)
+     - global route; one M3 to M5 cut stack every 2.16 um instead of 0.54 um (7,344 to 1,836 M4 pads in the spine's rows)
+     - -46.1
+     - -144
+     - -1.0 ps shift at FF
+     - 50 cells (47 at the north-west corner)
+     - not routed
+     - not read
+     - ``backend.rst``, Strap stacks' M4 pads in the north spine

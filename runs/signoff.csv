@@ -9,19 +9,19 @@ achillea_hpu,bench_hit_latency_cycles,8
 achillea_hpu,bench_open_chains_burst,14
 achillea_hpu,bench_open_chains_held,16
 achillea_hpu,bench_open_chains_max,10
-achillea_hpu,cell_area_um2,11760.1
+achillea_hpu,cell_area_um2,11922.5
 achillea_hpu,core_area_um2,136068
 achillea_hpu,die_area_um2,137792
 achillea_hpu,excepted_endpoints,2288
 achillea_hpu,exceptions,9
-achillea_hpu,hold_slack_ns,0.003066
+achillea_hpu,hold_slack_ns,0.002773
 achillea_hpu,max_delays_ns,32.222
 achillea_hpu,period_ns,1.111
-achillea_hpu,power_mw,178.039
-achillea_hpu,setup_slack_ns,-0.028388
+achillea_hpu,power_mw,178.254
+achillea_hpu,setup_slack_ns,-0.007802
 achillea_hpu,synth_cells,49254
 achillea_hpu,timed_endpoints,71402
-achillea_hpu,wire_length_um,1.66271e+06
+achillea_hpu,wire_length_um,1.67608e+06
 insert_engine,bench_busy_rate,0.632
 insert_engine,bench_chain_rate,0.791
 insert_engine,bench_cycles_per_probe,2.01
