@@ -497,7 +497,7 @@ with the testbench and the proof of this review.
        exceeded the only capacity it stated, about 2,330 M6 tracks, and gave
        no capacity for M2 and M4 in the spine and the strip.
      - minor
-     - The cut report (``make reports``, ``runs/cut_demand.rst``) names every
+     - The cut report (``make reports``; Achillea-HPU run records, Demand across the partition cuts of the top) names every
        net at each cut and counts the free horizontal tracks of M2, M4 and M6.
        The target is at most 60% of the tracks left after the router's
        reserve.

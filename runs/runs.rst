@@ -52,7 +52,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 2,760
-     - ``placement.rst``
+     - Trial placement of the partitions
    * - insert_engine
      - place 17d5dbc1
      - ddda6d9 (engine RTL unchanged since)
@@ -63,7 +63,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 2,561
-     - ``placement.rst``
+     - Trial placement of the partitions
    * - probe_lane
      - place ea932fea
      - 96c8d7e (lane RTL unchanged since)
@@ -74,7 +74,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 3,588
-     - ``placement.rst``
+     - Trial placement of the partitions
    * - achillea_hpu
      - place 4b0aca06
      - before 00789c5
@@ -85,7 +85,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      -
-     - ``top_placement.rst``
+     - Placement of the top level
    * - achillea_hpu
      - place 8a6cf0ea
      - 4a94edf
@@ -96,7 +96,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 11,699
-     - ``top_placement.rst``
+     - Placement of the top level
    * - achillea_hpu
      - place 34c6920a
      - f21b9a7
@@ -107,7 +107,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 11,741
-     - ``top_placement.rst``
+     - Placement of the top level
    * - achillea_hpu
      - place 013508e4
      - 6e60c8f (RTL of 00789c5)
@@ -118,7 +118,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 8,576
-     - ``top_placement.rst``
+     - Placement of the top level
    * - achillea_hpu
      - place f500afaf
      - f99d976, 20 um strips and fenced units
@@ -129,7 +129,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 9,688
-     - ``top_placement.rst``
+     - Placement of the top level
    * - achillea_hpu
      - place cc7b37ec
      - 21fb638
@@ -140,7 +140,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 9,697
-     - ``top_placement.rst``
+     - Placement of the top level
    * - insert_engine
      - final 69bb2939
      - before a20736a
@@ -151,7 +151,7 @@ up to date. The runs keep their old names below.
      - not read
      - 24 markers (M4.W.2)
      - 2,759
-     - ``backend.rst``
+     - Back end
    * - insert_engine
      - final 7acedd99
      - a20736a
@@ -162,7 +162,7 @@ up to date. The runs keep their old names below.
      - not read
      - 0
      - 2,831
-     - ``backend.rst``
+     - Back end
    * - probe_lane
      - final 5aa85d7d
      - before a20736a
@@ -173,7 +173,7 @@ up to date. The runs keep their old names below.
      - not read
      - 0
      - 4,084
-     - ``backend.rst``
+     - Back end
    * - probe_lane
      - place 44af0e44
      - a20736a
@@ -184,7 +184,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      -
-     - ``backend.rst``
+     - Back end
    * - insert_engine
      - place 5be9af96
      - a20736a
@@ -195,7 +195,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      -
-     - ``backend.rst``
+     - Back end
    * - probe_lane
      - final 79ad39f8
      - a20736a
@@ -206,7 +206,7 @@ up to date. The runs keep their old names below.
      - not read
      - 0
      - 4,366
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - cts aabeee26
      - 15b4ebc
@@ -217,7 +217,7 @@ up to date. The runs keep their old names below.
      - not run
      - not run
      - 11,107
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - grt 81464777
      - 401e3e7
@@ -228,7 +228,7 @@ up to date. The runs keep their old names below.
      - 10,074 cells
      - not run
      - 11,300
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - route 3b91f2ff
      - 938c540
@@ -239,7 +239,7 @@ up to date. The runs keep their old names below.
      - 10,074 cells at global route
      - 64,784 router markers
      - 11,300
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - final b705d881
      - 938c540
@@ -250,7 +250,7 @@ up to date. The runs keep their old names below.
      - 10,074 cells at global route
      - 64,784 router markers
      - 11,300
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - grt 9cff0306 (pdn 5b48f15b, place aab6832f, cts d14bf007)
      - 22ea58a
@@ -262,7 +262,7 @@ up to date. The runs keep their old names below.
      - 10,747 cells
      - not run
      - 11,320
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - route 9c35f13c
      - 22ea58a
@@ -273,7 +273,7 @@ up to date. The runs keep their old names below.
      - 10,747 cells at global route
      - 41,997 router markers
      - 11,320
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - final 2f9754e3
      - 22ea58a
@@ -284,7 +284,7 @@ up to date. The runs keep their old names below.
      - 10,747 cells at global route
      - 41,997 router markers
      - 11,320
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - eco fd27fc6b (on route 9c35f13c, named route f951d921 under the netlist keys)
      - 0a54af3
@@ -295,7 +295,7 @@ up to date. The runs keep their old names below.
      - 10,747 cells at global route
      - 42,317 router markers
      - 11,523
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - final efb0f1ae
      - 0a54af3
@@ -306,7 +306,7 @@ up to date. The runs keep their old names below.
      - 10,747 cells at global route
      - 8,888 DRC markers, 1,903 LVS shorts
      - 11,523
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - grt 1152bb84
      - 0c9af88
@@ -317,7 +317,7 @@ up to date. The runs keep their old names below.
      - 1,387 cells
      - not run
      - 11,284
-     - ``backend.rst``, ``clock_tree.rst``
+     - Back end, Top clock tree and hold repair
    * - achillea_hpu
      - grt ec013137
      - flow between commits f6297b3 and 6573863, with the front end's cones walked last
@@ -328,7 +328,7 @@ up to date. The runs keep their old names below.
      - 135 cells
      - not run
      - 11,803
-     - ``backend.rst``
+     - Back end
    * - achillea_hpu
      - grt 49de6f5c
      - flow between commits f6297b3 and 6573863, before registers joined their clock gate's fence
@@ -339,7 +339,7 @@ up to date. The runs keep their old names below.
      - 140 cells
      - not run
      - 11,769
-     - ``backend.rst``, ``cut_demand.rst``
+     - Back end, Demand across the partition cuts of the top
    * - achillea_hpu
      - grt d9018a10
      - 6573863 (ten congestion passes)
@@ -350,7 +350,7 @@ up to date. The runs keep their old names below.
      - 55 cells
      - not run
      - 11,612
-     - ``backend.rst``, ``cut_demand.rst``
+     - Back end, Demand across the partition cuts of the top
    * - achillea_hpu
      - route 0bf790b9
      - ccd0395 (20 passes at 12 threads)
@@ -361,7 +361,7 @@ up to date. The runs keep their old names below.
      - 55 cells (its global route)
      - 233 router markers
      - not read
-     - ``backend.rst``, Detailed route of the merged top
+     - Back end, Detailed route of the merged top
    * - achillea_hpu
      - eco 9e18145d, final 2569e520
      - 0cc4b3e (clean-up step alone, 12 threads)
@@ -372,7 +372,7 @@ up to date. The runs keep their old names below.
      - 55 cells (its global route)
      - 187 router markers, 0 Rect Only
      - 11,612
-     - ``backend.rst``, Eco stage on the merged top
+     - Back end, Eco stage on the merged top
    * - probe_lane, insert_engine
      - final a314e295 and the engine's final of the same commit
      - 817a113
@@ -383,7 +383,7 @@ up to date. The runs keep their old names below.
      - 0
      - 0 on the sampled windows; SIGNOFF PASS, 28 checks each
      - 4,366, 2,831
-     - ``backend.rst``, SRAM supply vias and M4.W.3
+     - Back end, SRAM supply vias and M4.W.3
    * - achillea_hpu
      - final 0554c2b9 (eco 9e18145d)
      - 817a113
@@ -394,7 +394,7 @@ up to date. The runs keep their old names below.
      - 55 cells (its global route)
      - M3.S.6 30, M2.S.6 13, M4.S.2 4; M4.W.3 none; 193 router markers
      - 11,612
-     - ``backend.rst``, SRAM supply vias and M4.W.3
+     - Back end, SRAM supply vias and M4.W.3
    * - achillea_hpu
      - cts ea6ff993, grt a5853606
      - abe984a (grt at 8 threads)
@@ -405,7 +405,7 @@ up to date. The runs keep their old names below.
      - 53 cells
      - not run
      - not read
-     - ``backend.rst``, Timing of route 0bf790b9 against its global route
+     - Back end, Timing of route 0bf790b9 against its global route
    * - achillea_hpu
      - route 314913aa
      - abe984a (20 passes at 12 threads)
@@ -416,7 +416,7 @@ up to date. The runs keep their old names below.
      - 53 cells (its global route)
      - 26 router markers, none Rect Only
      - not read
-     - ``backend.rst``, Route 314913aa
+     - Back end, Route 314913aa
    * - achillea_hpu
      - eco 5a142eba
      - abe984a
@@ -427,7 +427,7 @@ up to date. The runs keep their old names below.
      - 53 cells (its global route)
      - 176 router markers
      - not read
-     - ``backend.rst``, Eco stage on route 314913aa
+     - Back end, Eco stage on route 314913aa
    * - achillea_hpu
      - eco ffe20121, final 251d2c9d
      - b817a96
@@ -438,7 +438,7 @@ up to date. The runs keep their old names below.
      - 53 cells (its global route)
      - 26 router markers
      - 11,760
-     - ``backend.rst``, Eco stage on route 314913aa
+     - Back end, Eco stage on route 314913aa
    * - achillea_hpu
      - final 251d2c9d (eco ffe20121)
      - b817a96
@@ -449,7 +449,7 @@ up to date. The runs keep their old names below.
      - 53 cells (its global route)
      - M4.S.2 4, V4.S.1-2-3 1; 26 router markers; 9 shorts
      - 11,760
-     - ``backend.rst``, Full sign-off of final 251d2c9d
+     - Back end, Full sign-off of final 251d2c9d
    * - achillea_hpu_b0
      - eco bfbe2289, route ce4c1664
      - b817a96 (route at 12 threads)
@@ -460,7 +460,7 @@ up to date. The runs keep their old names below.
      - about 53 cells, as A0's (its global route of the changed nets)
      - not read
      - not read
-     - ``backend.rst``, B0 route from every net's guides
+     - Back end, B0 route from every net's guides
    * - probe_lane, insert_engine
      - views d7b8aaca, views 3a59b4d1
      - 5d2c1d3
@@ -471,7 +471,7 @@ up to date. The runs keep their old names below.
      - as signed off
      - as signed off
      - as signed off
-     - ``backend.rst``, Slew limits on the partitions' inputs
+     - Back end, Slew limits on the partitions' inputs
    * - achillea_hpu
      - probe on final 251d2c9d with those views
      - 5d2c1d3 (views)
@@ -482,7 +482,7 @@ up to date. The runs keep their old names below.
      - not read
      - not read
      - not read
-     - ``backend.rst``, Slew limits on the partitions' inputs
+     - Back end, Slew limits on the partitions' inputs
    * - achillea_hpu
      - place ca65264b, cts cfbe628e, grt 60035f9f
      - 5d2c1d3
@@ -493,7 +493,7 @@ up to date. The runs keep their old names below.
      - 57 cells
      - not routed
      - not read
-     - ``backend.rst``, Slew limits on the partitions' inputs
+     - Back end, Slew limits on the partitions' inputs
    * - achillea_hpu_b0
      - eco 7502f53e, route 42762109
      - 8480ec2 with the repeater band (12 threads)
@@ -504,7 +504,7 @@ up to date. The runs keep their old names below.
      - about 53 cells, as A0's
      - not read
      - not read
-     - ``backend.rst``, B0 exit repeaters in the north channel's top rows
+     - Back end, B0 exit repeaters in the north channel's top rows
    * - achillea_hpu_b0
      - eco 0785993c, eco c19065eb
      - 5d2c1d3's script before two comments were reworded; the next commit's
@@ -515,7 +515,7 @@ up to date. The runs keep their old names below.
      - not read
      - not read
      - not read
-     - ``backend.rst``, B0 exit pins at the west end of the span
+     - Back end, B0 exit pins at the west end of the span
    * - achillea_hpu_b0
      - route b3bfe134 over eco c19065eb
      - bb9ff41 with ``B0_ROUTE_FULL = 0`` (3 threads)
@@ -526,7 +526,7 @@ up to date. The runs keep their old names below.
      - as A0's
      - 4,525 router markers
      - not read
-     - ``backend.rst``, B0 exit pins at the west end of the span
+     - Back end, B0 exit pins at the west end of the span
    * - achillea_hpu_b0
      - route 8ee592f8 (rounds from route b3bfe134's result)
      - bb9ff41 with ``B0_ROUTE_FULL = 0``, ``B0_ROUTE_ROUNDS = 4`` (3 threads)
@@ -537,7 +537,7 @@ up to date. The runs keep their old names below.
      - as A0's
      - not read
      - not read
-     - ``backend.rst``, B0 exit pins at the west end of the span
+     - Back end, B0 exit pins at the west end of the span
    * - achillea_hpu
      - place 88040e3f, cts cc116357, grt df7eab9e (probe, not kept)
      - 5d2c1d3 with a fence for the 1,154 exit cells in the north-west corner's top 10 um (3 threads)
@@ -548,7 +548,7 @@ up to date. The runs keep their old names below.
      - 142 cells
      - not routed
      - not read
-     - ``backend.rst``, B0 exit pins at the west end of the span
+     - Back end, B0 exit pins at the west end of the span
    * - achillea_hpu
      - place, cts 2921f619, grt 59b13947 (probe, not kept)
      - e26c91a with ``PASS_WEST_REACH = 80`` (3 threads)
@@ -559,7 +559,7 @@ up to date. The runs keep their old names below.
      - 308 cells
      - not routed
      - not read
-     - ``backend.rst``, B0 exit pins at the west end of the span
+     - Back end, B0 exit pins at the west end of the span
    * - achillea_hpu
      - route 9cd887c6, eco 0f704128, final 9708e0a4, views 144c0bf7
      - 5d2c1d3 (stage keys unchanged to 19a878a), 12 threads
@@ -570,7 +570,7 @@ up to date. The runs keep their old names below.
      - 57 cells (grt 60035f9f)
      - signoff: 218 router markers, 47 shorts; DRC 31 on 286 windows; LVS 39 shorts
      - 11,922.5
-     - ``backend.rst``, Route 9cd887c6 and full sign-off of final 9708e0a4
+     - Back end, Route 9cd887c6 and full sign-off of final 9708e0a4
    * - achillea_hpu
      - signoff on final 9708e0a4 (``--record``)
      - stage keys of 19a878a
@@ -581,7 +581,7 @@ up to date. The runs keep their old names below.
      - as grt 60035f9f
      - M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1
      - 11,922.5
-     - ``backend.rst``, Route 9cd887c6 and full sign-off of final 9708e0a4
+     - Back end, Route 9cd887c6 and full sign-off of final 9708e0a4
    * - achillea_hpu
      - pdn 77a9cc0d, place 802d63f7, cts b4fac14b, grt 5ac6ab77 (probe, not kept)
      - 19a878a with ``PDN_STACK_PITCH = 2.16`` (3 threads)
@@ -592,4 +592,4 @@ up to date. The runs keep their old names below.
      - 50 cells (47 at the north-west corner)
      - not routed
      - not read
-     - ``backend.rst``, Strap stacks' M4 pads in the north spine
+     - Back end, Strap stacks' M4 pads in the north spine

@@ -280,6 +280,6 @@ used to 10%.
 Later stages
 ------------
 
-The top's clock tree, global route and detailed route are recorded in ``runs/backend.rst``. They start from run
+The top's clock tree, global route and detailed route are recorded in the run records' Back end. They start from run
 e8d3b434, which is run bfa7d5ce with the top's power grid vias split as in the partitions (+8.5 ps func, +5.6 ps
 shift).

@@ -30,7 +30,7 @@ final 9708e0a4 (stage keys of commit 19a878a, scripts of commit 5d2c1d3), the pa
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.010, open (ports busy 99 to 100% of the cycles; see `runs/lock_depth.rst`) | same RTL as A0 | bench `+test=workload`, seed 1, commit f6297b3 (same figure on 21fb638) |
+| Sustained rate, requests rotated over the four ranks | at most 2.0 cycles per probe | 2.010, open (ports busy 99 to 100% of the cycles; see the run records, Lock table depth) | same RTL as A0 | bench `+test=workload`, seed 1, commit f6297b3 (same figure on 21fb638) |
 | Hit latency, last beat to response | at most 8 cycles | 8 | same RTL as A0 | bench `+test=latency`, commit f6297b3 |
 | Cells of the top (own, buffers and ties aside) | limit 46,000 (locked, with the size check's allowance) | 49,259 in flow synthesis with the merges (46,228 before); 78,329 cells at global route with buffers, hold cells and 11,542 taps | A0's netlist with repeaters | flow synthesis and grt d9018a10, commit 6573863 |
 | Coverage, lines and branches (top, lane, engine) | at least 90% | 99.86/99.51%, 100/100%, 99.5/98.6% | same RTL as A0 | sign-off runs on commits 0732537 (top) and 52252c6 |
@@ -38,15 +38,15 @@ final 9708e0a4 (stage keys of commit 19a878a, scripts of commit 5d2c1d3), the pa
 | Routed timing of the partitions at SS and FF, both modes | setup and hold met | lane setup +4.1 ps, hold +1.9 ps; engine setup +2.8 ps, hold +8.5 ps | the same partitions | final runs a314e295 and the engine's of the same commit (routes of commit a20736a), `signoff run` in full on commit 817a113 |
 | Sign-off of the partitions | SIGNOFF PASS | both SIGNOFF PASS (28 passed each), DRC 0 on their sampled windows, LVS clean; IR drop 0.42% and 0.27% against 1.0%; 34.1 and 14.8 mW | the same partitions | same runs |
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1; die at most 137,800 um2 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | same outline | floorplan stages |
-| Lock table depth | 30 to 48 | 36 | same RTL as A0 | `runs/lock_depth.rst` |
+| Lock table depth | 30 to 48 | 36 | same RTL as A0 | run records, Lock table depth |
 | SLVT share | at most 35% of cells | 0% at every level (final 9708e0a4: 22,936 LVT, 57,346 RVT, no SLVT; the flow loads no SLVT library) | no SLVT cell added | final stage cell counts; `make reports` |
-| Top global route | no overflow | grt 60035f9f (the top with the partitions' input slew limits, commit 5d2c1d3): 57 congested cells, 42 of them at the north-west corner; func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines at SS (one a partition pin). Earlier views: grt a5853606, 53 cells, -28.6 ps. Busiest cut 2,239 nets (u_lane0 to u_lane1) on 5,361 free horizontal tracks after the supply shapes. Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | `runs/backend.rst`, Slew limits on the partitions' inputs; `make reports` on final 9708e0a4 |
-| Top detailed route | routed clean | route 9cd887c6 (20 passes, 5 h 01 min, 12 threads): 285 router markers, 215 of them in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reach its second stage; sign-off's routing check reads 218 markers and 47 shorts (26 of 30 items fail). The eco stage's held-wire clean-up left 1,438, so the route's wires stand. The top built with the earlier views (route 314913aa) had 26 | full route of every net from its guides on final 9708e0a4 (eco 58299ce6, exit pins at x 2 to 62 um): 74,087 markers after pass 0 and 30,676 after pass 1 (A0's route 67,073 / 23,056), still running at this commit. Earlier ECOs with 503 repeaters were stopped (47,083 after four passes; 88,087 after one) | route 9cd887c6 and eco 0f704128 (stage keys of commit 19a878a); `runs/backend.rst`, Route 9cd887c6 and full sign-off of final 9708e0a4 |
+| Top global route | no overflow | grt 60035f9f (the top with the partitions' input slew limits, commit 5d2c1d3): 57 congested cells, 42 of them at the north-west corner; func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines at SS (one a partition pin). Earlier views: grt a5853606, 53 cells, -28.6 ps. Busiest cut 2,239 nets (u_lane0 to u_lane1) on 5,361 free horizontal tracks after the supply shapes. Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | run records, Back end, Slew limits on the partitions' inputs; `make reports` on final 9708e0a4 |
+| Top detailed route | routed clean | route 9cd887c6 (20 passes, 5 h 01 min, 12 threads): 285 router markers, 215 of them in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reach its second stage; sign-off's routing check reads 218 markers and 47 shorts (26 of 30 items fail). The eco stage's held-wire clean-up left 1,438, so the route's wires stand. The top built with the earlier views (route 314913aa) had 26 | full route of every net from its guides on final 9708e0a4 (eco 58299ce6, exit pins at x 2 to 62 um): 74,087 markers after pass 0 and 30,676 after pass 1 (A0's route 67,073 / 23,056), still running at this commit. Earlier ECOs with 503 repeaters were stopped (47,083 after four passes; 88,087 after one) | route 9cd887c6 and eco 0f704128 (stage keys of commit 19a878a); run records, Back end, Route 9cd887c6 and full sign-off of final 9708e0a4 |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup met at SS on every register endpoint and hold met at SS, TT and FF in both modes (signoff, worst hold +2.8 ps); output setup -7.8 ps at SS on `scan_out[0]` from `u_lane0` (3 ports, 16.6 ps in all); 144 pins over the 320 ps slew limit at SS (worst 456 ps), 29 at TT, 26 at FF, the partitions' inputs counted. The route's own report read -44.0 ps at SS before the eco stage swapped 706 cells to LVT on the routed wires (stage report after it: -8.8 ps, `scan_out` ports only; hold met) | not built | `signoff run` on final 9708e0a4; eco 0f704128 |
 | Top sign-off | SIGNOFF PASS | final 9708e0a4: SIGNOFF OPEN, 23 checks pass (equivalence, gate simulation, mutants, power 178.3 mW, IR 1.97% / 1.20%, levels and 17 more); open under pending rows: routing (218 markers, 47 shorts), DRC (M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1 on 286 of 1,430 windows), LVS (39 shorts, no open), output setup, slew and the rate goal; figures recorded with `--record`. Final 251d2c9d (earlier views): 26 markers, DRC 5, LVS 9 shorts, output setup -28.4 ps, 217 slew pins with the partitions' inputs not counted | not run | `signoff run --record` in full on final 9708e0a4 (stage keys of commit 19a878a); excerpt in `runs/signoff_final_9708e0a4.txt` |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | `make reports` on final 9708e0a4: summed VDD 12.98 mV (1.85%) at `u_lane1`, VSS 12.11 mV (1.73%) at `u_lane2`; the top's own 1.43% / 1.34% with each partition's current spread over its pin nodes; pass. signoff's IR check on the same final: VDD 13.8 mV (1.97%), VSS 8.43 mV (1.20%), against 2.0%: pass | not run | `make reports` and `signoff run` on final 9708e0a4 |
 | B0 ECO bounds | at most 3,000 instances added or moved, clock tree frozen | | on final 9708e0a4, exit pins at x 2 to 62 um (eco 58299ce6): none added, moved or resized, 577 pins moved, 577 nets listed for routing, no fill removed; not yet routed, so no count on a routed B0. With the pins over x 2 to 158 um (eco bfbe2289, on final 251d2c9d): 503 repeaters added | `make b0-eco` with commit 19a878a's scripts; eco bfbe2289 at commit b817a96 |
-| Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (`runs/views.rst`: probe_lane views 5a22334a, insert_engine e05ae2cf, A0 144c0bf7 from final 9708e0a4) | not built | `scripts/list_views.sh` on the three sets, stage keys of commit 19a878a |
+| Hand-off views | database, GDS, LEF, Liberty and SPEF of each corner, netlist, SDC of each mode, run records | partitions and A0 complete (run records, Hand-off views: probe_lane views 5a22334a, insert_engine e05ae2cf, A0 144c0bf7 from final 9708e0a4) | not built | `scripts/list_views.sh` on the three sets, stage keys of commit 19a878a |
 
 ## What is closed and what is open
 
@@ -67,10 +67,10 @@ Closed on this commit:
   swapped flops and a flop left out each failing.
 - `probe_lane` and `insert_engine`: SIGNOFF PASS in full, in both modes, against the locked limits of this commit.
 - M6 over the partitions: the global router halved it because VIA67 is long for the 64 nm pitch; the flow now
-  keeps that rule off M6 on the kit's tracks (`runs/m6_capacity.rst`).
-- Every net across the partition cuts is named by `make reports` (`runs/cut_demand.rst`).
+  keeps that rule off M6 on the kit's tracks (run records, M6 capacity over the partitions).
+- Every net across the partition cuts is named by `make reports` (run records, Demand across the partition cuts of the top).
 - The summed IR report adds each partition's own worst drop to the top's drop at its pin nodes, with the power
-  of the workload run (`runs/ir_drop.rst`). On final 9708e0a4 it reads 1.85% on VDD and 1.73% on VSS (limit 3%),
+  of the workload run (run records, IR drop at the top). On final 9708e0a4 it reads 1.85% on VDD and 1.73% on VSS (limit 3%),
   the top's own 1.43% / 1.34% (limit 2.0%), and signoff's IR check passes at the top (1.97% / 1.20%) and in
   each partition (0.42%, 0.27%).
 - `make scan-sim` passes on the final databases at every level (the top's final 9708e0a4, the partitions'
@@ -80,7 +80,7 @@ Closed on this commit:
 - Each rank arbiter keeps its own `rd_ready` register (four flops in flow synthesis).
 - The top's setup at SS and hold at SS, TT and FF on every register endpoint, in both modes, in sign-off on final
   9708e0a4 (and before on final 251d2c9d): the eco stage's threshold-voltage step swapped 706 cells to LVT on
-  failing setup paths, on the routed wires and without a new wire (`runs/backend.rst`, Eco stage on route
+  failing setup paths, on the routed wires and without a new wire (run records, Back end, Eco stage on route
   314913aa, and Route 9cd887c6 and full sign-off of final 9708e0a4); `make vt-swap-bad` shows its outline check stopping on a master of another outline. Output setup,
   slew and the flat timing across the partitions stay open (below).
 - B0's rank budgets read on the A0 layout at 555 ps: every rank input and output passes on final 9708e0a4 (inputs
@@ -88,7 +88,7 @@ Closed on this commit:
   11.8 ps on final 0554c2b9.
 - DRC rule M4.W.3: its 1,480 markers at the top were the M4 of the SRAM supply vias inside the partitions (96 nm,
   an even multiple of the 24 nm minimum), which the partitions' sampled windows had missed; the final stage now
-  draws that M4 72 nm, and the top's sign-off on finals 0554c2b9, 251d2c9d and 9708e0a4 reads none (`runs/backend.rst`, SRAM supply vias
+  draws that M4 72 nm, and the top's sign-off on finals 0554c2b9, 251d2c9d and 9708e0a4 reads none (run records, Back end, SRAM supply vias
   and M4.W.3).
 - The hand-off set of every level: the routed database, GDS, LEF, the Liberty of each corner (one session a
   corner, from constraints without drivers, the top's reading each partition's view of the same corner), the
@@ -103,7 +103,7 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
 - The top's global route: 57 congested cells, 42 of them at the north-west corner, and func setup -27.0 ps at SS
   on grt 60035f9f (commit 5d2c1d3). The pass-through's wires are not laid as a planned band on M6, since OpenROAD
-  has no per-net layer range (`runs/m6_capacity.rst`).
+  has no per-net layer range (run records, M6 capacity over the partitions).
 - The top's routing, DRC and LVS (final 9708e0a4): 218 router markers in sign-off (285 in the route's own count),
   47 of them shorts (LVS traces 39, and no open), and 31 DRC markers in M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3 and
   V5.S.1-2-3 on sign-off's 286 sampled windows of 1,430. 212 of the 218 lie in x 53 to 70 um, y 229 to 245 um,
@@ -111,10 +111,10 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   east; the spine's M4 tracks are full there, and the M3 and M5 straps' single-cut stacks leave an M4 pad every
   0.54 um on every strap, every 5.4 um across the spine. The route's 20 passes ended there, and routing the
   marker nets again with every other net held made more markers (1,438), so the eco stage keeps the route's
-  wires (`runs/backend.rst`, Route 9cd887c6 and full sign-off of final 9708e0a4). The top built with the earlier
+  wires (run records, Back end, Route 9cd887c6 and full sign-off of final 9708e0a4). The top built with the earlier
   views (final 251d2c9d) had 26 markers and 9 shorts at the same place, with 695 fewer repair buffers. Three
   fixes tried at global route did not clear it and are not kept: a fence for the exit cells, a wider box for
-  stage two, and one cut stack every 2.16 um (47 congested cells at the corner against 42; `runs/backend.rst`,
+  stage two, and one cut stack every 2.16 um (47 congested cells at the corner against 42; run records, Back end,
   Strap stacks' M4 pads in the north spine).
 - The top's timing (final 9708e0a4): setup and hold pass on every register endpoint in both modes, but three
   `scan_out` ports miss output setup by up to 7.8 ps at SS (the SDC gives `scan_out` half a period in func mode),
@@ -128,10 +128,10 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   rank arbiter 2's write-data registers and four top registers); hold passes flat at FF in both modes (+0.9 ps)
   and shift setup passes. The top built with the earlier views missed by 161.0 ps on the core reset's 1.71 ns
   edge into `u_lane3`, which the partitions' views did not hold to a slew limit; they now give every input
-  0.32 ns (`runs/backend.rst`, Slew limits on the partitions' inputs). The views' input constraints stay scalar,
+  0.32 ns (run records, Back end, Slew limits on the partitions' inputs). The views' input constraints stay scalar,
   so sign-off's timing at the top does not follow a partition input's slew into the partition.
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
-  the 5% derate on unshared clock path needs at about 800 ps of insertion (`runs/clock_tree.rst`). A tree that
+  the 5% derate on unshared clock path needs at about 800 ps of insertion (run records, Top clock tree and hold repair). A tree that
   clocks the input registers ahead cut the hold cells by a third, but its gated branches stood about 100 ps
   ahead of their neighbours and setup fell to -181.1 ps at global route, so the flow keeps the earlier tree.
 - DRC is read by sign-off on a fifth of each die's 10 um windows. The partitions passed on theirs while 13,285 of
@@ -142,7 +142,7 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   from its guides (the held-wire route of the exit nets alone left 4,525 markers on the earlier A0, most at A0's
   cluster of `pt_out` output buffers); route 486f70af read 74,087 markers after pass 0 and 30,676 after pass 1,
   against A0's 67,073 and 23,056, and was still running at this commit. Earlier ECOs with 503 repeaters were
-  stopped (`runs/backend.rst`, B0 exit repeaters in the north channel's top rows, and B0 exit pins at the west
+  stopped (run records, Back end, B0 exit repeaters in the north channel's top rows, and B0 exit pins at the west
   end of the span). B0 is not signed off, has no pending rows, and its final, views and `make b0-reports` are
   not built. Read on the A0 layout (`make reports`, final 9708e0a4), B0's 555 ps rank budgets pass (worst input
   +30.2 ps on rank 2), and the pass-through holds 577 bits through exactly two stages.
