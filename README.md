@@ -58,21 +58,22 @@ Closed on this commit:
 - Two Murphi models of the lock protocol and a SymbiYosys proof of the release queue's bound on a model of the
   lane's release rules, run by `make model`. The same proof on the lane's RTL is undecided for three of the four
   rules, which rest on bench assertions (`doc/design_review.rst`, A1).
-- The reference model (`model/`), the generated vectors (`tests/cases/`) and the top-level testbench (`tb/`),
-  twelve runs, all passing from zero, random and all-ones power-up states. The RTL's assertions run in every
-  sign-off bench run, since Verilator 5.046 compiles them unless `--no-assert` is given. `make bench-bad` plants
-  seven RTL faults, and each fails its run.
+- The reference model (`model/`), the generated vectors (`tests/cases/`) and the top-level testbench (`tb/`), twelve
+  runs, all passing from zero, random and all-ones power-up states. The RTL's assertions run in every sign-off bench
+  run, since Verilator 5.046 compiles them unless `--no-assert` is given. `make bench-bad` plants seven RTL faults,
+  and each fails its run.
 - Scan at every level, one clock domain a chain. `make scan-sim` reads each chain's stitched order from the routed
-  database and checks every chain's length and every flop's bit; `make scan-sim-bad` shows a cut chain, two
-  swapped flops and a flop left out each failing.
+  database and checks every chain's length and every flop's bit; `make scan-sim-bad` shows a cut chain, two swapped
+  flops and a flop left out each failing.
 - `probe_lane` and `insert_engine`: SIGNOFF PASS in full, in both modes, against the locked limits of this commit.
-- M6 over the partitions: the global router halved it because VIA67 is long for the 64 nm pitch; the flow now
-  keeps that rule off M6 on the kit's tracks (run records, M6 capacity over the partitions).
-- Every net across the partition cuts is named by `make reports` (run records, Demand across the partition cuts of the top).
-- The summed IR report adds each partition's own worst drop to the top's drop at its pin nodes, with the power
-  of the workload run (run records, IR drop at the top). On final 9708e0a4 it reads 1.85% on VDD and 1.73% on VSS (limit 3%),
-  the top's own 1.43% / 1.34% (limit 2.0%), and signoff's IR check passes at the top (1.97% / 1.20%) and in
-  each partition (0.42%, 0.27%).
+- M6 over the partitions: the global router halved it because VIA67 is long for the 64 nm pitch; the flow now keeps
+  that rule off M6 on the kit's tracks (run records, M6 capacity over the partitions).
+- Every net across the partition cuts is named by `make reports` (run records, Demand across the partition cuts of
+  the top).
+- The summed IR report adds each partition's own worst drop to the top's drop at its pin nodes, with the power of
+  the workload run (run records, IR drop at the top). On final 9708e0a4 it reads 1.85% on VDD and 1.73% on VSS
+  (limit 3%), the top's own 1.43% / 1.34% (limit 2.0%), and signoff's IR check passes at the top (1.97% / 1.20%) and
+  in each partition (0.42%, 0.27%).
 - `make scan-sim` passes on the final databases at every level (the top's final 9708e0a4, the partitions'
   unchanged), and `make scan-sim-bad` sees its planted faults fail (both run on the stage keys of commit 19a878a);
   `make xprop-sim` passes and `make xprop-sim-bad` fails as planted, at commit ce8d27c, whose RTL and four-state
@@ -81,77 +82,78 @@ Closed on this commit:
 - The top's setup at SS and hold at SS, TT and FF on every register endpoint, in both modes, in sign-off on final
   9708e0a4 (and before on final 251d2c9d): the eco stage's threshold-voltage step swapped 706 cells to LVT on
   failing setup paths, on the routed wires and without a new wire (run records, Back end, Eco stage on route
-  314913aa, and Route 9cd887c6 and full sign-off of final 9708e0a4); `make vt-swap-bad` shows its outline check stopping on a master of another outline. Output setup,
-  slew and the flat timing across the partitions stay open (below).
+  314913aa, and Route 9cd887c6 and full sign-off of final 9708e0a4); `make vt-swap-bad` shows its outline check
+  stopping on a master of another outline. Output setup, slew and the flat timing across the partitions stay open
+  (below).
 - B0's rank budgets read on the A0 layout at 555 ps: every rank input and output passes on final 9708e0a4 (inputs
-  +62.4, +46.8, +30.2 and +45.8 ps on ranks 0 to 3, outputs +191.5 ps or more), where rank 1's inputs missed by
-  11.8 ps on final 0554c2b9.
-- DRC rule M4.W.3: its 1,480 markers at the top were the M4 of the SRAM supply vias inside the partitions (96 nm,
-  an even multiple of the 24 nm minimum), which the partitions' sampled windows had missed; the final stage now
-  draws that M4 72 nm, and the top's sign-off on finals 0554c2b9, 251d2c9d and 9708e0a4 reads none (run records, Back end, SRAM supply vias
-  and M4.W.3).
-- The hand-off set of every level: the routed database, GDS, LEF, the Liberty of each corner (one session a
-  corner, from constraints without drivers, the top's reading each partition's view of the same corner), the
-  netlist, SPEF under each corner's name, the SDC of each mode and the run records. `make handoff` builds the sets
-  of both partitions and both revisions of the top, and `make views-list` lists them in `runs/views.rst`;
-  `make views-list-bad` sees a set without a view fail. The chip-integration notes are in `doc/integration.rst`,
-  and the plan and interface give B0 beside A0.
+  +62.4, +46.8, +30.2 and +45.8 ps on ranks 0 to 3, outputs +191.5 ps or more), where rank 1's inputs missed by 11.8
+  ps on final 0554c2b9.
+- DRC rule M4.W.3: its 1,480 markers at the top were the M4 of the SRAM supply vias inside the partitions (96 nm, an
+  even multiple of the 24 nm minimum), which the partitions' sampled windows had missed; the final stage now draws
+  that M4 72 nm, and the top's sign-off on finals 0554c2b9, 251d2c9d and 9708e0a4 reads none (run records, Back end,
+  SRAM supply vias and M4.W.3).
+- The hand-off set of every level: the routed database, GDS, LEF, the Liberty of each corner (one session a corner,
+  from constraints without drivers, the top's reading each partition's view of the same corner), the netlist, SPEF
+  under each corner's name, the SDC of each mode and the run records. `make handoff` builds the sets of both
+  partitions and both revisions of the top, and `make views-list` lists them in `runs/views.rst`; `make
+  views-list-bad` sees a set without a view fail. The chip-integration notes are in `doc/integration.rst`, and the
+  plan and interface give B0 beside A0.
 
 Open, each with its figure in `signoff/pending`, the run records or the review table:
 
 - The sustained rate: 2.010 cycles per probe against at most 2.0. The rank ports carry a beat in every cycle, and
   the engine's chain reads take the rest, so no depth of the lock table reaches the goal.
-- The top's global route: 57 congested cells, 42 of them at the north-west corner, and func setup -27.0 ps at SS
-  on grt 60035f9f (commit 5d2c1d3). The pass-through's wires are not laid as a planned band on M6, since OpenROAD
-  has no per-net layer range (run records, M6 capacity over the partitions).
-- The top's routing, DRC and LVS (final 9708e0a4): 218 router markers in sign-off (285 in the route's own count),
-  47 of them shorts (LVS traces 39, and no open), and 31 DRC markers in M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3 and
-  V5.S.1-2-3 on sign-off's 286 sampled windows of 1,430. 212 of the 218 lie in x 53 to 70 um, y 229 to 245 um,
-  the rows of the pass-through's second stage in the north spine, where its 577 `east_data` wires arrive from the
-  east; the spine's M4 tracks are full there, and the M3 and M5 straps' single-cut stacks leave an M4 pad every
-  0.54 um on every strap, every 5.4 um across the spine. The route's 20 passes ended there, and routing the
-  marker nets again with every other net held made more markers (1,438), so the eco stage keeps the route's
-  wires (run records, Back end, Route 9cd887c6 and full sign-off of final 9708e0a4). The top built with the earlier
-  views (final 251d2c9d) had 26 markers and 9 shorts at the same place, with 695 fewer repair buffers. Three
-  fixes tried at global route did not clear it and are not kept: a fence for the exit cells, a wider box for
-  stage two, and one cut stack every 2.16 um (47 congested cells at the corner against 42; run records, Back end,
-  Strap stacks' M4 pads in the north spine).
+- The top's global route: 57 congested cells, 42 of them at the north-west corner, and func setup -27.0 ps at SS on
+  grt 60035f9f (commit 5d2c1d3). The pass-through's wires are not laid as a planned band on M6, since OpenROAD has
+  no per-net layer range (run records, M6 capacity over the partitions).
+- The top's routing, DRC and LVS (final 9708e0a4): 218 router markers in sign-off (285 in the route's own count), 47
+  of them shorts (LVS traces 39, and no open), and 31 DRC markers in M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3 and
+  V5.S.1-2-3 on sign-off's 286 sampled windows of 1,430. 212 of the 218 lie in x 53 to 70 um, y 229 to 245 um, the
+  rows of the pass-through's second stage in the north spine, where its 577 `east_data` wires arrive from the east;
+  the spine's M4 tracks are full there, and the M3 and M5 straps' single-cut stacks leave an M4 pad every 0.54 um on
+  every strap, every 5.4 um across the spine. The route's 20 passes ended there, and routing the marker nets again
+  with every other net held made more markers (1,438), so the eco stage keeps the route's wires (run records, Back
+  end, Route 9cd887c6 and full sign-off of final 9708e0a4). The top built with the earlier views (final 251d2c9d)
+  had 26 markers and 9 shorts at the same place, with 695 fewer repair buffers. Three fixes tried at global route
+  did not clear it and are not kept: a fence for the exit cells, a wider box for stage two, and one cut stack every
+  2.16 um (47 congested cells at the corner against 42; run records, Back end, Strap stacks' M4 pads in the north
+  spine).
 - The top's timing (final 9708e0a4): setup and hold pass on every register endpoint in both modes, but three
   `scan_out` ports miss output setup by up to 7.8 ps at SS (the SDC gives `scan_out` half a period in func mode),
-  and 144 pins miss the slew limit at SS (29 at TT, 26 at FF). The eco stage repairs only by swapping cells
-  between RVT and LVT, which needs no new wire; a repair with new buffers on the routed wires met hold and reached
-  -13.5 ps on placement estimates on an earlier route, but the held-wire route of what it changed began at 116,089
-  markers, so it is off (`ECO_REPAIR = 0`). The clock tree's skew is not balanced on routed wires: the north-west
-  branches arrive 45 to 50 ps after the south ones, which the global route foresees and repairs around.
-- Flat timing with the partitions' netlists and wires (`make reports`, final 9708e0a4) misses func setup at SS by
-  up to 7.5 ps (TNS 24.9 ps, 8 endpoints: `scan_in[1]` into `u_lane0` through the lane's hold buffers, three of
-  rank arbiter 2's write-data registers and four top registers); hold passes flat at FF in both modes (+0.9 ps)
-  and shift setup passes. The top built with the earlier views missed by 161.0 ps on the core reset's 1.71 ns
-  edge into `u_lane3`, which the partitions' views did not hold to a slew limit; they now give every input
-  0.32 ns (run records, Back end, Slew limits on the partitions' inputs). The views' input constraints stay scalar,
-  so sign-off's timing at the top does not follow a partition input's slew into the partition.
+  and 144 pins miss the slew limit at SS (29 at TT, 26 at FF). The eco stage repairs only by swapping cells between
+  RVT and LVT, which needs no new wire; a repair with new buffers on the routed wires met hold and reached -13.5 ps
+  on placement estimates on an earlier route, but the held-wire route of what it changed began at 116,089 markers,
+  so it is off (`ECO_REPAIR = 0`). The clock tree's skew is not balanced on routed wires: the north-west branches
+  arrive 45 to 50 ps after the south ones, which the global route foresees and repairs around.
+- Flat timing with the partitions' netlists and wires (`make reports`, final 9708e0a4) misses func setup at SS by up
+  to 7.5 ps (TNS 24.9 ps, 8 endpoints: `scan_in[1]` into `u_lane0` through the lane's hold buffers, three of rank
+  arbiter 2's write-data registers and four top registers); hold passes flat at FF in both modes (+0.9 ps) and shift
+  setup passes. The top built with the earlier views missed by 161.0 ps on the core reset's 1.71 ns edge into
+  `u_lane3`, which the partitions' views did not hold to a slew limit; they now give every input 0.32 ns (run
+  records, Back end, Slew limits on the partitions' inputs). The views' input constraints stay scalar, so sign-off's
+  timing at the top does not follow a partition input's slew into the partition.
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
-  the 5% derate on unshared clock path needs at about 800 ps of insertion (run records, Top clock tree and hold repair). A tree that
-  clocks the input registers ahead cut the hold cells by a third, but its gated branches stood about 100 ps
-  ahead of their neighbours and setup fell to -181.1 ps at global route, so the flow keeps the earlier tree.
+  the 5% derate on unshared clock path needs at about 800 ps of insertion (run records, Top clock tree and hold
+  repair). A tree that clocks the input registers ahead cut the hold cells by a third, but its gated branches stood
+  about 100 ps ahead of their neighbours and setup fell to -181.1 ps at global route, so the flow keeps the earlier
+  tree.
 - DRC is read by sign-off on a fifth of each die's 10 um windows. The partitions passed on theirs while 13,285 of
   their SRAM supply vias broke M4.W.3 (seen at the top); the same sampling may hide other markers at any level.
-- B0: its ECO on final 9708e0a4 (eco 58299ce6) packs the 577 exit pins at the west end of the north edge's span,
-  x 2 to 62 um, 0.10 um apart on M5 and M7 in turn, where no exit wire is longer than A0's longest, so it adds,
-  moves and resizes no instance and lists only the 577 exit nets for routing. Its route routes every net again
-  from its guides (the held-wire route of the exit nets alone left 4,525 markers on the earlier A0, most at A0's
-  cluster of `pt_out` output buffers); route 486f70af read 74,087 markers after pass 0 and 30,676 after pass 1,
-  against A0's 67,073 and 23,056, and was still running at this commit. Earlier ECOs with 503 repeaters were
-  stopped (run records, Back end, B0 exit repeaters in the north channel's top rows, and B0 exit pins at the west
-  end of the span). B0 is not signed off, has no pending rows, and its final, views and `make b0-reports` are
-  not built. Read on the A0 layout (`make reports`, final 9708e0a4), B0's 555 ps rank budgets pass (worst input
-  +30.2 ps on rank 2), and the pass-through holds 577 bits through exactly two stages.
-- Release 1.0 is not made: it needs a `make signoff` from a clean checkout, which the top's five-hour route and
-  B0's put out of one session's reach, and `signoff run --release` on each configuration.
+- B0: its ECO on final 9708e0a4 (eco 58299ce6) packs the 577 exit pins at the west end of the north edge's span, x 2
+  to 62 um, 0.10 um apart on M5 and M7 in turn, where no exit wire is longer than A0's longest, so it adds, moves
+  and resizes no instance and lists only the 577 exit nets for routing. Its route routes every net again from its
+  guides (the held-wire route of the exit nets alone left 4,525 markers on the earlier A0, most at A0's cluster of
+  `pt_out` output buffers); route 486f70af read 74,087 markers after pass 0 and 30,676 after pass 1, against A0's
+  67,073 and 23,056, and was still running at this commit. Earlier ECOs with 503 repeaters were stopped (run
+  records, Back end, B0 exit repeaters in the north channel's top rows, and B0 exit pins at the west end of the
+  span). B0 is not signed off, has no pending rows, and its final, views and `make b0-reports` are not built. Read
+  on the A0 layout (`make reports`, final 9708e0a4), B0's 555 ps rank budgets pass (worst input +30.2 ps on rank 2),
+  and the pass-through holds 577 bits through exactly two stages.
+- Release 1.0 is not made: it needs a `make signoff` from a clean checkout, which the top's five-hour route and B0's
+  put out of one session's reach, and `signoff run --release` on each configuration.
 - Review rows still open (`doc/design_review.rst`): D2, D8 and the rows whose evidence is the top's route, and the
   layout rows of the merge review (A2 to A4, A7, A8) as far as they need a route.
-- The four-state check runs on Yosys output, because Icarus rejects the named struct patterns in
-  `hpu_rank_arbiter`.
+- The four-state check runs on Yosys output, because Icarus rejects the named struct patterns in `hpu_rank_arbiter`.
 
 ## Using the repository
 
