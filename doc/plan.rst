@@ -800,6 +800,12 @@ north-west corner, so that both the A0 and the B0 output sides are short, and
 forwarding through every reset, because ``pt_in`` has no ready and host read
 data must not be lost.
 
+Stage two stands in the front end's north corner, the top 40 um of the die
+west of ``u_lane0``, and reaches only 6 um east into the north spine. Its 577
+inputs can then arrive over ``u_lane0`` on M6 at any height of the corner,
+while in the 20 um spine every wire into the front end's north part already
+runs (Achillea-HPU run records, Back end, Stage two in the north-west corner).
+
 Memories
 ========
 

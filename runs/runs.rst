@@ -593,3 +593,14 @@ up to date. The runs keep their old names below.
      - not routed
      - not read
      - Back end, Strap stacks' M4 pads in the north spine
+   * - achillea_hpu
+     - place 5b2f6b8f, cts 19c6d614, grt 84b3f980
+     - 19a878a with ``PASS_WEST_REACH = 6`` (4 threads), kept in the flow from the next commit
+     - global route; stage two in the front end's north corner, out of the spine; not yet routed
+     - -72.7 (``scan_out[10]``; registers -7.5)
+     - -117
+     - +3.7 ps func, -0.2 ps shift at FF
+     - 3 cells (overflow 2)
+     - not routed
+     - 11,940.8
+     - Back end, Stage two in the north-west corner

@@ -82,8 +82,11 @@ export SCAN_GROUPS = clk 10 5 mgmt_clk 15 1
 place_SCRIPT = top_place.tcl
 export FLOW_SDC            = $(PROJECT_DIR)/constraints/achillea_hpu_flow.sdc
 export PLACE_REGIONS       = top_regions.tcl
+# Pass-through stage two stands in the front end's north corner, 40 um tall, and reaches only 6 um into the spine.
+# Reaching 40 um east, the placer packed 336 of its cells into the spine at x 40 to 70 um, 156 of them in one 10 um
+# square, and the router left its markers there.
 place_OWN_SETTINGS = PASS_WEST_REACH PASS_CORNER_HEIGHT SPINE_STATION_WIDTH
-export PASS_WEST_REACH     = 40
+export PASS_WEST_REACH     = 6
 export PASS_CORNER_HEIGHT  = 40
 export SPINE_STATION_WIDTH = 40
 export PLACE_DENSITY       = 0.60

@@ -22,9 +22,11 @@ rules, nearly all in one square of the north spine at x 53 to 70 um, y 229 to 24
 the partitions now misses func setup by 7.5 ps at SS (8 endpoints), where the top built with the earlier views
 missed by 161.0 ps on the core reset's slow edge. That earlier top (final 251d2c9d, 26 router markers, 9 LVS shorts)
 had 551 partition pins over the slew limit, unseen by its sign-off. B0 (exit pins at x 2 to 62 um of the north edge,
-no instance added or moved) is being routed in full on final 9708e0a4; it is not signed off and has no views.
-Release 1.0 has not been made. Figures below come from the runs that they name: this README's A0 top figures from
-final 9708e0a4 (stage keys of commit 19a878a, scripts of commit 5d2c1d3), the partitions' from commit 817a113.
+no instance added or moved) is being routed in full on final 9708e0a4; it is not signed off and has no views. The
+flow now holds the pass-through's second stage in the front end's north corner, out of that square, which leaves 3
+congested cells at global route instead of 57 (grt 84b3f980); that top is not routed yet. Release 1.0 has not been
+made. Figures below come from the runs that they name: this README's A0 top figures from final 9708e0a4 (stage keys
+of commit 19a878a, scripts of commit 5d2c1d3), the partitions' from commit 817a113.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ final 9708e0a4 (stage keys of commit 19a878a, scripts of commit 5d2c1d3), the pa
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1; die at most 137,800 um2 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | same outline | floorplan stages |
 | Lock table depth | 30 to 48 | 36 | same RTL as A0 | run records, Lock table depth |
 | SLVT share | at most 35% of cells | 0% at every level (final 9708e0a4: 22,936 LVT, 57,346 RVT, no SLVT; the flow loads no SLVT library) | no SLVT cell added | final stage cell counts; `make reports` |
-| Top global route | no overflow | grt 60035f9f (the top with the partitions' input slew limits, commit 5d2c1d3): 57 congested cells, 42 of them at the north-west corner; func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines at SS (one a partition pin). Earlier views: grt a5853606, 53 cells, -28.6 ps. Busiest cut 2,239 nets (u_lane0 to u_lane1) on 5,361 free horizontal tracks after the supply shapes. Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | run records, Back end, Slew limits on the partitions' inputs; `make reports` on final 9708e0a4 |
+| Top global route | no overflow | grt 84b3f980 (stage two in the front end's north corner, the flow's setting from this commit; not routed): 3 congested cells, overflow 2, none at the north-west corner; func setup -72.7 ps on `scan_out[10]`, -7.5 ps on registers, hold -0.2 ps in shift at FF, 24 slew lines. grt 60035f9f (the top with the partitions' input slew limits, commit 5d2c1d3, signed off below): 57 congested cells, 42 of them at the north-west corner; func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines at SS (one a partition pin). Earlier views: grt a5853606, 53 cells, -28.6 ps. Busiest cut 2,239 nets (u_lane0 to u_lane1) on 5,361 free horizontal tracks after the supply shapes. Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | run records, Back end, Slew limits on the partitions' inputs; `make reports` on final 9708e0a4 |
 | Top detailed route | routed clean | route 9cd887c6 (20 passes, 5 h 01 min, 12 threads): 285 router markers, 215 of them in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reach its second stage; sign-off's routing check reads 218 markers and 47 shorts (26 of 30 items fail). The eco stage's held-wire clean-up left 1,438, so the route's wires stand. The top built with the earlier views (route 314913aa) had 26 | full route of every net from its guides on final 9708e0a4 (eco 58299ce6, exit pins at x 2 to 62 um): 74,087 markers after pass 0 and 30,676 after pass 1 (A0's route 67,073 / 23,056), still running at this commit. Earlier ECOs with 503 repeaters were stopped (47,083 after four passes; 88,087 after one) | route 9cd887c6 and eco 0f704128 (stage keys of commit 19a878a); run records, Back end, Route 9cd887c6 and full sign-off of final 9708e0a4 |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup met at SS on every register endpoint and hold met at SS, TT and FF in both modes (signoff, worst hold +2.8 ps); output setup -7.8 ps at SS on `scan_out[0]` from `u_lane0` (3 ports, 16.6 ps in all); 144 pins over the 320 ps slew limit at SS (worst 456 ps), 29 at TT, 26 at FF, the partitions' inputs counted. The route's own report read -44.0 ps at SS before the eco stage swapped 706 cells to LVT on the routed wires (stage report after it: -8.8 ps, `scan_out` ports only; hold met) | not built | `signoff run` on final 9708e0a4; eco 0f704128 |
 | Top sign-off | SIGNOFF PASS | final 9708e0a4: SIGNOFF OPEN, 23 checks pass (equivalence, gate simulation, mutants, power 178.3 mW, IR 1.97% / 1.20%, levels and 17 more); open under pending rows: routing (218 markers, 47 shorts), DRC (M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1 on 286 of 1,430 windows), LVS (39 shorts, no open), output setup, slew and the rate goal; figures recorded with `--record`. Final 251d2c9d (earlier views): 26 markers, DRC 5, LVS 9 shorts, output setup -28.4 ps, 217 slew pins with the partitions' inputs not counted | not run | `signoff run --record` in full on final 9708e0a4 (stage keys of commit 19a878a); excerpt in `runs/signoff_final_9708e0a4.txt` |
@@ -117,7 +119,11 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   had 26 markers and 9 shorts at the same place, with 695 fewer repair buffers. Three fixes tried at global route
   did not clear it and are not kept: a fence for the exit cells, a wider box for stage two, and one cut stack every
   2.16 um (47 congested cells at the corner against 42; run records, Back end, Strap stacks' M4 pads in the north
-  spine).
+  spine). A fourth clears it at global route: the placer had packed 336 of stage two's cells into the spine, 156 of
+  them in the square of the markers, and with stage two held in the front end's 40 um tall north corner
+  (`PASS_WEST_REACH = 6`, now in the flow) grt 84b3f980 leaves 3 congested cells, none at the corner (run records,
+  Back end, Stage two in the north-west corner). That top is not routed yet, and its global route misses output
+  setup on `scan_out[10]` by 72.7 ps (the chain's last flop now stands in the corner).
 - The top's timing (final 9708e0a4): setup and hold pass on every register endpoint in both modes, but three
   `scan_out` ports miss output setup by up to 7.8 ps at SS (the SDC gives `scan_out` half a period in func mode),
   and 144 pins miss the slew limit at SS (29 at TT, 26 at FF). The eco stage repairs only by swapping cells between
