@@ -135,7 +135,7 @@ scan_FILES         = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(scan_SCRIPT)
 place_SETTINGS     = $(COMMON_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_GROUPS PLACE_REGIONS FLOW_SDC $(place_OWN_SETTINGS)
 place_FILES        = $(COMMON_FILES) $(FLOW_SCRIPTS)/$(place_SCRIPT) $(FLOW_SCRIPTS)/scan_stitch.tcl \
                      $(FLOW_SCRIPTS)/report_place.tcl $(FLOW_SCRIPTS)/save_image.tcl \
-                     $(if $(PLACE_REGIONS),$(FLOW_SCRIPTS)/$(PLACE_REGIONS)) \
+                     $(if $(PLACE_REGIONS),$(FLOW_SCRIPTS)/$(PLACE_REGIONS)) $(place_OWN_FILES) \
                      $(wildcard $(PROJECT_DIR)/constraints/$(DESIGN_NAME)*.sdc $(PROJECT_DIR)/constraints/hpu_partition.sdc)
 
 # The stages from the clock tree on read both corners and time every mode's constraints

@@ -86,6 +86,7 @@ export PLACE_REGIONS       = top_regions.tcl
 # Reaching 40 um east, the placer packed 336 of its cells into the spine at x 40 to 70 um, 156 of them in one 10 um
 # square, and the router left its markers there.
 place_OWN_SETTINGS = PASS_WEST_REACH PASS_CORNER_HEIGHT SPINE_STATION_WIDTH
+place_OWN_FILES    = $(FLOW_SCRIPTS)/scan_terminals.tcl
 export PASS_WEST_REACH     = 6
 export PASS_CORNER_HEIGHT  = 40
 export SPINE_STATION_WIDTH = 40

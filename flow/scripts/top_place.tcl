@@ -26,8 +26,9 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Join the scan chains by location
+# Join the scan chains by location, then end each chain at a flop beside its output port
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/scan_terminals.tcl
 
 # Give every tie load its own tie cell nearby
 foreach {cell pin} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
