@@ -581,8 +581,8 @@ with the testbench and the proof of this review.
        output buffers (Achillea-HPU run records, Back end, B0 exit pins at the
        west end of the span). On final 9708e0a4 the same ECO (eco 58299ce6)
        adds, moves and resizes nothing; its full route read 74,087 markers
-       after pass 0 and 30,676 after pass 1 (A0's route 67,073 and
-       23,056).
+       after pass 0 and 4,779 after pass 11 (A0's route 67,073 and 756),
+       and was lost with its build folder when the machine was replaced.
    * - A9
      - The reset table did not name the merges' state, nor the outcome for a
        request caught in a merge by a core reset.

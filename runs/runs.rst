@@ -604,3 +604,14 @@ up to date. The runs keep their old names below.
      - not routed
      - 11,940.8
      - Back end, Stage two in the north-west corner
+   * - achillea_hpu
+     - place 43d142f3, cts a83aa591, grt 9247db43
+     - 4e0260b (empty build folder; partitions rebuilt at views 5a22334a and e05ae2cf)
+     - global route; each scan chain ends at the flop of its clock nearest its port; route 48caca7d started
+     - -3.3 (``scan_out[1]`` from ``u_lane0``)
+     - -3
+     - +7.1 ps func, +6.8 ps shift at FF
+     - 0 cells
+     - not routed
+     - 11,901.3
+     - Back end, Scan chain terminals beside their ports

@@ -22,11 +22,15 @@ rules, nearly all in one square of the north spine at x 53 to 70 um, y 229 to 24
 the partitions now misses func setup by 7.5 ps at SS (8 endpoints), where the top built with the earlier views
 missed by 161.0 ps on the core reset's slow edge. That earlier top (final 251d2c9d, 26 router markers, 9 LVS shorts)
 had 551 partition pins over the slew limit, unseen by its sign-off. B0 (exit pins at x 2 to 62 um of the north edge,
-no instance added or moved) is being routed in full on final 9708e0a4; it is not signed off and has no views. The
-flow now holds the pass-through's second stage in the front end's north corner, out of that square, which leaves 3
-congested cells at global route instead of 57 (grt 84b3f980); that top is not routed yet. Release 1.0 has not been
-made. Figures below come from the runs that they name: this README's A0 top figures from final 9708e0a4 (stage keys
-of commit 19a878a, scripts of commit 5d2c1d3), the partitions' from commit 817a113.
+no instance added or moved) was routed in part on final 9708e0a4 and is not signed off and has no views. The flow
+now holds the pass-through's second stage in the front end's north corner, out of that square, and ends each scan
+chain at the flop nearest its port: built from an empty build folder at commit 4e0260b, that top's global route
+(grt 9247db43) has no congested cell, func setup -3.3 ps at SS on one endpoint and hold +7.1 / +6.8 ps at FF; its
+detailed route (route 48caca7d) was started and has no result in this commit. Release 1.0 has not been made.
+Figures below come from the runs that they name: this README's A0 top sign-off figures from final 9708e0a4 (stage
+keys of commit 19a878a, scripts of commit 5d2c1d3), its newest global route from commit 4e0260b, the partitions'
+from commit 817a113 (rebuilt at the same keys from an empty build folder with commit 4e0260b: the same view sizes
+and SIGNOFF PASS again).
 
 ## Targets and results
 
@@ -42,8 +46,8 @@ of commit 19a878a, scripts of commit 5d2c1d3), the partitions' from commit 817a1
 | Starting utilization (lane, engine) and outline | 46%, 50%, about 2.2:1; die at most 137,800 um2 | 46.0%, 49.6%; die 549.9 x 250.6 um (137,790 um2), 2.19:1 | same outline | floorplan stages |
 | Lock table depth | 30 to 48 | 36 | same RTL as A0 | run records, Lock table depth |
 | SLVT share | at most 35% of cells | 0% at every level (final 9708e0a4: 22,936 LVT, 57,346 RVT, no SLVT; the flow loads no SLVT library) | no SLVT cell added | final stage cell counts; `make reports` |
-| Top global route | no overflow | grt 84b3f980 (stage two in the front end's north corner, the flow's setting from this commit; not routed): 3 congested cells, overflow 2, none at the north-west corner; func setup -72.7 ps on `scan_out[10]`, -7.5 ps on registers, hold -0.2 ps in shift at FF, 24 slew lines. grt 60035f9f (the top with the partitions' input slew limits, commit 5d2c1d3, signed off below): 57 congested cells, 42 of them at the north-west corner; func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines at SS (one a partition pin). Earlier views: grt a5853606, 53 cells, -28.6 ps. Busiest cut 2,239 nets (u_lane0 to u_lane1) on 5,361 free horizontal tracks after the supply shapes. Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | run records, Back end, Slew limits on the partitions' inputs; `make reports` on final 9708e0a4 |
-| Top detailed route | routed clean | route 9cd887c6 (20 passes, 5 h 01 min, 12 threads): 285 router markers, 215 of them in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reach its second stage; sign-off's routing check reads 218 markers and 47 shorts (26 of 30 items fail). The eco stage's held-wire clean-up left 1,438, so the route's wires stand. The top built with the earlier views (route 314913aa) had 26 | full route of every net from its guides on final 9708e0a4 (eco 58299ce6, exit pins at x 2 to 62 um): 74,087 markers after pass 0 and 30,676 after pass 1 (A0's route 67,073 / 23,056), still running at this commit. Earlier ECOs with 503 repeaters were stopped (47,083 after four passes; 88,087 after one) | route 9cd887c6 and eco 0f704128 (stage keys of commit 19a878a); run records, Back end, Route 9cd887c6 and full sign-off of final 9708e0a4 |
+| Top global route | no overflow | grt 9247db43 (commit 4e0260b: stage two in the front end's north corner, each scan chain ending beside its port; route started): 0 congested cells; func setup -3.3 ps on `scan_out[1]` from `u_lane0` (TNS -3.3 ps), hold +7.1 / +6.8 ps at FF in func / shift, 26 slew lines at SS. grt 84b3f980 (stage two moved, chains not): 3 congested cells, overflow 2; func setup -72.7 ps on `scan_out[10]`. grt 60035f9f (the top with the partitions' input slew limits, commit 5d2c1d3, signed off below): 57 congested cells, 42 of them at the north-west corner; func setup -27.0 ps (TNS -0.04 ns), hold +6.3 / +2.6 ps at FF in func / shift, 29 slew lines at SS (one a partition pin). Earlier views: grt a5853606, 53 cells, -28.6 ps. Busiest cut 2,239 nets (u_lane0 to u_lane1) on 5,361 free horizontal tracks after the supply shapes. Before the merges: 10,747 cells, -155.4 ps, 2,680 nets (grt 12ceb9b3) | A0's, with B0's changed nets routed globally over the held A0 wires | run records, Back end, Slew limits on the partitions' inputs; `make reports` on final 9708e0a4 |
+| Top detailed route | routed clean | route 9cd887c6 (20 passes, 5 h 01 min, 12 threads): 285 router markers, 215 of them in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reach its second stage; sign-off's routing check reads 218 markers and 47 shorts (26 of 30 items fail). The eco stage's held-wire clean-up left 1,438, so the route's wires stand. The top built with the earlier views (route 314913aa) had 26 | full route of every net from its guides on final 9708e0a4 (eco 58299ce6, exit pins at x 2 to 62 um): 74,087 markers after pass 0 and 4,779 after pass 11 (A0's route 67,073 / 756), lost with its build folder when the machine was replaced. Earlier ECOs with 503 repeaters were stopped (47,083 after four passes; 88,087 after one) | route 9cd887c6 and eco 0f704128 (stage keys of commit 19a878a); run records, Back end, Route 9cd887c6 and full sign-off of final 9708e0a4 |
 | Top timing after the route, SS setup and FF hold | met in both modes | func setup met at SS on every register endpoint and hold met at SS, TT and FF in both modes (signoff, worst hold +2.8 ps); output setup -7.8 ps at SS on `scan_out[0]` from `u_lane0` (3 ports, 16.6 ps in all); 144 pins over the 320 ps slew limit at SS (worst 456 ps), 29 at TT, 26 at FF, the partitions' inputs counted. The route's own report read -44.0 ps at SS before the eco stage swapped 706 cells to LVT on the routed wires (stage report after it: -8.8 ps, `scan_out` ports only; hold met) | not built | `signoff run` on final 9708e0a4; eco 0f704128 |
 | Top sign-off | SIGNOFF PASS | final 9708e0a4: SIGNOFF OPEN, 23 checks pass (equivalence, gate simulation, mutants, power 178.3 mW, IR 1.97% / 1.20%, levels and 17 more); open under pending rows: routing (218 markers, 47 shorts), DRC (M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1 on 286 of 1,430 windows), LVS (39 shorts, no open), output setup, slew and the rate goal; figures recorded with `--record`. Final 251d2c9d (earlier views): 26 markers, DRC 5, LVS 9 shorts, output setup -28.4 ps, 217 slew pins with the partitions' inputs not counted | not run | `signoff run --record` in full on final 9708e0a4 (stage keys of commit 19a878a); excerpt in `runs/signoff_final_9708e0a4.txt` |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | `make reports` on final 9708e0a4: summed VDD 12.98 mV (1.85%) at `u_lane1`, VSS 12.11 mV (1.73%) at `u_lane2`; the top's own 1.43% / 1.34% with each partition's current spread over its pin nodes; pass. signoff's IR check on the same final: VDD 13.8 mV (1.97%), VSS 8.43 mV (1.20%), against 2.0%: pass | not run | `make reports` and `signoff run` on final 9708e0a4 |
@@ -122,8 +126,10 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   spine). A fourth clears it at global route: the placer had packed 336 of stage two's cells into the spine, 156 of
   them in the square of the markers, and with stage two held in the front end's 40 um tall north corner
   (`PASS_WEST_REACH = 6`, now in the flow) grt 84b3f980 leaves 3 congested cells, none at the corner (run records,
-  Back end, Stage two in the north-west corner). That top is not routed yet, and its global route misses output
-  setup on `scan_out[10]` by 72.7 ps (the chain's last flop now stands in the corner).
+  Back end, Stage two in the north-west corner). With each scan chain now ending at the flop nearest its port, the
+  global route of commit 4e0260b (grt 9247db43) has no congested cell and misses func setup by 3.3 ps on one
+  endpoint (run records, Back end, Scan chain terminals beside their ports). That top's detailed route was started
+  and has no result in this commit, so routing, DRC and LVS stay open under the rows of final 9708e0a4.
 - The top's timing (final 9708e0a4): setup and hold pass on every register endpoint in both modes, but three
   `scan_out` ports miss output setup by up to 7.8 ps at SS (the SDC gives `scan_out` half a period in func mode),
   and 144 pins miss the slew limit at SS (29 at TT, 26 at FF). The eco stage repairs only by swapping cells between
@@ -149,8 +155,9 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   to 62 um, 0.10 um apart on M5 and M7 in turn, where no exit wire is longer than A0's longest, so it adds, moves
   and resizes no instance and lists only the 577 exit nets for routing. Its route routes every net again from its
   guides (the held-wire route of the exit nets alone left 4,525 markers on the earlier A0, most at A0's cluster of
-  `pt_out` output buffers); route 486f70af read 74,087 markers after pass 0 and 30,676 after pass 1, against A0's
-  67,073 and 23,056, and was still running at this commit. Earlier ECOs with 503 repeaters were stopped (run
+  `pt_out` output buffers); route 486f70af read 74,087 markers after pass 0 and 4,779 after pass 11, against A0's
+  67,073 and 756, and was lost with its build folder when the machine was replaced. B0 is to be made again on the
+  top with stage two in the front end's north corner, once that top is routed. Earlier ECOs with 503 repeaters were stopped (run
   records, Back end, B0 exit repeaters in the north channel's top rows, and B0 exit pins at the west end of the
   span). B0 is not signed off, has no pending rows, and its final, views and `make b0-reports` are not built. Read
   on the A0 layout (`make reports`, final 9708e0a4), B0's 555 ps rank budgets pass (worst input +30.2 ps on rank 2),
