@@ -26,7 +26,8 @@ no instance added or moved) was routed in part on final 9708e0a4 and is not sign
 now holds the pass-through's second stage in the front end's north corner, out of that square, and ends each scan
 chain at the flop nearest its port: built from an empty build folder at commit 4e0260b, that top's global route
 (grt 9247db43) has no congested cell, func setup -3.3 ps at SS on one endpoint and hold +7.1 / +6.8 ps at FF; its
-detailed route (route 48caca7d) was started and has no result in this commit. Release 1.0 has not been made.
+detailed route (route 48caca7d) read 65,558 / 23,473 / 20,037 markers after passes 0 to 2 (route 9cd887c6:
+67,073 / 23,056 / 19,761) and has no result in this commit. Release 1.0 has not been made.
 Figures below come from the runs that they name: this README's A0 top sign-off figures from final 9708e0a4 (stage
 keys of commit 19a878a, scripts of commit 5d2c1d3), its newest global route from commit 4e0260b, the partitions'
 from commit 817a113 (rebuilt at the same keys from an empty build folder with commit 4e0260b: the same view sizes
