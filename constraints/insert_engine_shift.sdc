@@ -1,7 +1,9 @@
 # Insertion engine, scan shift mode
 
-# Hold test mode on, which opens every clock gate. Leave scan_en free, so that its fall before capture is timed.
-set_case_analysis 1 [get_ports test_mode]
+# Leave test_mode and scan_en free as inputs with the shift budget
+# OpenSTA passes no rising edge through an ICG whose SE pin is held at 1, so a case value on test_mode would
+# leave every register behind a clock gate without a clock. As a timed input it lets the clock through every
+# gate, so shift setup and hold, and the fall of scan_en before capture, are checked at every scan flop.
 
 set clk_period 10000.0
 source [file join [file dirname [file normalize [info script]]] insert_engine.sdc]

@@ -133,15 +133,19 @@ otherwise, with the reason.
      - With ``scan_en`` held by case analysis in both modes, its fall before
        capture was never timed, which the constraint checks reject.
      - serious
-     - ``func`` holds ``scan_en`` and ``test_mode`` at 0, ``shift`` holds only
-       ``test_mode``. ``scan_en`` is timed in ``shift`` at half of 10 ns.
+     - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds
+       neither and times both at half of 10 ns, because a case value of 1 on
+       ``test_mode`` stops the clock at every ICG in OpenSTA and left the
+       registers behind clock gates untimed in shift. The flow's constraint
+       check stops on such untimed registers in both modes.
      - Sign-off timing in both modes. Scan shift simulation through every
-       chain.
-     - done: the shift mode meets setup and hold at every corner, and the
-       fall of ``scan_en`` is timed and met by 3.65 ns at SS. ``make
-       scan-sim`` passes on the routed netlists of every level, each chain at
-       its stitched length and each flop with the bit of its place in the
-       stitched order. The func mode misses setup on other paths (R13).
+       chain. ``make -f flow/flow.mk flow-check-bad`` shows the constraint
+       check stopping on a gated scan flop with ``test_mode`` held at 1.
+     - open: shift timing with the gated registers included is signed off
+       at the partitions only once their new runs finish, and not yet at the
+       top. ``make scan-sim`` passes on the routed netlists of every level,
+       each chain at its stitched length and each flop with the bit of its
+       place in the stitched order.
    * - R12
      - A table of one bucket gave A = B = 0, and B became bucket 1, outside the
        table.

@@ -381,9 +381,11 @@ from the others or add a lockup latch between them.
      - Chain outputs, bit N for chain N
      -
 
-In ``shift`` both clocks run at 10 ns and ``test_mode`` is held at 1 by case
-analysis. ``scan_en`` is left free and timed against the 10 ns clock, so its
-fall before the capture edge is checked. Scan flops are swapped in after
+In ``shift`` both clocks run at 10 ns, and ``test_mode`` and ``scan_en`` are
+left free and timed against the 10 ns clock. A case value of 1 on
+``test_mode`` would stop the clock at every clock gate in the timing tools,
+so with both free, shift setup and hold and the fall of ``scan_en`` before
+the capture edge are checked at every scan flop, behind a clock gate or not. Scan flops are swapped in after
 synthesis and stitched by location, and the place stage's log prints the length
 of each chain, which the run records keep. The last routed top (final efb0f1ae,
 commit 0a54af3, RTL before the lane pair merges) held 37,223 scan flops on its

@@ -35,6 +35,11 @@ flow-check-bad:
 	    openroad -exit -no_init -no_splash tests/cases/stage_checks_bad/run.tcl \
 	        > build/flow/stage_checks_bad.log 2>&1 || { tail -5 build/flow/stage_checks_bad.log; exit 1; }; \
 	    grep -E "^(FAIL|ok) " build/flow/stage_checks_bad.log
+	@echo "== constraint check on a gated scan flop, which must stop with test_mode held at 1"
+	@cd $(PROJECT_DIR) && PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash tests/cases/stage_checks_bad/shift_gate.tcl \
+	        > build/flow/shift_gate.log 2>&1 || { tail -5 build/flow/shift_gate.log; exit 1; }; \
+	    grep -E "^(FAIL|ok) " build/flow/shift_gate.log
 	@echo "flow-check-bad: PASS, every planted fault was found"
 
 ifneq ($(LEVEL),)

@@ -37,11 +37,5 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoi
 }
 close $file
 
-# Check the mode's constraints as sign-off reads them. In shift the clock gates' test enable is held at 1,
-# and OpenSTA then passes no clock through them, so the gated registers show as unclocked there. That mode's
-# list is kept for reading and does not stop the flow.
-if {$mode eq "func"} {
-    check_constraints $reports/${mode}_check_setup.txt
-} else {
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $reports/${mode}_check_setup.txt
-}
+# Check the mode's constraints as sign-off reads them
+check_constraints $reports/${mode}_check_setup.txt

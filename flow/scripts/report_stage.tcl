@@ -63,10 +63,4 @@ report_clock_latency -scenes fast -digits 1 >> $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/${mode}_electrical.txt
 
 # Check the mode's constraints as sign-off reads them
-# In shift the clock gates' test enable is held at 1, and OpenSTA then passes no clock through them, so the gated
-# registers show as unclocked there. That mode's list is kept for reading and does not stop the flow.
-if {$mode eq "func"} {
-    check_constraints $reports/${mode}_check_setup.txt
-} else {
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops > $reports/${mode}_check_setup.txt
-}
+check_constraints $reports/${mode}_check_setup.txt

@@ -72,39 +72,14 @@ proc kit_libs {corner} {
 }
 
 # Read one corner's cell Liberty and the SRAMs' only view
-# The clock gate's falling arc carries a condition that, with SE held at 1 in shift, lets OpenSTA pass no rising
-# edge through the gate and leaves its registers untimed. The SEQ files are therefore read from a copy in the
-# report folder without that condition.
 proc read_corner_libs {corner} {
     set sram_libs [lmap name {fakeram7_64x256 fakeram_32x46 fakeram_256x128 fakeram7_256x34} {
         set path $::platform/lib/NLDM/$name.lib
     }]
     foreach lib [concat [kit_libs $corner] $sram_libs] {
         require $lib
-        if {[string match *_SEQ_* [file tail $lib]]} {
-            set lib [open_gate_copy $lib]
-        }
         read_liberty $lib
     }
-}
-
-proc open_gate_copy {lib} {
-    set copy [file join $::env(REPORT_BUILD) liberty [file tail $lib]]
-    if {![file exists $copy]} {
-        file mkdir [file dirname $copy]
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        if {$count == 0} {
-            error "no clock gate condition to drop in $lib"
-        }
-        set file [open $copy.tmp w]
-        puts -nonewline $file $text
-        close $file
-        file rename -force $copy.tmp $copy
-    }
-    return $copy
 }
 
 # Read a SPEF with the divider that it declares
