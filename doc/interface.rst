@@ -23,6 +23,8 @@ Clocks and ports
 100 MHz and is asynchronous to ``clk``. Both run at 10 ns in scan shift. A
 transfer on a valid/ready pair takes place at a rising edge of its clock at
 which both signals are high. Every output is driven from a register.
+``mgmt_clk`` may stop while ``reg_req`` and ``reg_ack`` are low. Traffic on the
+other ports goes on.
 
 .. list-table:: Top ports of ``achillea_hpu``
    :header-rows: 1
@@ -330,8 +332,10 @@ unless a core reset or a block reset intervenes (see `Resets`_).
 
 Most answers come from the probe lane of the key's rank. A PUT that finds the
 key in neither bucket and no empty slot in either goes to the insertion engine,
-which answers INSERTED, FULL or BUSY. The fields of every answer are given
-below. A dash stands for 0.
+which answers INSERTED, FULL or BUSY. The engine makes one bucket read at a
+time for all open chains, which it serves in turn, so the time to answer a
+chained PUT has no fixed bound and grows with the open chains and the DRAM read
+latency. The fields of every answer are given below. A dash stands for 0.
 
 .. list-table:: Response fields by status
    :header-rows: 1
@@ -399,9 +403,11 @@ below. A dash stands for 0.
      - \-
 
 The lane looks in bucket A first. A PUT of a new key takes the first empty slot
-of bucket A, else the first empty slot of bucket B. A chain reads bucket A
-again first. If a slot of it is empty by then, the pair goes there and the
-answer is INSERTED with 0 kicks and that slot. Otherwise the chain writes the
+of bucket A, else the first empty slot of bucket B. A chain places the pair it
+carries in the first empty slot of the bucket it has read, the re-read of
+bucket A included. A chain reads bucket A again first. If a slot of it is
+empty by then, the pair goes there and the answer is INSERTED with 0 kicks and
+that slot. Otherwise the chain writes the
 new pair over slot 0 of bucket A, so a chain answer always has way 0. For FULL
 and BUSY, kicks counts the displacements made before the chain was undone.
 
@@ -661,7 +667,8 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - COUNT_LOCK_WAIT
      - RO
      - 0
-     - Requests that entered the wait buffer
+     - Requests that entered the wait buffer, because a bucket was held or
+       waited for, or fewer than 6 lock entries were free
    * - 0x50
      - COUNT_KICKS
      - RO
@@ -713,7 +720,9 @@ reset is asserted.
      - Both asserted together for at least 8 ``mgmt_clk`` cycles
 
 You must not let the two resets overlap for less than 8 ``mgmt_clk`` cycles,
-because the block cannot tell such an overlap from a block reset.
+because the block cannot tell such an overlap from a block reset. Leave at
+least 8 ``clk`` cycles between the release of one reset and the assertion of
+the other, for the same reason.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -739,6 +748,10 @@ because the block cannot tell such an overlap from a block reset.
      - kept
      - kept
      - reset values
+   * - ``STATUS.bad_write``
+     - kept
+     - kept
+     - cleared
    * - Register access in progress
      - kept (waits)
      - abandoned unless acknowledged at once (see below)
@@ -859,10 +872,11 @@ Sustained throughput
 
 In the workload run, ``host_req_valid`` and ``host_rsp_ready`` are always high
 and ``CONTROL.enable`` is 1. Requests go to ranks 0, 1, 2, 3, 0 and so on in
-turn. The mix is 60% GET, 30% PUT and 10% DELETE, the same in every rank, and
-the keys are drawn at random among those of the wanted rank. ``TABLE_BITS`` is
-at least 10, and the table is half full (four slots of eight on average) when
-the window starts. The window leaves out the first responses, until the rate
+turn. The mix is 60% GET, 30% PUT and 10% DELETE, the same in every rank. A
+GET or DELETE uses a stored key of the wanted rank with a chance of 80% and a
+PUT with a chance of 60%, and every other request a new random key of that
+rank. ``TABLE_BITS`` is at least 10, and the table is half full (four slots of
+eight on average) when the window starts. The window leaves out the first responses, until the rate
 has settled, and ends before the last request is sent.
 
 At this rate each rank port returns a beat in every cycle, so one probe every 2

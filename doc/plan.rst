@@ -373,7 +373,8 @@ first write takes it. Each kick runs as follows:
 
 1. Read the current bucket (bucket A of the PUT for the first kick) and check
    it for room.
-2. With an empty slot, write the pair there. The chain is then placed, and the
+2. With an empty slot, write the pair into the first empty slot of the bucket
+   read. The chain is then placed, and the
    location is kept in the chain record. A PUT whose bucket A has room when it
    is read again is therefore INSERTED with 0 kicks.
 3. With no empty slot after 16 kicks, unwind and answer FULL.
@@ -851,8 +852,9 @@ Achillea-HPU interface, Ordering. The protocol models described under
 `Verification`_ check them.
 
 1. Every request checks both buckets against every valid entry and against the
-   buckets of the wait buffer. If either matches, it moves to the wait buffer.
-   Otherwise it sets two entries in the same cycle. A request in cycle t sees
+   buckets of the wait buffer. If either matches, or fewer than 6 entries are
+   free, it moves to the wait buffer. Otherwise it sets two entries in the same
+   cycle. A request in cycle t sees
    every entry set or cleared in cycle t-1. A new request is taken only in a
    cycle in which nothing else sets an entry.
 2. A GET releases its entries once its read B is granted, because the rank
