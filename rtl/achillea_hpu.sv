@@ -546,8 +546,17 @@ module achillea_hpu #(
         .access_rdata  (access_rdata)
     );
 
+    // Hold idle low while a granted request waits at a rank port
+    // A grant stands in the arbiter's port register until the controller takes it, and the skid buffer fills only
+    // behind a held port register, so the four port valids cover every granted request. The lock entries and the
+    // engine's credits cover the requests that are not yet granted.
+    logic rank_requests_waiting;
+
+    assign rank_requests_waiting = rank0_req_valid || rank1_req_valid || rank2_req_valid || rank3_req_valid;
+
     assign idle = host_port_empty && !hash_valid && lock_empty && dispatch_empty && lane_disp_valid == '0
-               && result_west_empty && result_east_empty && response_empty && merge_empty && engine_idle && !recovering;
+               && result_west_empty && result_east_empty && response_empty && merge_empty && engine_idle && !recovering
+               && !rank_requests_waiting;
 
     hpu_config u_config (
         .clk            (clk),

@@ -47,6 +47,15 @@ module hpu_rank_arbiter (
         local_rst_n <= rst_n;
     end
 
+    // Hold the checks for four edges after the first reset edge, since power-up values can look like a released reset
+    logic checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!block_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     typedef struct packed {
         logic         write;
         logic [25:0]  addr;
@@ -241,6 +250,9 @@ module hpu_rank_arbiter (
             port_request_q <= skid_valid_q ? skid_request_q : grant_request;
         end
     end
+
+    // The skid buffer holds a grant only behind a held port register, which the top's idle term relies on
+    assert property (@(posedge clk) disable iff (!block_rst_n || !$past(checks_armed, 4)) !skid_valid_q || port_valid_q);
 
     assign req_valid = port_valid_q;
     assign req_write = port_request_q.write;
