@@ -96,13 +96,15 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n mgmt_rst
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
 
 # Register port crossing into the core clock
-# The request is synchronized in the core clock, and address, write data and direction stay stable from before
-# the request rises until the acknowledge falls, so they are used by the core without their own synchronizer.
-# The bound counts from the management edge: the half-period input delay plus one core cycle, which the
-# request's two synchronizer stages always exceed. Hold is not checked across the crossing.
-set_max_delay -ignore_clock_latency [expr {0.5 * $mgmt_period + $clk_period}] -from $register_inputs \
-    -to [get_clocks clk]
-set_false_path -hold -from $register_inputs -to [get_clocks clk]
+# The request, address, write data and direction are captured together in management registers, and only the
+# captured request is synchronized in the core clock. Address, data and direction load only at an edge that finds
+# the captured request low and then hold until the next request, so they settle at least two core cycles before the
+# core uses them. One core cycle of wire and logic is therefore ample for them and for the request into its first
+# synchronizer stage. Hold is not checked across the crossing.
+set register_captures [get_cells {u_register_port.request_q* u_register_port.access_write* u_register_port.access_word*
+    u_register_port.access_wdata*}]
+set_max_delay -ignore_clock_latency $clk_period -from $register_captures -to [get_clocks clk]
+set_false_path -hold -from $register_captures -to [get_clocks clk]
 
 # Acknowledge and read data crossing into the management clock
 # The acknowledge is synchronized in the management clock, and the read data is held from before the core

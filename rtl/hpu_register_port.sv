@@ -21,25 +21,44 @@ module hpu_register_port (
     input  logic [31:0] access_rdata
 );
 
+    // Capture the request with its address, data and direction
+    // The pins may settle up to half a period after the edge, so all four are taken at the next edge. Address,
+    // data and direction load only at an edge that finds the captured request low, so they are settled at least
+    // two core edges before the synchronized request rises, and they hold until the next request. They are
+    // management-clock registers that the core reads directly.
+    logic request_q;
+
+    always_ff @(posedge mgmt_clk) begin
+        if (!mgmt_rst_n) begin
+            request_q <= 1'b0;
+        end else begin
+            request_q <= reg_req;
+        end
+    end
+
+    always_ff @(posedge mgmt_clk) begin
+        if (reg_req && !request_q) begin
+            access_write <= reg_write;
+            access_word  <= reg_addr[7:2];
+            access_wdata <= reg_wdata;
+        end
+    end
+
     // Bring the request into the core clock
     logic request_sync;
 
     hpu_sync u_request_sync (
         .clk     (clk),
         .rst_n   (mgmt_rst_clk_n),
-        .async_in(reg_req),
+        .async_in(request_q),
         .sync_out(request_sync)
     );
 
-    // Make the access once per request, and only outside a core reset. The host holds address and data stable
-    // from before the request rises until the acknowledge falls, so they are used directly.
+    // Make the access once per request, and only outside a core reset
     logic        core_ack_q;
     logic [31:0] held_rdata_q;
 
-    assign access       = request_sync & !core_ack_q & core_rst_n;
-    assign access_write = reg_write;
-    assign access_word  = reg_addr[7:2];
-    assign access_wdata = reg_wdata;
+    assign access = request_sync & !core_ack_q & core_rst_n;
 
     always_ff @(posedge clk) begin
         if (!mgmt_rst_clk_n) begin

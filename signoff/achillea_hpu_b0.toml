@@ -66,9 +66,9 @@ sdc = ["build/b0/constraints/achillea_hpu_shift.sdc"]
 # The register port's four-phase handshake crosses between mgmt_clk and clk. Both resets come in asynchronously.
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_register_port.request_q"]
 to = ["u_register_port.u_request_sync.meta_q"]
-reason = "register port request, from the management side into the core clock"
+reason = "register port request, captured on the management side and synchronized into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,8 +77,8 @@ reason = "register port acknowledge, from the core clock back to the management 
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "held stable by the management side from the rise of reg_req until reg_ack rises; the core reads them only while the synchronized request is high"
+from = ["u_register_port.access_word", "u_register_port.access_wdata", "u_register_port.access_write"]
+reason = "address, write data and direction captured in management registers with the request; they load only at an edge that finds the captured request low and hold until the next request, and the core reads them only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
