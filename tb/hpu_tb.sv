@@ -918,6 +918,17 @@ module hpu_tb;
     int reg_calls_done = 0;
     bit reg_busy = 1'b0;
 
+    // Drive an access as the pins see it after the launch edge: reg_req at 0.7 ns, the direction, address and data at
+    // 4.7 to 4.9 ns, holding the last access's values until then. Both lie within the 5 ns budget of the reg_ inputs.
+    task automatic launch_access(bit write, logic [7:0] address, logic [31:0] data);
+        #0.7;
+        reg_req = 1'b1;
+        #(4.0 + $urandom_range(200) / 1000.0);
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = data;
+    endtask
+
     initial forever begin
         int waited;
         int resets_before;
@@ -926,11 +937,8 @@ module hpu_tb;
         @(mgmt_tick);
         resets_before = core_resets + mgmt_resets;
         started = $realtime;
-        reg_req <= 1'b1;
-        reg_write <= call_reg_write;
-        reg_addr <= call_reg_address;
-        reg_wdata <= call_reg_data;
         access_open = 1'b1;
+        launch_access(call_reg_write, call_reg_address, call_reg_data);
         waited = 0;
         do begin
             @(mgmt_tick);
@@ -2361,6 +2369,16 @@ module hpu_tb;
             reg_expect(8'(address), expected, "reset value");
         end
 
+        // Start each access below from the pins of another address and direction
+        note("SEED_A and SEED_B writes and an ID read, with reg_req 0.7 ns and the other pins 4.7 to 4.9 ns after the launch edge");
+        reg_write_word(REG_SEED_A, 32'hDD2646B7);
+        reg_write_word(REG_SEED_B, 32'h8A95565B);
+        reg_expect(REG_ID, ID_VALUE, "access with late address and data");
+        reg_expect(REG_SEED_A, 32'hDD2646B7, "access with late address and data");
+        reg_expect(REG_SEED_B, 32'h8A95565B, "access with late address and data");
+        reg_write_word(REG_SEED_A, SEED_A_RESET);
+        reg_write_word(REG_SEED_B, SEED_B_RESET);
+
         note("writes and read-back");
         reg_write_word(REG_CONTROL, 32'h0);
         reg_expect(REG_CONTROL, 32'h0, "CONTROL cleared");
@@ -2842,11 +2860,12 @@ module hpu_tb;
         acked = 1'b0;
         acked_data = '0;
         @(mgmt_tick);
-        reg_req <= 1'b1;
-        reg_write <= kind != CUT_READ;
-        reg_addr <= kind == CUT_READ ? REG_SEED_B : REG_SEED_A;
-        reg_wdata <= new_value;
         access_open = 1'b1;
+
+        // Launch without waiting for the late pins, so that the reset can still come within the launch cycle
+        fork
+            launch_access(kind != CUT_READ, kind == CUT_READ ? REG_SEED_B : REG_SEED_A, new_value);
+        join_none
 
         // Finish the handshake as usual until the reset comes
         repeat (offset) begin
@@ -2886,8 +2905,9 @@ module hpu_tb;
             HELD_WRITE: begin
                 int waited;
                 waited = 0;
-                reg_req <= 1'b1;
                 access_open = 1'b1;
+                #0.7;
+                reg_req = 1'b1;
                 do begin
                     @(mgmt_tick);
                     waited++;
