@@ -643,6 +643,26 @@ module hpu_tb;
     logic [575:0] pt_data_history [4] = '{default: '0};
     int pt_beats = 0;
 
+    // Idle watch over a register access
+    // A cycle with no rank request offered and no accepted request unanswered is one in which the block may be idle.
+    // The watch opens at the launch edge, before reg_req rises, so a STATUS that lags its cycle is never flagged.
+    bit access_open = 1'b0;
+    bit idle_cycle_seen = 1'b0;
+    logic [3:0] busy_ranks = '0;
+    int busy_pending = 0;
+
+    function automatic void watch_idle();
+        logic [3:0] offered;
+        for (int r = 0; r < 4; r++) begin
+            offered[r] = rank_req_valid[r] === 1'b1;
+        end
+        if (offered == 0 && (pending.size() == 0 || !rst_n)) begin
+            idle_cycle_seen = 1'b1;
+        end
+        busy_ranks |= offered;
+        busy_pending = pending.size() > busy_pending ? pending.size() : busy_pending;
+    endfunction
+
     // Run the ports, models and checks of each clk edge in a fixed order
     logic host_rsp_valid_prev = 1'b0;
     logic host_rsp_ready_prev = 1'b0;
@@ -831,6 +851,9 @@ module hpu_tb;
             core_low_edges++;
             core_high_edges = 0;
         end
+        if (access_open) begin
+            watch_idle();
+        end
         for (int r = 0; r < 4; r++) begin
             rank_edge(r);
         end
@@ -854,7 +877,6 @@ module hpu_tb;
     logic reg_ack_seen = 1'b0;
     logic [31:0] reg_rdata_seen = '0;
     logic reg_ack_prev = 1'b0;
-    bit access_open = 1'b0;
     int register_accesses = 0;
 
     // Register port state when mgmt_rst_n last fell
@@ -938,6 +960,9 @@ module hpu_tb;
         resets_before = core_resets + mgmt_resets;
         started = $realtime;
         access_open = 1'b1;
+        idle_cycle_seen = 1'b0;
+        busy_ranks = '0;
+        busy_pending = 0;
         launch_access(call_reg_write, call_reg_address, call_reg_data);
         waited = 0;
         do begin
@@ -946,6 +971,13 @@ module hpu_tb;
         end while (!reg_ack_seen && waited < 4000 && mgmt_rst_n);
         call_reg_result = reg_rdata_seen;
         call_reg_abandoned = 1'b0;
+
+        // Check STATUS.idle against the watch
+        if (reg_ack_seen && !call_reg_write && call_reg_address[7:2] == REG_STATUS[7:2] && reg_rdata_seen[0] === 1'b1
+            && !idle_cycle_seen) begin
+            fail($sformatf("STATUS.idle read 1, but in every cycle of the read a request waited for a rank port (ranks %b) or a request was unanswered (%0d)",
+                           busy_ranks, busy_pending));
+        end
         if (!mgmt_rst_n) begin
             // The master is reset with the port, so the access is abandoned
             call_reg_abandoned = 1'b1;
@@ -1034,9 +1066,9 @@ module hpu_tb;
         mgmt_release_time = $realtime;
     endtask
 
-    // Assert both resets together and reset the DRAM model with them, which empties the table. The management reset
-    // is released first and the core reset core_cycles clk edges later.
-    task automatic block_reset(int mgmt_cycles, int core_cycles = 1);
+    // Assert both resets together and reset the DRAM model with them, which empties the table unless keep_table is
+    // set. The management reset is released first and the core reset core_cycles clk edges later.
+    task automatic block_reset(int mgmt_cycles, int core_cycles = 1, bit keep_table = 1'b0);
         @(mgmt_tick);
         rst_n = 1'b0;
         mgmt_rst_n = 1'b0;
@@ -1051,19 +1083,21 @@ module hpu_tb;
         core_release_time = $realtime;
         mgmt_release_time = $realtime;
         dram_in_reset = 1'b0;
-        memory.delete();
-        shadow.delete();
-        allowed.delete();
-        for (int r = 0; r < 4; r++) begin
-            key_pool[r].delete();
+        if (!keep_table) begin
+            memory.delete();
+            shadow.delete();
+            allowed.delete();
+            for (int r = 0; r < 4; r++) begin
+                key_pool[r].delete();
+            end
         end
         cfg_seed_a = SEED_A_RESET;
         cfg_seed_b = SEED_B_RESET;
         cfg_table_bits = TABLE_BITS_RESET;
         repeat (2) @(tick);
         block_resetting = 1'b0;
-        note($sformatf("block reset of %0d mgmt_clk cycles released, the core reset %0d clk cycles later", mgmt_cycles,
-                       core_cycles));
+        note($sformatf("block reset of %0d mgmt_clk cycles released, the core reset %0d clk cycles later%s", mgmt_cycles,
+                       core_cycles, keep_table ? ", table kept" : ""));
     endtask
 
     // Table set-up and audit
@@ -3008,7 +3042,85 @@ module hpu_tb;
         check_counters_body(where);
     endtask
 
+    // Wait for STATUS.idle before a block reset, as the host must to keep the table, while the slot write of an
+    // answered PUT stands at a rank port held by its controller. The controller takes the write hold_cycles after the
+    // answer, and it is reset with the block, but the DRAM keeps its content.
+    task automatic idle_before_block_reset(int rank, int hold_cycles);
+        logic [63:0] key;
+        logic [63:0] value;
+        logic [31:0] status;
+        int tag;
+        int reads;
+        int writes;
+        int polls;
+        bit idle;
+        key = new_key(rank);
+        value = random_key();
+        reads = read_count[rank];
+        writes = write_count[rank];
+        note($sformatf("PUT on rank %0d whose slot write is held at the port for %0d cycles after the answer, then a block reset at STATUS.idle",
+                       rank, hold_cycles));
+
+        // Hold the port once both bucket reads are taken
+        tag = push_request(OP_PUT, key, value);
+        while (read_count[rank] < reads + 2) begin
+            @(tick);
+        end
+        req_hold_low[rank] = 1'b1;
+        for (int waited = 0; waited < 400 && !answers.exists(tag); waited++) begin
+            @(tick);
+        end
+        if (!answers.exists(tag) || answers[tag].status != ST_INSERTED) begin
+            fail($sformatf("PUT of key %h on rank %0d was not answered INSERTED while the port was held", key, rank));
+        end
+        if (rank_req_valid[rank] !== 1'b1 || rank_req_write[rank] !== 1'b1 || write_count[rank] != writes) begin
+            fail($sformatf("no slot write stands at rank port %0d after the PUT's answer", rank));
+        end
+
+        // Release the port a fixed time after the answer
+        fork
+            begin
+                wait_cycles(hold_cycles);
+                req_hold_low[rank] = 1'b0;
+            end
+        join_none
+
+        // Poll STATUS as the host does before a block reset
+        idle = 1'b0;
+        polls = 0;
+        while (!idle && polls < 40) begin
+            reg_read(REG_STATUS, status);
+            polls++;
+            idle = status[0] === 1'b1;
+            if (idle && write_count[rank] == writes) begin
+                fail($sformatf("STATUS.idle read 1 while the slot write of an answered PUT stood at rank port %0d (STATUS %h, poll %0d)",
+                               rank, status, polls));
+            end
+        end
+        if (!idle) begin
+            fail($sformatf("STATUS.idle stays 0 after the held slot write (STATUS %h)", status));
+        end
+        note($sformatf("STATUS.idle read 1 at poll %0d, %0s the controller took the write", polls,
+                       write_count[rank] == writes ? "before" : "after"));
+
+        // Reset the block and the controller, keeping the table
+        block_reset(8, 1, 1'b1);
+        after_block_reset("block reset at STATUS.idle");
+
+        // Expect the answered pair in the table
+        tag = push_request(OP_GET, key, 0);
+        wait_answers(2000);
+        if (!answers.exists(tag) || answers[tag].status != ST_HIT || answers[tag].value != value) begin
+            fail($sformatf("GET of key %h after a block reset at STATUS.idle answered %s, expected HIT %h", key,
+                           answers.exists(tag) ? status_name(answers[tag].status) : "nothing", value));
+        end
+        quiesce("GET after a block reset at STATUS.idle");
+        audit("after a block reset at STATUS.idle");
+    endtask
+
     task automatic test_block_reset();
+        idle_before_block_reset(2, 300);
+
         for (int i = 0; i < 3; i++) begin
             configure(i == 1 ? 32'h3C6EF372 : SEED_A_RESET, i == 1 ? 32'hA54FF53A : SEED_B_RESET, i == 2 ? 6 : 10);
             fill_table(i == 2 ? 95 : 50);
