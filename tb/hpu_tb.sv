@@ -192,6 +192,7 @@ module hpu_tb;
     beat_t beats [4][$];
     longint tail_due [4] = '{default: '0};
     int req_stall_percent = 0;
+    int read_latency = READ_LATENCY;
     bit req_hold_low [4] = '{default: '0};
     int write_count [4] = '{default: '0};
     int read_count [4] = '{default: '0};
@@ -741,7 +742,7 @@ module hpu_tb;
                 end
                 content = bucket_data(r, bucket);
                 observe_read(r, bucket, content);
-                first = cycle + READ_LATENCY > tail_due[r] + 1 ? cycle + READ_LATENCY : tail_due[r] + 1;
+                first = cycle + read_latency > tail_due[r] + 1 ? cycle + read_latency : tail_due[r] + 1;
                 for (int beat = 0; beat < 4; beat++) begin
                     beat_t entry;
                     entry.due = first + beat;
@@ -1174,6 +1175,35 @@ module hpu_tb;
         end
         fail($sformatf("no key found for bucket %0d of rank %0d", bucket, rank));
         return 64'd0;
+    endfunction
+
+    // Fill every bucket of the rank, each new key in whichever of its buckets has room
+    function automatic void fill_rank(int rank);
+        int free;
+        free = SLOTS * (1 << cfg_table_bits);
+        for (int bucket = 0; bucket < (1 << cfg_table_bits); bucket++) begin
+            free -= bucket_occupancy(bucket_data(rank, 24'(bucket)));
+        end
+        for (int tries = 0; tries < 200000 && free > 0; tries++) begin
+            logic [63:0] key;
+            place_t place;
+            key = new_key(rank);
+            place = place_of(key);
+            for (int way = 0; way < 2; way++) begin
+                logic [23:0] bucket;
+                int slot;
+                bucket = way == 0 ? place.bucket_a : place.bucket_b;
+                slot = find_slot(bucket_data(rank, bucket), 64'd0);
+                if (slot >= 0) begin
+                    store_key(rank, bucket, slot, key);
+                    free--;
+                    break;
+                end
+            end
+        end
+        if (free > 0) begin
+            fail($sformatf("%0d slots of rank %0d left empty", free, rank));
+        end
     endfunction
 
     function automatic void fill_bucket(int rank, logic [23:0] bucket);
@@ -2604,6 +2634,112 @@ module hpu_tb;
         check_counters_body(where);
     endtask
 
+    // Find a new key of the rank whose buckets A and B are the given ones
+    function automatic logic [63:0] key_with_buckets(int rank, logic [23:0] bucket_a, logic [23:0] bucket_b);
+        for (int tries = 0; tries < 400000; tries++) begin
+            logic [63:0] key;
+            place_t place;
+            key = new_key(rank);
+            place = place_of(key);
+            if (place.bucket_a == bucket_a && place.bucket_b == bucket_b) begin
+                return key;
+            end
+        end
+        fail($sformatf("no key found for buckets %0d and %0d of rank %0d", bucket_a, bucket_b, rank));
+        return 64'd0;
+    endfunction
+
+    // Count the buckets of the key that hold it
+    function automatic int times_stored(logic [63:0] key);
+        place_t place;
+        int found;
+        place = place_of(key);
+        found = 0;
+        for (int way = 0; way < 2; way++) begin
+            if (find_slot(bucket_data(int'(place.rank), way == 0 ? place.bucket_a : place.bucket_b), key) >= 0) begin
+                found++;
+            end
+        end
+        return found;
+    endfunction
+
+    // Cut the chains of PUTs on a full rank 0 with a core reset at the engine's writes_at-th write, and again gap
+    // cycles after it ends, while the undo that the first reset started is still on its way to the rank port
+    logic [1023:0] full_table [bit [25:0]];
+    logic [63:0] full_pairs [logic [63:0]];
+
+    task automatic chains_cut_twice(logic [63:0] puts [$], int writes_at, int gap);
+        logic [63:0] victims [$];
+        int get_tags [$];
+        int base;
+        int waited;
+        int placed;
+        memory = full_table;
+        shadow = full_pairs;
+        foreach (puts[i]) begin
+            victims.push_back(slot_key(bucket_data(0, place_of(puts[i]).bucket_a), 0));
+        end
+        note($sformatf("%0d open chain%s on a full rank 0, core resets at engine write %0d and %0d cycles after its end",
+                       puts.size(), puts.size() == 1 ? "" : "s", writes_at, gap));
+
+        // Reset at the chosen write
+        base = write_count[0];
+        foreach (puts[i]) begin
+            void'(push_request(OP_PUT, puts[i], random_key()));
+        end
+        waited = 0;
+        while (write_count[0] < base + writes_at && waited < 4000) begin
+            @(tick);
+            waited++;
+        end
+        if (write_count[0] < base + writes_at) begin
+            fail($sformatf("the chains made only %0d writes", write_count[0] - base));
+        end
+        placed = 0;
+        foreach (puts[i]) begin
+            placed += times_stored(puts[i]);
+        end
+        note($sformatf("%0d of %0d new keys written at the first core reset", placed, puts.size()));
+        core_reset(8, 1'b1);
+        wait_cycles(gap - 1);
+        core_reset(8, 1'b1);
+
+        // Expect every displaced pair back in its slot and no new key stored
+        wait_cycles(1);
+        quiesce("chains cut by two core resets");
+        resolve_lost();
+        foreach (puts[i]) begin
+            place_t place;
+            logic [63:0] held;
+            place = place_of(puts[i]);
+            held = slot_key(bucket_data(0, place.bucket_a), 0);
+            if (times_stored(puts[i]) != 0) begin
+                fail($sformatf("key %h of a PUT whose chain was cut by two core resets is stored", puts[i]));
+            end
+            if (held != victims[i]) begin
+                fail($sformatf("slot 0 of bucket %0d holds key %h after two core resets, not the displaced key %h", place.bucket_a,
+                               held, victims[i]));
+            end
+            get_tags.push_back(push_request(OP_GET, victims[i], 0));
+            get_tags.push_back(push_request(OP_GET, puts[i], 0));
+        end
+
+        // Expect HIT for each displaced key and MISS for each new one
+        wait_answers(4000);
+        foreach (puts[i]) begin
+            if (!answers.exists(get_tags[2 * i]) || answers[get_tags[2 * i]].status != ST_HIT) begin
+                fail($sformatf("GET of the displaced key %h answered %s after two core resets, expected HIT", victims[i],
+                               answers.exists(get_tags[2 * i]) ? status_name(answers[get_tags[2 * i]].status) : "nothing"));
+            end
+            if (!answers.exists(get_tags[2 * i + 1]) || answers[get_tags[2 * i + 1]].status != ST_MISS) begin
+                fail($sformatf("GET of the new key %h answered %s after two core resets, expected MISS", puts[i],
+                               answers.exists(get_tags[2 * i + 1]) ? status_name(answers[get_tags[2 * i + 1]].status) : "nothing"));
+            end
+        end
+        quiesce("GETs after two core resets");
+        audit("after chains cut by two core resets");
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] value;
         configure(32'h3C6EF372, 32'hA54FF53A, 10);
@@ -2694,6 +2830,38 @@ module hpu_tb;
                 @(tick);
             end
             reset_in_traffic(8, 1'b1, $sformatf("core reset at chain write %0d", write));
+        end
+
+        note("second core reset while open chains are undone");
+        begin
+            logic [63:0] first;
+            logic [63:0] second;
+            place_t place;
+            traffic_left = 0;
+            quiesce("before the chains cut twice");
+            configure(32'h0BADCAFE, 32'h12345678, 6);
+            fill_rank(0);
+            full_table = memory;
+            full_pairs = shadow;
+
+            // Pick a PUT of buckets 0x2e and 0x19, and a second one that shares neither bucket
+            first = key_with_buckets(0, 24'h2E, 24'h19);
+            do begin
+                second = new_key(0);
+                place = place_of(second);
+            end while (place.bucket_a inside {24'h2E, 24'h19} || place.bucket_b inside {24'h2E, 24'h19});
+
+            // Slow the reads to 40 cycles, which spreads the chains' writes apart
+            read_latency = 40;
+            for (int gap = 4; gap <= 12; gap += 2) begin
+                chains_cut_twice('{first}, 1, gap);
+            end
+            for (int writes = 2; writes <= 3; writes++) begin
+                for (int gap = 6; gap <= 16; gap += 2) begin
+                    chains_cut_twice('{first, second}, writes, gap);
+                end
+            end
+            read_latency = READ_LATENCY;
         end
 
         note("PUT answered while its write waits at a stalled rank port, then a core reset");
