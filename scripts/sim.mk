@@ -104,9 +104,11 @@ scan-sim-place:
 	    SCAN_NETLIST_insert_engine=$(SCAN_PLACE_DIR)/insert_engine.v SCAN_NETLIST_achillea_hpu=$(SCAN_PLACE_DIR)/achillea_hpu.v
 
 # Show that the bench finds a chain that releases its entries when its answer is queued, chain records kept
-# through a block reset, pair merges that favour one lane, a release merge that drops a release, and pair merges
-# that keep a hand-off through a core reset. Each fault is patched into a copy of the RTL, and the
-# bench is built with the sign-off bench's Verilator options.
+# through a block reset, pair merges that favour one lane, a release merge that drops a release, pair merges
+# that keep a hand-off through a core reset, an idle flag blind to the rank ports, a silent unwind that frees its
+# chain record before its last write is granted, and a register port that reads address, data and direction from
+# the pins. Each fault is patched into a copy of the RTL, and the bench is built with the sign-off bench's Verilator
+# options.
 BENCH_BAD_DIR = $(SIM_DIR)/bench-bad
 bench-bad:
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=engine_release_at_queue \
@@ -121,6 +123,12 @@ bench-bad:
 	    BENCH_BAD_TEST="+test=stalls +seed=10" BENCH_BAD_SAYS="STATUS.idle stays 0"
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=handoff_pending_through_core_reset \
 	    BENCH_BAD_TEST="+test=core_reset +seed=7" BENCH_BAD_SAYS="Assertion failed in hpu_tb.dut.u_lane[0-9].u_output"
+	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=idle_ignores_rank_ports \
+	    BENCH_BAD_TEST="+test=block_reset +seed=9" BENCH_BAD_SAYS="STATUS.idle read 1 while the slot write of an answered PUT stood"
+	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=unwind_record_freed_at_issue \
+	    BENCH_BAD_TEST="+test=core_reset +seed=7" BENCH_BAD_SAYS="after two core resets, not the displaced key"
+	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=register_port_reads_pins \
+	    BENCH_BAD_TEST="+test=registers +seed=5" BENCH_BAD_SAYS="access with late address and data: register"
 
 # One planted fault: the run must fail, by a bench error or an assertion of the RTL, with BENCH_BAD_SAYS among its
 # errors

@@ -67,7 +67,7 @@ Closed on this commit:
   rules, which rest on bench assertions (`doc/design_review.rst`, A1).
 - The reference model (`model/`), the generated vectors (`tests/cases/`) and the top-level testbench (`tb/`), twelve
   runs, all passing from zero, random and all-ones power-up states. The RTL's assertions run in every sign-off bench
-  run, since Verilator 5.046 compiles them unless `--no-assert` is given. `make bench-bad` plants seven RTL faults,
+  run, since Verilator 5.046 compiles them unless `--no-assert` is given. `make bench-bad` plants ten RTL faults,
   and each fails its run.
 - Scan at every level, one clock domain a chain. `make scan-sim` reads each chain's stitched order from the routed
   database and checks every chain's length and every flop's bit; `make scan-sim-bad` shows a cut chain, two swapped
@@ -186,7 +186,7 @@ here are Yosys's ABC).
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make LEVEL-STAGE` | One flow stage, for example `make probe_lane-final`; stages are synth, floorplan, macros, pins, taps, pdn, scan, place, cts, grt, route, eco (at the top: the clean-up route of the trunk and the route's markers, kept only where it leaves fewer markers than the route; with `ECO_REPAIR = 1`, slew, setup and hold repair with new buffers on the routed wires; with `ECO_VT = 1`, setup and hold repair by swapping cells between RVT and LVT, which changes no wire), final and views. The top's layout stages first bring the partitions' views up to date |
 | `make scan-sim`, `make xprop-sim`, `make reports` | The project's own checks alone; each has a `-bad` target that plants a fault and must see it fail |
-| `make bench-bad` | Bench runs on seven planted RTL faults (among them a chain's entries released when its answer is queued, chain records kept through a block reset, a pair merge that always serves one lane first), each of which must fail |
+| `make bench-bad` | Bench runs on ten planted RTL faults (among them a chain's entries released when its answer is queued, chain records kept through a block reset, a pair merge that always serves one lane first, an idle flag blind to the rank ports), each of which must fail |
 | `make vt-swap-bad` | Shows the eco stage's threshold-voltage swap stopping on a master of another outline (on the lane's final database) |
 | `make -f flow/flow.mk LEVEL=achillea_hpu pictures NUM_CORES=6` | Copies the final stage's layout picture and the global route's congestion picture of the stages that the keys name into `runs/`, with a small copy of the layout for this README |
 | `make achillea_hpu_b0` | B0, built from the A0 top's final database by the scripts in `eco/`; `make b0-count` counts the instances that it adds or moves against 3,000, and `make b0-count-bad` must see a planted database fail |
