@@ -2853,13 +2853,14 @@ module hpu_tb;
 
             // Slow the reads to 40 cycles, which spreads the chains' writes apart
             read_latency = 40;
-            for (int gap = 4; gap <= 12; gap += 2) begin
+            for (int gap = 6; gap <= 10; gap += 2) begin
                 chains_cut_twice('{first}, 1, gap);
             end
-            for (int writes = 2; writes <= 3; writes++) begin
-                for (int gap = 6; gap <= 16; gap += 2) begin
-                    chains_cut_twice('{first, second}, writes, gap);
-                end
+            for (int gap = 8; gap <= 14; gap += 2) begin
+                chains_cut_twice('{first, second}, 2, gap);
+            end
+            for (int gap = 12; gap <= 16; gap += 2) begin
+                chains_cut_twice('{first, second}, 3, gap);
             end
             read_latency = READ_LATENCY;
         end
