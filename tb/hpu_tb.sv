@@ -192,6 +192,7 @@ module hpu_tb;
     beat_t beats [4][$];
     longint tail_due [4] = '{default: '0};
     int req_stall_percent = 0;
+    int read_latency = READ_LATENCY;
     bit req_hold_low [4] = '{default: '0};
     int write_count [4] = '{default: '0};
     int read_count [4] = '{default: '0};
@@ -643,6 +644,26 @@ module hpu_tb;
     logic [575:0] pt_data_history [4] = '{default: '0};
     int pt_beats = 0;
 
+    // Idle watch over a register access
+    // A cycle with no rank request offered and no accepted request unanswered is one in which the block may be idle.
+    // The watch opens at the launch edge, before reg_req rises, so a STATUS that lags its cycle is never flagged.
+    bit access_open = 1'b0;
+    bit idle_cycle_seen = 1'b0;
+    logic [3:0] busy_ranks = '0;
+    int busy_pending = 0;
+
+    function automatic void watch_idle();
+        logic [3:0] offered;
+        for (int r = 0; r < 4; r++) begin
+            offered[r] = rank_req_valid[r] === 1'b1;
+        end
+        if (offered == 0 && (pending.size() == 0 || !rst_n)) begin
+            idle_cycle_seen = 1'b1;
+        end
+        busy_ranks |= offered;
+        busy_pending = pending.size() > busy_pending ? pending.size() : busy_pending;
+    endfunction
+
     // Run the ports, models and checks of each clk edge in a fixed order
     logic host_rsp_valid_prev = 1'b0;
     logic host_rsp_ready_prev = 1'b0;
@@ -721,7 +742,7 @@ module hpu_tb;
                 end
                 content = bucket_data(r, bucket);
                 observe_read(r, bucket, content);
-                first = cycle + READ_LATENCY > tail_due[r] + 1 ? cycle + READ_LATENCY : tail_due[r] + 1;
+                first = cycle + read_latency > tail_due[r] + 1 ? cycle + read_latency : tail_due[r] + 1;
                 for (int beat = 0; beat < 4; beat++) begin
                     beat_t entry;
                     entry.due = first + beat;
@@ -831,6 +852,9 @@ module hpu_tb;
             core_low_edges++;
             core_high_edges = 0;
         end
+        if (access_open) begin
+            watch_idle();
+        end
         for (int r = 0; r < 4; r++) begin
             rank_edge(r);
         end
@@ -854,7 +878,6 @@ module hpu_tb;
     logic reg_ack_seen = 1'b0;
     logic [31:0] reg_rdata_seen = '0;
     logic reg_ack_prev = 1'b0;
-    bit access_open = 1'b0;
     int register_accesses = 0;
 
     // Register port state when mgmt_rst_n last fell
@@ -918,6 +941,17 @@ module hpu_tb;
     int reg_calls_done = 0;
     bit reg_busy = 1'b0;
 
+    // Drive an access as the pins see it after the launch edge: reg_req at 0.7 ns, the direction, address and data at
+    // 4.7 to 4.9 ns, holding the last access's values until then. Both lie within the 5 ns budget of the reg_ inputs.
+    task automatic launch_access(bit write, logic [7:0] address, logic [31:0] data);
+        #0.7;
+        reg_req = 1'b1;
+        #(4.0 + $urandom_range(200) / 1000.0);
+        reg_write = write;
+        reg_addr = address;
+        reg_wdata = data;
+    endtask
+
     initial forever begin
         int waited;
         int resets_before;
@@ -926,11 +960,11 @@ module hpu_tb;
         @(mgmt_tick);
         resets_before = core_resets + mgmt_resets;
         started = $realtime;
-        reg_req <= 1'b1;
-        reg_write <= call_reg_write;
-        reg_addr <= call_reg_address;
-        reg_wdata <= call_reg_data;
         access_open = 1'b1;
+        idle_cycle_seen = 1'b0;
+        busy_ranks = '0;
+        busy_pending = 0;
+        launch_access(call_reg_write, call_reg_address, call_reg_data);
         waited = 0;
         do begin
             @(mgmt_tick);
@@ -938,6 +972,13 @@ module hpu_tb;
         end while (!reg_ack_seen && waited < 4000 && mgmt_rst_n);
         call_reg_result = reg_rdata_seen;
         call_reg_abandoned = 1'b0;
+
+        // Check STATUS.idle against the watch
+        if (reg_ack_seen && !call_reg_write && call_reg_address[7:2] == REG_STATUS[7:2] && reg_rdata_seen[0] === 1'b1
+            && !idle_cycle_seen) begin
+            fail($sformatf("STATUS.idle read 1, but in every cycle of the read a request waited for a rank port (ranks %b) or a request was unanswered (%0d)",
+                           busy_ranks, busy_pending));
+        end
         if (!mgmt_rst_n) begin
             // The master is reset with the port, so the access is abandoned
             call_reg_abandoned = 1'b1;
@@ -1026,9 +1067,9 @@ module hpu_tb;
         mgmt_release_time = $realtime;
     endtask
 
-    // Assert both resets together and reset the DRAM model with them, which empties the table. The management reset
-    // is released first and the core reset core_cycles clk edges later.
-    task automatic block_reset(int mgmt_cycles, int core_cycles = 1);
+    // Assert both resets together and reset the DRAM model with them, which empties the table unless keep_table is
+    // set. The management reset is released first and the core reset core_cycles clk edges later.
+    task automatic block_reset(int mgmt_cycles, int core_cycles = 1, bit keep_table = 1'b0);
         @(mgmt_tick);
         rst_n = 1'b0;
         mgmt_rst_n = 1'b0;
@@ -1043,19 +1084,21 @@ module hpu_tb;
         core_release_time = $realtime;
         mgmt_release_time = $realtime;
         dram_in_reset = 1'b0;
-        memory.delete();
-        shadow.delete();
-        allowed.delete();
-        for (int r = 0; r < 4; r++) begin
-            key_pool[r].delete();
+        if (!keep_table) begin
+            memory.delete();
+            shadow.delete();
+            allowed.delete();
+            for (int r = 0; r < 4; r++) begin
+                key_pool[r].delete();
+            end
         end
         cfg_seed_a = SEED_A_RESET;
         cfg_seed_b = SEED_B_RESET;
         cfg_table_bits = TABLE_BITS_RESET;
         repeat (2) @(tick);
         block_resetting = 1'b0;
-        note($sformatf("block reset of %0d mgmt_clk cycles released, the core reset %0d clk cycles later", mgmt_cycles,
-                       core_cycles));
+        note($sformatf("block reset of %0d mgmt_clk cycles released, the core reset %0d clk cycles later%s", mgmt_cycles,
+                       core_cycles, keep_table ? ", table kept" : ""));
     endtask
 
     // Table set-up and audit
@@ -1132,6 +1175,35 @@ module hpu_tb;
         end
         fail($sformatf("no key found for bucket %0d of rank %0d", bucket, rank));
         return 64'd0;
+    endfunction
+
+    // Fill every bucket of the rank, each new key in whichever of its buckets has room
+    function automatic void fill_rank(int rank);
+        int free;
+        free = SLOTS * (1 << cfg_table_bits);
+        for (int bucket = 0; bucket < (1 << cfg_table_bits); bucket++) begin
+            free -= bucket_occupancy(bucket_data(rank, 24'(bucket)));
+        end
+        for (int tries = 0; tries < 200000 && free > 0; tries++) begin
+            logic [63:0] key;
+            place_t place;
+            key = new_key(rank);
+            place = place_of(key);
+            for (int way = 0; way < 2; way++) begin
+                logic [23:0] bucket;
+                int slot;
+                bucket = way == 0 ? place.bucket_a : place.bucket_b;
+                slot = find_slot(bucket_data(rank, bucket), 64'd0);
+                if (slot >= 0) begin
+                    store_key(rank, bucket, slot, key);
+                    free--;
+                    break;
+                end
+            end
+        end
+        if (free > 0) begin
+            fail($sformatf("%0d slots of rank %0d left empty", free, rank));
+        end
     endfunction
 
     function automatic void fill_bucket(int rank, logic [23:0] bucket);
@@ -2361,6 +2433,16 @@ module hpu_tb;
             reg_expect(8'(address), expected, "reset value");
         end
 
+        // Start each access below from the pins of another address and direction
+        note("SEED_A and SEED_B writes and an ID read, with reg_req 0.7 ns and the other pins 4.7 to 4.9 ns after the launch edge");
+        reg_write_word(REG_SEED_A, 32'hDD2646B7);
+        reg_write_word(REG_SEED_B, 32'h8A95565B);
+        reg_expect(REG_ID, ID_VALUE, "access with late address and data");
+        reg_expect(REG_SEED_A, 32'hDD2646B7, "access with late address and data");
+        reg_expect(REG_SEED_B, 32'h8A95565B, "access with late address and data");
+        reg_write_word(REG_SEED_A, SEED_A_RESET);
+        reg_write_word(REG_SEED_B, SEED_B_RESET);
+
         note("writes and read-back");
         reg_write_word(REG_CONTROL, 32'h0);
         reg_expect(REG_CONTROL, 32'h0, "CONTROL cleared");
@@ -2552,6 +2634,112 @@ module hpu_tb;
         check_counters_body(where);
     endtask
 
+    // Find a new key of the rank whose buckets A and B are the given ones
+    function automatic logic [63:0] key_with_buckets(int rank, logic [23:0] bucket_a, logic [23:0] bucket_b);
+        for (int tries = 0; tries < 400000; tries++) begin
+            logic [63:0] key;
+            place_t place;
+            key = new_key(rank);
+            place = place_of(key);
+            if (place.bucket_a == bucket_a && place.bucket_b == bucket_b) begin
+                return key;
+            end
+        end
+        fail($sformatf("no key found for buckets %0d and %0d of rank %0d", bucket_a, bucket_b, rank));
+        return 64'd0;
+    endfunction
+
+    // Count the buckets of the key that hold it
+    function automatic int times_stored(logic [63:0] key);
+        place_t place;
+        int found;
+        place = place_of(key);
+        found = 0;
+        for (int way = 0; way < 2; way++) begin
+            if (find_slot(bucket_data(int'(place.rank), way == 0 ? place.bucket_a : place.bucket_b), key) >= 0) begin
+                found++;
+            end
+        end
+        return found;
+    endfunction
+
+    // Cut the chains of PUTs on a full rank 0 with a core reset at the engine's writes_at-th write, and again gap
+    // cycles after it ends, while the undo that the first reset started is still on its way to the rank port
+    logic [1023:0] full_table [bit [25:0]];
+    logic [63:0] full_pairs [logic [63:0]];
+
+    task automatic chains_cut_twice(logic [63:0] puts [$], int writes_at, int gap);
+        logic [63:0] victims [$];
+        int get_tags [$];
+        int base;
+        int waited;
+        int placed;
+        memory = full_table;
+        shadow = full_pairs;
+        foreach (puts[i]) begin
+            victims.push_back(slot_key(bucket_data(0, place_of(puts[i]).bucket_a), 0));
+        end
+        note($sformatf("%0d open chain%s on a full rank 0, core resets at engine write %0d and %0d cycles after its end",
+                       puts.size(), puts.size() == 1 ? "" : "s", writes_at, gap));
+
+        // Reset at the chosen write
+        base = write_count[0];
+        foreach (puts[i]) begin
+            void'(push_request(OP_PUT, puts[i], random_key()));
+        end
+        waited = 0;
+        while (write_count[0] < base + writes_at && waited < 4000) begin
+            @(tick);
+            waited++;
+        end
+        if (write_count[0] < base + writes_at) begin
+            fail($sformatf("the chains made only %0d writes", write_count[0] - base));
+        end
+        placed = 0;
+        foreach (puts[i]) begin
+            placed += times_stored(puts[i]);
+        end
+        note($sformatf("%0d of %0d new keys written at the first core reset", placed, puts.size()));
+        core_reset(8, 1'b1);
+        wait_cycles(gap - 1);
+        core_reset(8, 1'b1);
+
+        // Expect every displaced pair back in its slot and no new key stored
+        wait_cycles(1);
+        quiesce("chains cut by two core resets");
+        resolve_lost();
+        foreach (puts[i]) begin
+            place_t place;
+            logic [63:0] held;
+            place = place_of(puts[i]);
+            held = slot_key(bucket_data(0, place.bucket_a), 0);
+            if (times_stored(puts[i]) != 0) begin
+                fail($sformatf("key %h of a PUT whose chain was cut by two core resets is stored", puts[i]));
+            end
+            if (held != victims[i]) begin
+                fail($sformatf("slot 0 of bucket %0d holds key %h after two core resets, not the displaced key %h", place.bucket_a,
+                               held, victims[i]));
+            end
+            get_tags.push_back(push_request(OP_GET, victims[i], 0));
+            get_tags.push_back(push_request(OP_GET, puts[i], 0));
+        end
+
+        // Expect HIT for each displaced key and MISS for each new one
+        wait_answers(4000);
+        foreach (puts[i]) begin
+            if (!answers.exists(get_tags[2 * i]) || answers[get_tags[2 * i]].status != ST_HIT) begin
+                fail($sformatf("GET of the displaced key %h answered %s after two core resets, expected HIT", victims[i],
+                               answers.exists(get_tags[2 * i]) ? status_name(answers[get_tags[2 * i]].status) : "nothing"));
+            end
+            if (!answers.exists(get_tags[2 * i + 1]) || answers[get_tags[2 * i + 1]].status != ST_MISS) begin
+                fail($sformatf("GET of the new key %h answered %s after two core resets, expected MISS", puts[i],
+                               answers.exists(get_tags[2 * i + 1]) ? status_name(answers[get_tags[2 * i + 1]].status) : "nothing"));
+            end
+        end
+        quiesce("GETs after two core resets");
+        audit("after chains cut by two core resets");
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] value;
         configure(32'h3C6EF372, 32'hA54FF53A, 10);
@@ -2642,6 +2830,39 @@ module hpu_tb;
                 @(tick);
             end
             reset_in_traffic(8, 1'b1, $sformatf("core reset at chain write %0d", write));
+        end
+
+        note("second core reset while open chains are undone");
+        begin
+            logic [63:0] first;
+            logic [63:0] second;
+            place_t place;
+            traffic_left = 0;
+            quiesce("before the chains cut twice");
+            configure(32'h0BADCAFE, 32'h12345678, 6);
+            fill_rank(0);
+            full_table = memory;
+            full_pairs = shadow;
+
+            // Pick a PUT of buckets 0x2e and 0x19, and a second one that shares neither bucket
+            first = key_with_buckets(0, 24'h2E, 24'h19);
+            do begin
+                second = new_key(0);
+                place = place_of(second);
+            end while (place.bucket_a inside {24'h2E, 24'h19} || place.bucket_b inside {24'h2E, 24'h19});
+
+            // Slow the reads to 40 cycles, which spreads the chains' writes apart
+            read_latency = 40;
+            for (int gap = 6; gap <= 10; gap += 2) begin
+                chains_cut_twice('{first}, 1, gap);
+            end
+            for (int gap = 8; gap <= 14; gap += 2) begin
+                chains_cut_twice('{first, second}, 2, gap);
+            end
+            for (int gap = 12; gap <= 16; gap += 2) begin
+                chains_cut_twice('{first, second}, 3, gap);
+            end
+            read_latency = READ_LATENCY;
         end
 
         note("PUT answered while its write waits at a stalled rank port, then a core reset");
@@ -2842,11 +3063,12 @@ module hpu_tb;
         acked = 1'b0;
         acked_data = '0;
         @(mgmt_tick);
-        reg_req <= 1'b1;
-        reg_write <= kind != CUT_READ;
-        reg_addr <= kind == CUT_READ ? REG_SEED_B : REG_SEED_A;
-        reg_wdata <= new_value;
         access_open = 1'b1;
+
+        // Launch without waiting for the late pins, so that the reset can still come within the launch cycle
+        fork
+            launch_access(kind != CUT_READ, kind == CUT_READ ? REG_SEED_B : REG_SEED_A, new_value);
+        join_none
 
         // Finish the handshake as usual until the reset comes
         repeat (offset) begin
@@ -2886,8 +3108,9 @@ module hpu_tb;
             HELD_WRITE: begin
                 int waited;
                 waited = 0;
-                reg_req <= 1'b1;
                 access_open = 1'b1;
+                #0.7;
+                reg_req = 1'b1;
                 do begin
                     @(mgmt_tick);
                     waited++;
@@ -2988,7 +3211,85 @@ module hpu_tb;
         check_counters_body(where);
     endtask
 
+    // Wait for STATUS.idle before a block reset, as the host must to keep the table, while the slot write of an
+    // answered PUT stands at a rank port held by its controller. The controller takes the write hold_cycles after the
+    // answer, and it is reset with the block, but the DRAM keeps its content.
+    task automatic idle_before_block_reset(int rank, int hold_cycles);
+        logic [63:0] key;
+        logic [63:0] value;
+        logic [31:0] status;
+        int tag;
+        int reads;
+        int writes;
+        int polls;
+        bit idle;
+        key = new_key(rank);
+        value = random_key();
+        reads = read_count[rank];
+        writes = write_count[rank];
+        note($sformatf("PUT on rank %0d whose slot write is held at the port for %0d cycles after the answer, then a block reset at STATUS.idle",
+                       rank, hold_cycles));
+
+        // Hold the port once both bucket reads are taken
+        tag = push_request(OP_PUT, key, value);
+        while (read_count[rank] < reads + 2) begin
+            @(tick);
+        end
+        req_hold_low[rank] = 1'b1;
+        for (int waited = 0; waited < 400 && !answers.exists(tag); waited++) begin
+            @(tick);
+        end
+        if (!answers.exists(tag) || answers[tag].status != ST_INSERTED) begin
+            fail($sformatf("PUT of key %h on rank %0d was not answered INSERTED while the port was held", key, rank));
+        end
+        if (rank_req_valid[rank] !== 1'b1 || rank_req_write[rank] !== 1'b1 || write_count[rank] != writes) begin
+            fail($sformatf("no slot write stands at rank port %0d after the PUT's answer", rank));
+        end
+
+        // Release the port a fixed time after the answer
+        fork
+            begin
+                wait_cycles(hold_cycles);
+                req_hold_low[rank] = 1'b0;
+            end
+        join_none
+
+        // Poll STATUS as the host does before a block reset
+        idle = 1'b0;
+        polls = 0;
+        while (!idle && polls < 40) begin
+            reg_read(REG_STATUS, status);
+            polls++;
+            idle = status[0] === 1'b1;
+            if (idle && write_count[rank] == writes) begin
+                fail($sformatf("STATUS.idle read 1 while the slot write of an answered PUT stood at rank port %0d (STATUS %h, poll %0d)",
+                               rank, status, polls));
+            end
+        end
+        if (!idle) begin
+            fail($sformatf("STATUS.idle stays 0 after the held slot write (STATUS %h)", status));
+        end
+        note($sformatf("STATUS.idle read 1 at poll %0d, %0s the controller took the write", polls,
+                       write_count[rank] == writes ? "before" : "after"));
+
+        // Reset the block and the controller, keeping the table
+        block_reset(8, 1, 1'b1);
+        after_block_reset("block reset at STATUS.idle");
+
+        // Expect the answered pair in the table
+        tag = push_request(OP_GET, key, 0);
+        wait_answers(2000);
+        if (!answers.exists(tag) || answers[tag].status != ST_HIT || answers[tag].value != value) begin
+            fail($sformatf("GET of key %h after a block reset at STATUS.idle answered %s, expected HIT %h", key,
+                           answers.exists(tag) ? status_name(answers[tag].status) : "nothing", value));
+        end
+        quiesce("GET after a block reset at STATUS.idle");
+        audit("after a block reset at STATUS.idle");
+    endtask
+
     task automatic test_block_reset();
+        idle_before_block_reset(2, 300);
+
         for (int i = 0; i < 3; i++) begin
             configure(i == 1 ? 32'h3C6EF372 : SEED_A_RESET, i == 1 ? 32'hA54FF53A : SEED_B_RESET, i == 2 ? 6 : 10);
             fill_table(i == 2 ? 95 : 50);
