@@ -269,11 +269,12 @@ straight into its pin. The Liberty views count every arc from the clock pin, so
 they include the block's insertion delay.
 
 The two clocks are asynchronous in both modes, and the register port is the
-only crossing between them. Its request and acknowledge are synchronized, and
-its address and data are held stable by the handshake. The constraints bound
-the port's inputs into ``clk`` by half the ``mgmt_clk`` period plus one ``clk``
-period (6.111 ns in ``func``) and the core's registers into ``mgmt_clk`` by one
-``clk`` period, with no hold check across the crossing.
+only crossing between them. Every register port input is registered in
+``mgmt_clk``. The registered request and the acknowledge are synchronized, and
+the registered address, data and direction are held stable by the handshake.
+The constraints bound those registers into ``clk``, and the core's registers
+into ``mgmt_clk``, by one ``clk`` period, with no hold check across the
+crossing.
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in each clock that they reach (Achillea-HPU design plan, Reset

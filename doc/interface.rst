@@ -682,7 +682,8 @@ REJECT. Counters are 32 bits wide and wrap. A core reset and a write of 1 to
 
 ``STATUS.idle`` is 1 when every accepted request has been answered and taken,
 no chain is open or being undone, no stale read beat is still awaited, and no
-request is waiting in the block for a rank port.
+request is waiting in the block for a rank port or offered on one and not yet
+taken by the controller.
 
 Configuration
 -------------
@@ -785,7 +786,9 @@ can be withdrawn at any edge after ``rst_n`` falls, so take it only by a
 transfer, never by its earlier presence on the port. For each such request the effect on the table is either complete or
 absent. No pair stored by a request that was answered before the reset is lost,
 and every other stored pair stays in one of its two buckets. A chain that was
-open is undone after the reset, so its PUT has no effect.
+open is undone after the reset, so its PUT has no effect. The engine keeps a
+chain's record until every write of its undo has been granted, so a further
+core reset before then undoes the chain again.
 
 ``rankN_rd_ready`` rises within 8 ``clk`` cycles after ``rst_n`` rises. The
 block then drops every beat of the reads that were outstanding at the reset,

@@ -62,7 +62,7 @@ Lock entry ids are 6 bits wide everywhere. Because the top is over its planned
 size at every depth, the depth nearest the plan is the smallest one that still
 meets the throughput target. No depth brings the workload figure to its goal
 (see `Sustained rate`_), so the rule is the smallest depth at which the rank
-ports saturate. Workload runs at depths 30 to 48 set ``LOCK_DEPTH`` to 36
+ports saturate. Workload runs over 60 seeds set ``LOCK_DEPTH`` to 42
 (Achillea-HPU run records, Lock table depth).
 
 Clocks and modes
@@ -88,10 +88,12 @@ held (at 1). ``scan_en`` stays free in ``shift`` and is timed against the 10 ns
 clock, so that its fall before capture is checked. The two clocks are
 asynchronous in both modes.
 
-The only crossing between the clocks is the register port. ``reg_req`` enters
-``clk`` and the core's acknowledge enters ``mgmt_clk`` through the two-flop
-wrapper ``hpu_sync``. The address, write data and read data are held stable by
-the handshake while they are captured, so they cross without a synchronizer.
+The only crossing between the clocks is the register port. All four of its
+inputs are registered at the next ``mgmt_clk`` edge. The registered
+``reg_req`` enters ``clk`` and the core's acknowledge enters ``mgmt_clk``
+through the two-flop wrapper ``hpu_sync``. The registered address, write data
+and direction, and the core's read data, are held stable by the handshake
+while they are used, so they cross without a synchronizer.
 Each reset enters its clock through ``hpu_reset_sync``.
 
 Resets
@@ -153,7 +155,8 @@ What each reset clears
    * - Register port, core-side handshake (request synchronizer,
        acknowledge)
      - ``mgmt_rst_n`` in ``clk``
-   * - Register port, ``mgmt_clk`` side
+   * - Register port, ``mgmt_clk`` side (the registered address, data and
+       direction have no reset)
      - ``mgmt_rst_n`` in ``mgmt_clk``
    * - Configuration (CONTROL, seeds, TABLE_BITS)
      - ``block_rst_n``
@@ -404,8 +407,12 @@ key overtake this one (see `Protocol models`_).
 After a core reset alone, every chain that had not closed is unwound from its
 full log, with no response and no release, because the lock table was cleared.
 The unwind is correct whether or not each logged write reached the DRAM,
-because it writes the logged content back in either case. ``engine_idle``
-stays low until it is done and every engine write has been granted.
+because it writes the logged content back in either case. Such a chain keeps
+its record until the engine's credit for its rank is home, that is until the
+last write of the unwind has been granted. A further core reset before then
+clears that write on its way to the arbiter, and the chain is unwound again
+from its log. ``engine_idle`` stays low until it is done and every engine write
+has been granted.
 
 The engine keeps at most one bucket read in flight over all ranks, so that its
 shared read bus never has to hold a rank's ``rd_ready`` low. It has one memory
@@ -413,9 +420,9 @@ request credit for each rank, the depth of the arbiter's engine queue.
 
 Dispatch keeps 6 entries free when it sets two, so entries set by dispatch
 never exceed ``LOCK_DEPTH`` - 4. Every open chain holds the two entries of its
-PUT, so at most (``LOCK_DEPTH`` - 4) / 2 chains are open at once. That is 16 at
-a depth of 36, every chain record, and a hand-off waits in the engine's queue
-while no record is free. The bench run test=highfill, seed 3 saw at most 10
+PUT, so at most (``LOCK_DEPTH`` - 4) / 2 chains could be open at once. That is
+19 at a depth of 42, more than the 16 chain records, so a hand-off waits in the
+engine's queue while no record is free. The bench run test=highfill, seed 3 saw at most 10
 chains open.
 
 Rank arbiters
@@ -770,8 +777,13 @@ bench run, and none fires.
 Register port
 -------------
 
-The register port is a four-phase handshake. ``reg_req`` is synchronized into
-``clk``, and the core makes the access once it is out of core reset. Read data
+The register port is a four-phase handshake. ``reg_req``, ``reg_write``,
+``reg_addr`` and ``reg_wdata`` are registered at the next ``mgmt_clk`` edge,
+because they may settle half a period after it. The address, data and
+direction load only at an edge that finds the registered request low, so they
+are settled two ``clk`` edges before the core can see the request. The
+registered request is synchronized into ``clk``, and the core makes the access
+once it is out of core reset. Read data
 is captured in a core register, and the core raises its acknowledge flop. The
 acknowledge is synchronized back into ``mgmt_clk``, where it qualifies the
 capture of the read data into a ``mgmt_clk`` register, and ``reg_ack`` rises

@@ -1,7 +1,7 @@
 // Achillea-HPU top level
 
 module achillea_hpu #(
-    parameter int LOCK_DEPTH = 36
+    parameter int LOCK_DEPTH = 42
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -53,12 +53,97 @@ sign-off bench does).
      - 42.8, 44
      - 2.132
 
-From a depth of 36 the four rank ports carry a beat in every cycle of the window, and the figure sits within 0.4% of
-the bound of exactly 2.0 that the ports set. What remains above 2.0 is the insertion engine's bucket reads for the
-few chains that a half-full table produces, which take beats from the same ports. No depth can bring the figure below
-2.0, so the goal of at most 2.0 stays open with its figure.
+That single run per depth read the ports as saturated from a depth of 36, and ``LOCK_DEPTH`` was first set to 36.
+The runs over many seeds below show that this was wrong.
 
-The top is over its planned 16,000 cells at every depth (about 36,000 at 32, and each entry costs about 300 cells),
-so the rule "nearest the planned size" picks the smallest depth that still carries the workload. ``LOCK_DEPTH`` is set
-to 36, the smallest depth at which the rank ports saturate. A depth of 30, which the sizing rule alone would give,
-loses 6% of the rate.
+Rate over seeds
+---------------
+
+The workload run was repeated over many seeds at several depths, with the lock table's and the rank ports' use
+counted in every cycle of the bench's window (``scripts/diag/rate_seeds.py``, added in commit 4c6634f, on the RTL
+and bench of commit a8a19e1). The script changes the depth or the preload in a copy of the RTL only, and runs
+``+test=workload +seed=N``. Cycles per probe are the window's cycles over its 3,200 responses. A rank port counts
+as busy in a cycle in which it takes a beat or a request. An entry's hold runs from the cycle that sets it to the
+cycle that clears it.
+
+.. list-table:: Workload rate over seeds
+   :header-rows: 1
+
+   * - ``LOCK_DEPTH``
+     - Preload
+     - Seeds
+     - Cycles per probe (min, median, max)
+     - Chains in a run
+     - Entries in use (mean, most)
+     - Idle beat cycles per rank and window
+     - Engine beats per rank and window
+     - Entry hold (mean cycles)
+   * - 36
+     - 50%
+     - 1 to 60
+     - 2.0069, 2.0145, 2.0256
+     - 0 to 3
+     - 30.7, 33
+     - 45.4
+     - 2.0
+     - 31.0
+   * - 36
+     - 25%
+     - 1 to 60
+     - 2.0041, 2.0122, 2.0222
+     - 0
+     - 30.7, 32
+     - 39.9
+     - 0
+     - 31.0
+   * - 40
+     - 50%
+     - 1 to 20
+     - 1.9997, 2.0022, 2.0078
+     - 0 to 4
+     - 34.7, 37
+     - 4.7
+     - 2.2
+     - 34.8
+   * - 42
+     - 50%
+     - 1 to 60
+     - 1.9988, 2.0009, 2.0038
+     - 0 to 4
+     - 36.7, 39
+     - 0.9
+     - 2.3
+     - 36.8
+   * - 44
+     - 50%
+     - 1 to 20
+     - 1.9994, 2.0006, 2.0100
+     - 0 to 4
+     - 38.7, 41
+     - 1.3
+     - 2.5
+     - 38.7
+   * - 48
+     - 50%
+     - 1 to 60
+     - 1.9984, 2.0009, 2.0025
+     - 0 to 4
+     - 42.7, 45
+     - 0.1
+     - 2.1
+     - 42.8
+
+At a depth of 36 the lock table sets the rate. Dispatch may use 32 entries, and a request needs six free entries
+to take its two. At one probe every 2 cycles one entry is set in every cycle, so by Little's law the mean in use
+equals the mean hold of 31.0 cycles (GET 14.4, PUT 56.2, DELETE 55.0). Too little work is then queued ahead of
+the lanes, and each rank port goes without a beat in 0.70% of the cycles. Those cycles make up 45.4 of the 47.0
+cycles by which a window exceeds 2 cycles a response, and the engine's chain reads take about 2 beats of each
+rank in a window. With a preload of 25% no chain forms, and the figure still reads 2.004 to 2.022.
+
+From a depth of 42 the ports carry a beat in all but about one cycle of a window, and the extra entries are held
+by probes that wait for their port, so the hold grows with the depth. What remains above 2.0 is the engine's
+bucket reads for the few chains of a half-full table, which take beats from ports that are already full, and the
+ends of the window. Depths 42 and 48 give the same median, so ``LOCK_DEPTH`` is set to 42, the smallest depth at
+which the rank ports saturate. The goal of at most 2.0 is missed by up to 0.2% over the seeds at that depth, and
+19 of its 60 seeds read at most 2.000. One run at depth 44 (seed 19) read 2.0100 with entries free, and its cause
+has not been traced.

@@ -1755,7 +1755,7 @@ module hpu_tb;
             fail($sformatf("%s: the measurement window was not reached", figure));
         end else begin
             cycles = real'(window_to_edge - window_from_edge);
-            $display("FIGURE %s %.3f", figure, cycles / real'(to - from));
+            $display("FIGURE %s %.4f", figure, cycles / real'(to - from));
             note($sformatf("%0d responses in %0d cycles; rank ports busy %.0f%%, %.0f%%, %.0f%%, %.0f%% of the cycles", to - from,
                            window_to_edge - window_from_edge, 100.0 * window_beats[0] / cycles, 100.0 * window_beats[1] / cycles,
                            100.0 * window_beats[2] / cycles, 100.0 * window_beats[3] / cycles));
