@@ -929,10 +929,14 @@ cycles and a mix of 60% GET, 30% PUT and 10% DELETE:
      -
      - 23.0
 
-At ``LOCK_DEPTH`` 36 dispatch may use 32 entries, because 4 are kept for
+At ``LOCK_DEPTH`` 42 dispatch may use 38 entries, because 4 are kept for
 chains. The estimate above is low: the implemented lane holds a PUT's entries
-until its write is granted after the compare, and the measured mean at the
-saturation point is about 31 entries.
+until its write is granted after the compare. Measured at one probe every 2
+cycles, an entry is held 31 cycles on average, so a depth of 36 (32 usable
+entries) left too little work queued ahead of the lanes, and each rank port
+went without a beat in 0.7% of the cycles. At 42 the ports carry a beat in all
+but about one cycle of a window, and about 37 entries are in use, because
+probes that wait for their port hold their entries longer.
 
 The measured workload rotates its requests through ranks 0 to 3 in turn, with
 the 60/30/10 mix spread evenly over the ranks and random keys within each rank.
@@ -944,36 +948,40 @@ the lower bound, reached only if every rank port returns a beat in every cycle
 of the window. Any idle beat on a rank port and any bucket read by a chain
 raise the figure above 2.0.
 
-.. list-table:: Present rate figures (``LOCK_DEPTH`` 36)
+.. list-table:: Present rate figures (``LOCK_DEPTH`` 42)
    :header-rows: 1
    :widths: 30 22 48
 
    * - Run
      - Figure
      - Notes
-   * - test=workload, seed 1
-     - 2.010
-     - 3,200 responses in 6,433 cycles. The rank ports return a beat in 99%
-       to 100% of the cycles of the window. Lock entries in use: mean 30.6,
-       most 32.
+   * - test=workload
+     - 1.9988
+     - 3,200 responses in 6,396 cycles. The rank ports return a beat in 100%
+       of the cycles of the window. Lock entries in use: mean 36.9, most 38.
+   * - test=workload, seeds 1 to 60
+     - 1.9984 to 2.0044
+     - Median 2.0008. 17 of the 60 seeds read at most 2.000.
    * - test=random, seed 2
-     - 2.320
-     - No limit. Rank ports busy 78% to 90%.
+     - 2.2132
+     - No limit. Rank ports busy 84% to 94%.
    * - test=reuse, seed 4
-     - 2.896
+     - 2.8421
      - No limit. A quarter of the requests on one of 8 keys.
    * - test=latency
      - 8
      - Cycles from bucket B's last beat to the host port, uncontended.
 
 The figures come from the sign-off bench run (``signoff run
-signoff/achillea_hpu.toml --only lock,design,bench``) on the RTL of commit
-0732537, with the lane pair merges, at depth 36.
-The workload run misses its goal of 2.0 by 0.5%, and the throughput target
-stays open. The rank ports are saturated, so the lock table no longer limits
-the rate. The beats that remain are taken by the engine's bucket reads for the
-chains that a half-full table produces. Runs at depths 30 to 48 are in
-Achillea-HPU run records, Lock table depth. The bench run test=highfill, seed 3
+signoff/achillea_hpu.toml --only lock,design,bench``) on the RTL and bench of
+commit 8cfcfa0, and the seeds from ``scripts/diag/rate_seeds.py --seeds 1-60``
+on the same commit. The sign-off run's workload figure meets the goal of 2.0,
+but over the seeds the figure reaches 2.0044, so the target is not met on
+every draw of the workload. The rank ports set the figure at this depth: in
+the rotated workload they carry exactly one probe every 2 cycles, and the
+engine's bucket reads for the few chains of a half-full table, about 2 beats
+of each rank in a window, and the window's ends take it above 2.0. Runs at
+depths 30 to 48 are in Achillea-HPU run records, Lock table depth. The bench run test=highfill, seed 3
 measures chains at high fill: in the same sign-off run, 79.1% of the PUTs of
 new keys went to a chain, 63.2% were answered BUSY and 0.4% FULL, with at most
 10 chains and 36 lock entries in use.
@@ -1471,7 +1479,7 @@ design's configuration. The workload run prints ``FIGURE cycles_per_probe``
 over a steady window and gives the activity for power, and the latency run
 prints ``FIGURE hit_latency_cycles``.
 
-.. list-table:: Bench runs (RTL of commit 0732537)
+.. list-table:: Bench runs (RTL of commit 8cfcfa0)
    :header-rows: 1
    :widths: 20 8 42 30
 
@@ -1482,7 +1490,7 @@ prints ``FIGURE hit_latency_cycles``.
    * - workload
      - 1
      - 4,000 requests through ranks 0 to 3 in turn, 60/30/10 mix
-     - passes its checks, 2.010 cycles a probe against 2.0 (open)
+     - passes its checks, 1.9988 cycles a probe against 2.0
    * - latency
      - 1
      - GETs sent alone
@@ -1490,7 +1498,7 @@ prints ``FIGURE hit_latency_cycles``.
    * - random
      - 2
      - 3,000 requests on random ranks
-     - passes, 2.32 cycles a probe
+     - passes, 2.21 cycles a probe
    * - highfill
      - 3
      - PUTs of new keys on a nearly full table, chain bursts, twelve chains
@@ -1501,10 +1509,14 @@ prints ``FIGURE hit_latency_cycles``.
      - 4
      - sequences on one key, frequent key reuse, polled keys, a chain against
        a new key of its bucket at offsets of 20 to 140 cycles
-     - passes, 2.896 cycles a probe
+     - passes, 2.84 cycles a probe
    * - registers
      - 5
-     - reset values, writes, refused table sizes, smallest table, counters
+     - reset values, writes, refused table sizes, smallest table, counters,
+       seed writes and an ID read launched from another access's pins. In
+       every run ``reg_req`` reaches its pin 0.7 ns after the ``mgmt_clk``
+       edge and ``reg_write``, ``reg_addr`` and ``reg_wdata`` 4.7 to 4.9 ns
+       after it
      - passes
    * - passthrough
      - 6
@@ -1515,7 +1527,9 @@ prints ``FIGURE hit_latency_cycles``.
      - core resets in mid-traffic, with chains open, at the last writes of a
        sixteen-kick chain, with a PUT answered behind a stalled rank port, in
        each of 12 cycles around a hand-off take, in each of 16 cycles after a
-       release meeting, and in each cycle of a register access
+       release meeting, in each cycle of a register access, and a second
+       core reset 6 to 16 cycles after the first one's release while one or
+       two chains of a full rank 0 are undone (TABLE_BITS 6, read latency 40)
      - passes
    * - mgmt_reset
      - 8
@@ -1526,7 +1540,10 @@ prints ``FIGURE hit_latency_cycles``.
      - 9
      - block resets in mid-traffic, in a chain, and with all 16 chain records
        open and a STATUS read made as the core reset ends, then every record
-       used again
+       used again, and a block reset made at ``STATUS.idle`` after a PUT was
+       answered while its slot write stood at a stalled rank port. Every
+       STATUS read in any run fails if it shows idle while a rank request
+       waited in every cycle of the read
      - passes
    * - stalls
      - 10
@@ -1539,8 +1556,9 @@ prints ``FIGURE hit_latency_cycles``.
      - each reset at its minimum length, from a random state
      - passes
 
-Every run passes on the RTL of commit 0732537 in the sign-off bench run, with
-about 17 s of simulation for the twelve runs together. The sign-off
+Every run passes on the RTL of commit 8cfcfa0 in the sign-off bench run, with
+31 s of simulation for the twelve runs together, run one after another on a
+loaded machine. The sign-off
 configuration cannot pass ``--assert`` to the bench's Verilator build, and it
 does not need to: Verilator 5.046 compiles
 assertions unless ``--no-assert`` is given, so the RTL's assertions run in

@@ -144,6 +144,12 @@ From a depth of 42 the ports carry a beat in all but about one cycle of a window
 by probes that wait for their port, so the hold grows with the depth. What remains above 2.0 is the engine's
 bucket reads for the few chains of a half-full table, which take beats from ports that are already full, and the
 ends of the window. Depths 42 and 48 give the same median, so ``LOCK_DEPTH`` is set to 42, the smallest depth at
-which the rank ports saturate. The goal of at most 2.0 is missed by up to 0.2% over the seeds at that depth, and
-19 of its 60 seeds read at most 2.000. One run at depth 44 (seed 19) read 2.0100 with entries free, and its cause
-has not been traced.
+which the rank ports saturate. One run at depth 44 (seed 19) read 2.0100 with entries free, and its cause has not
+been traced.
+
+With the depth set to 42 and the RTL and bench of commit 8cfcfa0 (the register port, idle and unwind mends, and the
+bench's new tests), ``scripts/diag/rate_seeds.py --seeds 1-60`` reads 1.9984, 2.0008 and 2.0044 (min, median, max),
+with 17 of the 60 seeds at 2.000 or less, 0 to 5 chains in a run, about 1.2 idle beat cycles and 2.4 engine beats a
+rank and window, and a mean entry hold of 36.75 cycles. The sign-off bench run of the same commit reads 1.9988
+(3,200 responses in 6,396 cycles), which meets the goal. Over the seeds the goal of at most 2.0 is missed by up to
+0.22%, because the chains' bucket reads take beats from ports that already carry one probe every 2 cycles.
