@@ -69,11 +69,12 @@ otherwise, with the reason.
      - Dispatch keeps 4 entries free. A chain never waits but is undone and
        answered BUSY.
      - Message protocol model (no lost or duplicated key, no deadlock).
-       Bench run test=highfill, reporting BUSY and FULL. At the depth of 36
+       Bench run test=highfill, reporting BUSY and FULL. At the depth of 42
        all 16 chain records can be open, and the run holds 16 open behind a
        held response port.
-     - done: the model and the run pass (BUSY 0.622 and FULL 0.003 of the
-       new keys' PUTs, at most 10 chains open in the random traffic)
+     - done: the model and the run pass (BUSY 0.608 and FULL 0.003 of the
+       new keys' PUTs, at most 11 chains open in the random traffic, commit
+       8cfcfa0)
    * - R5
      - A PUT followed by a GET on one key held the single lock stage for about
        40 cycles and stalled all four lanes. At 2% key reuse the block fell to

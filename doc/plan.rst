@@ -239,7 +239,7 @@ The lock table has ``LOCK_DEPTH`` entries of {valid, rank, bucket}. It makes
 one check and set a cycle. The candidates, in priority order, are the engine's
 chain request, the oldest ready wait-buffer entry and the new request from the
 hash stage. A request in cycle t sees every entry set or cleared in cycle t-1.
-The 36 compares of a 26-bit bucket are too slow to sit in front of the
+The 42 compares of a 26-bit bucket are too slow to sit in front of the
 decision, so each candidate is compared a cycle ahead, while it waits in its
 register (the hash-stage register for a new request, a port register for a
 chain request), and the registered hits are corrected in the deciding cycle
