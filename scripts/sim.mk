@@ -107,9 +107,12 @@ scan-sim-place:
 # through a block reset, pair merges that favour one lane, a release merge that drops a release, pair merges
 # that keep a hand-off through a core reset, an idle flag blind to the rank ports, a silent unwind that frees its
 # chain record before its last write is granted, and a register port that reads address, data and direction from
-# the pins. Each fault is patched into a copy of the RTL, and the bench is built with the sign-off bench's Verilator
-# options.
-BENCH_BAD_DIR = $(SIM_DIR)/bench-bad
+# the pins, and a lock table that lets a new request pass a request in wait slot 1 that waits on its bucket B. Each
+# fault is patched into a copy of the RTL, and the bench is built with the sign-off bench's Verilator options. The
+# lock table's own assertions see the last fault first, so that case is built without assertions, as the sign-off
+# mutants are, to show that the bench alone finds it.
+BENCH_BAD_DIR     = $(SIM_DIR)/bench-bad
+BENCH_BAD_OPTIONS ?=
 bench-bad:
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=engine_release_at_queue \
 	    BENCH_BAD_TEST="+test=highfill +seed=3" BENCH_BAD_SAYS="chains kept their records while no answer could leave"
@@ -129,6 +132,8 @@ bench-bad:
 	    BENCH_BAD_TEST="+test=core_reset +seed=7" BENCH_BAD_SAYS="after two core resets, not the displaced key"
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=register_port_reads_pins \
 	    BENCH_BAD_TEST="+test=registers +seed=5" BENCH_BAD_SAYS="access with late address and data: register"
+	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=lock_slot_one_bucket_b_bit_22 BENCH_BAD_OPTIONS=--no-assert \
+	    BENCH_BAD_TEST="+test=reuse +seed=4" BENCH_BAD_SAYS="slot 1: GET of key .* answered before the older GET"
 
 # One planted fault: the run must fail, by a bench error or an assertion of the RTL, with BENCH_BAD_SAYS among its
 # errors
@@ -140,7 +145,7 @@ bench-bad-run:
 	cp -r $(SIM_PROJECT)/rtl $(BENCH_BAD_CASE_DIR)/source/rtl
 	patch -p1 -s -d $(BENCH_BAD_CASE_DIR)/source --no-backup-if-mismatch \
 	    < $(SIM_PROJECT)/tests/cases/bench_bad/$(BENCH_BAD_CASE).patch
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) $(BENCH_BAD_OPTIONS) \
 	    --x-initial unique --x-assign unique --top-module hpu_tb -o bench --Mdir $(BENCH_BAD_CASE_DIR)/obj \
 	    -I$(SIM_PROJECT)/tb $(SIM_PROJECT)/tests/scan/clock_gate_cells.v $(SIM_PROJECT)/models/*.sv \
 	    $(BENCH_BAD_CASE_DIR)/source/rtl/*.sv $(SIM_PROJECT)/tb/hpu_tb_pkg.sv $(SIM_PROJECT)/tb/hpu_tb.sv \

@@ -2395,6 +2395,97 @@ module hpu_tb;
         end
         audit("after the waiting GETs");
 
+        // Offer a GET whose bucket B is bucket A of a GET waiting in each wait-buffer slot in turn. The lock table
+        // compares every slot on its own, and a waiting GET alone always lands in slot 0. GETs held on rank 2 fill
+        // the slots below and are answered before the later GET comes, so that slot 3 meets it with room to wait.
+        note("GET on bucket A of a GET waiting in each wait-buffer slot, in a table of 24 bits");
+        configure(SEED_A_RESET, SEED_B_RESET, 24);
+        begin
+            logic [63:0] holding;
+            logic [63:0] waiting;
+            logic [63:0] later;
+            logic [31:0] status;
+
+            // Keys of rank 1 at the reset seeds. The waiting key's bucket B is the holding key's bucket A, and the
+            // later key's bucket B is the waiting key's bucket A, with bit 22 set. Each was solved for offline from the
+            // linear equations of the reference model's CRC, with the S-box undone.
+            holding = 64'h1E2FEB89414C343C;
+            waiting = 64'h32E2034B1F21DD01;
+            later = 64'h6DFEAA93483ECAA0;
+
+            // Check the keys against the bench's hash
+            if (place_of(holding) != {2'd1, 24'hDC094A, 24'hE257C0} || place_of(waiting) != {2'd1, 24'h7C6DBE, 24'hDC094A}
+                || place_of(later) != {2'd1, 24'h81A903, 24'h7C6DBE}) begin
+                fail("keys of the wait-buffer slot case have other buckets in a table of 24 bits");
+            end
+
+            for (int slot = 0; slot < 4; slot++) begin
+                logic [63:0] filler;
+                int filler_tags [$];
+                int waiting_tag;
+                int later_tag;
+                int waited;
+
+                // Hold ranks 1 and 2
+                req_hold_low[1] = 1'b1;
+                req_hold_low[2] = 1'b1;
+                wait_cycles(2);
+
+                // Lock bucket B of the waiting GET
+                void'(push_request(OP_PUT, holding, random_key()));
+                wait_cycles(30);
+
+                // Fill the slots below with GETs behind a PUT on rank 2
+                filler = new_key(2);
+                filler_tags.push_back(push_request(OP_PUT, filler, random_key()));
+                wait_cycles(30);
+                for (int below = 0; below < slot; below++) begin
+                    filler_tags.push_back(push_request(OP_GET, filler, 0));
+                end
+
+                // Park the waiting GET in the next slot
+                waiting_tag = push_request(OP_GET, waiting, 0);
+                wait_cycles(30);
+                reg_read(REG_STATUS, status);
+                if (int'(status[18:16]) != slot + 1) begin
+                    fail($sformatf("slot %0d: STATUS shows %0d waiting requests, expected %0d", slot, status[18:16], slot + 1));
+                end
+
+                // Empty the slots below
+                req_hold_low[2] = 1'b0;
+                waited = 0;
+                while (filler_tags.size() > 0 && waited < 2000) begin
+                    if (answers.exists(filler_tags[0])) begin
+                        void'(filler_tags.pop_front());
+                    end else begin
+                        @(tick);
+                        waited++;
+                    end
+                end
+                reg_read(REG_STATUS, status);
+                if (status[18:16] != 3'd1) begin
+                    fail($sformatf("slot %0d: STATUS shows %0d waiting requests once rank 2 is free, expected 1", slot,
+                                   status[18:16]));
+                end
+
+                // Offer the later GET, then free rank 1
+                later_tag = push_request(OP_GET, later, 0);
+                wait_cycles(60);
+                req_hold_low[1] = 1'b0;
+                quiesce($sformatf("GET waiting in slot %0d", slot));
+
+                // Check that the later GET stayed behind
+                if (answers.exists(later_tag) && answers.exists(waiting_tag)
+                    && answer_edge[later_tag] < answer_edge[waiting_tag]) begin
+                    fail($sformatf("slot %0d: GET of key %h answered before the older GET of key %h waiting in that slot, on bucket %0d",
+                                   slot, later, waiting, place_of(later).bucket_b));
+                end
+                note($sformatf("slot %0d: waiting GET answered at cycle %0d, later GET at cycle %0d", slot,
+                               answer_edge[waiting_tag], answer_edge[later_tag]));
+            end
+        end
+        audit("after the GETs waiting in each slot");
+
         // A chain lock and a new request on one bucket, in every relative cycle of a window
         note("chain into a bucket against a new key of that bucket, offsets 20 to 140 cycles");
         for (int offset = 20; offset <= 140; offset += 3) begin
