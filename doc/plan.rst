@@ -1591,6 +1591,17 @@ Coverage of lines and branches is 99.9% and 99.5% at the top, 100% and 100% in
 ``probe_lane`` and 99.5% and 98.6% in ``insert_engine`` (the same run). The
 survivors and why the bench does not see them:
 
+* Top, with the register port, idle and undo mends and ``LOCK_DEPTH`` 42
+  (``signoff run signoff/achillea_hpu.toml --only coverage,mutants`` on commit
+  a0a9981): 29 of 30 mutants and 19 of 20 in control logic are caught, with
+  99.9% of lines and 99.5% of branches covered. On commit 8cfcfa0 a mutant in
+  one of the four wait-buffer compares of a new request's bucket B against a
+  waiting request's bucket A survived, because a lone waiting request always
+  sits in slot 0. The reuse run now places a waiting GET in each of the four
+  slots, with a later GET whose bucket B is the waiting GET's bucket A, and
+  checks that the later GET is answered second. The two survivors left are the
+  engine's answer-in-flight flag and ``reg_rdata`` captured one edge later,
+  explained in the next item.
 * Top: the engine's answer-in-flight flag is redundant with its response
   credit count, so forcing it changes nothing. The hand-off merge's clock gate
   held shut only stops the last-served pointer. The order between the two
