@@ -1252,15 +1252,16 @@ module hpu_tb;
         end
     endfunction
 
-    // Set up a PUT whose chain moves the key in slot 0 of bucket A to its other bucket (chain_second). With kicks 2
-    // that bucket is full and its slot 1 key (chain_mover) moves on to an empty bucket, so the chain ends INSERTED
-    // after that many kicks.
+    // Set up a PUT whose chain moves the key in slot 0 of bucket A to its other bucket (chain_second). With kicks
+    // above 1 that bucket is full and its slot 1 key (chain_mover) moves on, and so on: kick n takes slot n mod 8 of
+    // a full bucket, until the last key moves to an empty bucket, so the chain ends INSERTED after that many kicks.
     logic [23:0] chain_second = '0;
     logic [63:0] chain_mover = '0;
 
     function automatic logic [63:0] kick_chain(int rank, int kicks);
         logic [63:0] key;
         logic [63:0] victim;
+        logic [23:0] bucket;
         place_t place;
         do begin
             key = new_key(rank);
@@ -1275,12 +1276,18 @@ module hpu_tb;
         fill_bucket(rank, place.bucket_a);
         fill_bucket(rank, place.bucket_b);
         chain_mover = 64'd0;
-        if (kicks == 2) begin
-            chain_mover = key_with_bucket(rank, chain_second, 1'b1);
-            avoided[place_of(chain_mover).bucket_a] = 1'b1;
-            avoided[place_of(chain_mover).bucket_b] = 1'b1;
-            store_key(rank, chain_second, 1, chain_mover);
-            fill_bucket(rank, chain_second);
+        bucket = chain_second;
+        for (int kick = 1; kick < kicks; kick++) begin
+            logic [63:0] mover;
+            mover = key_with_bucket(rank, bucket, 1'b1);
+            avoided[place_of(mover).bucket_a] = 1'b1;
+            avoided[place_of(mover).bucket_b] = 1'b1;
+            store_key(rank, bucket, kick % SLOTS, mover);
+            fill_bucket(rank, bucket);
+            if (kick == 1) begin
+                chain_mover = mover;
+            end
+            bucket = place_of(mover).bucket_a == bucket ? place_of(mover).bucket_b : place_of(mover).bucket_a;
         end
         return key;
     endfunction
@@ -2281,6 +2288,49 @@ module hpu_tb;
                 end
                 expect_answer(tag, ST_INSERTED, 2, "two-kick chain in record 10");
                 audit("after the two-kick chain");
+            end
+
+            // Hold a twelve-kick chain in record 10 behind ten open chains. Each kick lock takes the lowest free
+            // entry, above the open chains' entries, and the chain must release every one of them when it ends.
+            note("twelve-kick chain in record 10 behind ten open chains, holding its lock entries until its answer leaves");
+            begin
+                logic [63:0] put;
+                logic [31:0] status;
+                int tag;
+                int entries_wanted;
+                int entries;
+                put = kick_chain(2, 12);
+                block_responses();
+                for (int i = 0; i < 10; i++) begin
+                    tags[i] = push_request(OP_PUT, refused_puts[i], random_key());
+                end
+                count_chains(10, most);
+                if (most < 10) begin
+                    fail($sformatf("only %0d chains open before the twelve-kick chain", most));
+                end
+                tag = push_request(OP_PUT, put, random_key());
+
+                // Wait for every kick lock of the chain
+                entries_wanted = 2 * 10 + 2 + 12;
+                entries = 0;
+                for (int poll = 0; poll < 200 && entries < entries_wanted; poll++) begin
+                    reg_read(REG_STATUS, status);
+                    entries = int'(status[13:8]);
+                end
+                note($sformatf("%0d lock entries in use with the chain at its last kick", entries));
+                if (entries < entries_wanted) begin
+                    fail($sformatf("only %0d lock entries in use behind the twelve-kick chain, expected %0d", entries,
+                                   entries_wanted));
+                end
+
+                // Let the answers leave
+                rsp_stall_percent = 0;
+                quiesce("twelve-kick chain");
+                for (int i = 0; i < 10; i++) begin
+                    expect_answer(tags[i], ST_BUSY, 1, "chain refused on its own bucket B");
+                end
+                expect_answer(tag, ST_INSERTED, 12, "twelve-kick chain in record 10");
+                audit("after the twelve-kick chain");
             end
             latency_bound = 4000;
         end
