@@ -407,11 +407,11 @@ key overtake this one (see `Protocol models`_).
 After a core reset alone, every chain that had not closed is unwound from its
 full log, with no response and no release, because the lock table was cleared.
 The unwind is correct whether or not each logged write reached the DRAM,
-because it writes the logged content back in either case. Such a chain keeps
-its record until the engine's credit for its rank is home, that is until the
-last write of the unwind has been granted. A further core reset before then
-clears that write on its way to the arbiter, and the chain is unwound again
-from its log. ``engine_idle`` stays low until it is done and every engine write
+because it writes the logged content back in either case. The sequencer ends
+an unwind, and so frees a silent chain's record, only once the engine's credit
+for the chain's rank is home, that is once the last write of the unwind has
+been granted. A further core reset before then clears that write on its way to
+the arbiter, finds the chain still open and unwinds it again from its log. ``engine_idle`` stays low until it is done and every engine write
 has been granted.
 
 The engine keeps at most one bucket read in flight over all ranks, so that its

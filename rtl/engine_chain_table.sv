@@ -21,9 +21,6 @@ module engine_chain_table (
     input  logic         full,
     input  logic         unwound,
 
-    // engine credits
-    input  logic [3:0]   credit_home,
-
     // lock client events
     input  logic         answer,
     input  logic [3:0]   answer_index,
@@ -71,7 +68,6 @@ module engine_chain_table (
     localparam logic [2:0] UNWIND  = 3'd4;
     localparam logic [2:0] RESPOND = 3'd5;
     localparam logic [2:0] ANSWERED = 3'd6;
-    localparam logic [2:0] UNDONE   = 3'd7;
 
     localparam logic [1:0] OUTCOME_INSERTED = 2'd0;
     localparam logic [1:0] OUTCOME_FULL     = 2'd1;
@@ -120,11 +116,7 @@ module engine_chain_table (
                 chain_state[chain]   <= UNWIND;
                 chain_outcome[chain] <= OUTCOME_FULL;
             end else if (sequencer_hit && unwound) begin
-                chain_state[chain] <= (chain_outcome[chain] == OUTCOME_SILENT) ? UNDONE : RESPOND;
-            end else if (chain_state[chain] == UNDONE && credit_home[chain_rank[chain]]) begin
-                // Free a silent unwind only once its last write is granted. A core reset before then clears the
-                // write on its way to the arbiter, and the record must still be there to undo the chain again.
-                chain_state[chain] <= FREE;
+                chain_state[chain] <= (chain_outcome[chain] == OUTCOME_SILENT) ? FREE : RESPOND;
             end else if (answer_hit) begin
                 chain_state[chain] <= answer_granted ? READ : UNWIND;
                 if (!answer_granted) begin

@@ -200,7 +200,9 @@ module engine_sequencer (
                 end
                 UNDO_READ: begin
                     if (remaining == 5'd0) begin
-                        state <= IDLE;
+                        if (rank_credit) begin
+                            state <= IDLE;
+                        end
                     end else if (rank_credit) begin
                         state <= UNDO_WRITE;
                     end
@@ -253,7 +255,10 @@ module engine_sequencer (
     assign kick    = state == WRITE && !empty_found;
     assign place   = state == WRITE && empty_found;
     assign full    = state == SCAN && scan_complete && !empty_found && last_kick;
-    assign unwound = state == UNDO_READ && remaining == 5'd0;
+    // End the unwind only once its last write is granted, which returns the rank's one credit. A core reset
+    // before then clears that write on its way to the arbiter, and the chain record must still be open to be
+    // unwound again.
+    assign unwound = state == UNDO_READ && remaining == 5'd0 && rank_credit;
     assign pop     = state == WRITE && first_step;
 
     assign place_slot = empty_slot;

@@ -190,7 +190,6 @@ module insert_engine (
         .place_slot     (place_slot),
         .full           (full),
         .unwound        (unwound),
-        .credit_home    (credit_home),
         .answer         (answer),
         .answer_index   (answer_index),
         .answer_granted (answer_granted),
