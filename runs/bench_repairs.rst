@@ -1,7 +1,7 @@
 Bench runs of the register port, idle and undo mends
 ====================================================
 
-Three faults of the RTL were found against the interface and mended in commits 0bb026a, c696b38 and 1c4e96f. For
+Three faults of the RTL were found against the interface and mended in commits 0bb026a, 4b6598d and 1c4e96f. For
 each one the testbench gained a test, written from the interface, that fails on the RTL of commit a8a19e1 and
 passes on the mended RTL, and ``make bench-bad`` plants each old fault back into the mended RTL and must see its
 run fail.
@@ -41,3 +41,10 @@ On the RTL of commit a8a19e1 every run that uses the register port fails first o
 rows were read on a copy of that RTL with only the register port mended. The second fault shows only at some gaps
 between the two resets (gap 8 with one chain, 8 and 14 at the second write, 14 at the third), so the run sweeps
 ten gaps around them, and a later timing change in the RTL could move the fault outside the sweep.
+
+The first form of the undo mend (commit c696b38) held a silent chain's record in a new chain table state until the
+rank's credit came home. It passed these runs, but sign-off's rtl check on its layout (final 88430fb6) found 61
+registers of the RTL without a partner in the netlist and 7 of 274 outputs differing, while equiv and the 24
+gate-level runs passed, and the cause was not found. The check passes on the synthesized netlists of commit
+a8a19e1 and of the second form, in which the sequencer raises ``unwound`` only once the rank's credit is home
+(commit 4b6598d), and the tests above pass on both forms.
