@@ -124,7 +124,7 @@ bench-bad:
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=handoff_pair_lane_one_first \
 	    BENCH_BAD_TEST="+test=stalls +seed=10" BENCH_BAD_SAYS="hand-off order: .* but the lanes must alternate"
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=release_merge_drops_met_release \
-	    BENCH_BAD_TEST="+test=stalls +seed=10" BENCH_BAD_SAYS="STATUS.idle stays 0"
+	    BENCH_BAD_TEST="+test=stalls +seed=10" BENCH_BAD_SAYS="lane 0 held more releases than its queue holds"
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=handoff_pending_through_core_reset \
 	    BENCH_BAD_TEST="+test=core_reset +seed=7" BENCH_BAD_SAYS="Assertion failed in hpu_tb.dut.u_lane[0-9].u_output"
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=idle_ignores_rank_ports \
