@@ -107,11 +107,11 @@ scan-sim-place:
 # through a block reset, pair merges that favour one lane, a release merge that drops a release, pair merges
 # that keep a hand-off through a core reset, an idle flag blind to the rank ports, a silent unwind that frees its
 # chain record before its last write is granted, and a register port that reads address, data and direction from
-# the pins, a lock table that lets a new request pass a request in wait slot 1 that waits on its bucket B, and a
-# chain record that never releases one of its kick lock entries. Each
-# fault is patched into a copy of the RTL, and the bench is built with the sign-off bench's Verilator options. The
-# lock table's own assertions see the last fault first, so that case is built without assertions, as the sign-off
-# mutants are, to show that the bench alone finds it.
+# the pins, a lock table that lets a new request pass a request in wait slot 1 that waits on its bucket B, a
+# chain record that never releases one of its kick lock entries, and a core reset that undoes a chain whose answer
+# the host has taken. Each fault is patched into a copy of the RTL, and the bench is built with the sign-off bench's
+# Verilator options. The lock table's own assertions see the lock table fault first, so that case is built without
+# assertions, as the sign-off mutants are, to show that the bench alone finds it.
 BENCH_BAD_DIR     = $(SIM_DIR)/bench-bad
 BENCH_BAD_OPTIONS ?=
 bench-bad:
@@ -137,6 +137,9 @@ bench-bad:
 	    BENCH_BAD_TEST="+test=reuse +seed=4" BENCH_BAD_SAYS="slot 1: GET of key .* answered before the older GET"
 	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=chain_record_ten_drops_entry_20 \
 	    BENCH_BAD_TEST="+test=highfill +seed=3" BENCH_BAD_SAYS="twelve-kick chain: STATUS.idle stays 0"
+	@$(MAKE) -s -f $(SIM_MK) bench-bad-run BENCH_BAD_CASE=answered_chain_undone_by_core_reset \
+	    BENCH_BAD_TEST="+test=core_reset +seed=7" \
+	    BENCH_BAD_SAYS="chain answer taken at edge 3 of a core reset: GET of the inserted key answered MISS"
 
 # One planted fault: the run must fail, by a bench error or an assertion of the RTL, with BENCH_BAD_SAYS among its
 # errors

@@ -2881,6 +2881,122 @@ module hpu_tb;
         audit("after chains cut by two core resets");
     endtask
 
+    // Run a one-kick chain on the rank and, with reset_after at 0 or above, start a core reset whose first low edge
+    // comes reset_after + 2 edges after the last beat of the chain's read of its second bucket. answer_after returns
+    // the edges from that beat to the host's take of the chain's answer, and taken_at the edge of the reset at which
+    // the host took it, or 0.
+    task automatic chain_answer_reset(int rank, int reset_after, output longint answer_after, output int taken_at);
+        logic [63:0] put;
+        logic [63:0] victim;
+        logic [23:0] second;
+        place_t place;
+        longint beat_edge;
+        longint low_edge;
+        string when;
+        bit answered;
+        bit inserted;
+        int tag;
+        int get_tags [$];
+        string get_names [2] = '{"inserted", "displaced"};
+
+        // Set up the chain and offer its PUT
+        avoided.delete();
+        clear_table();
+        put = kick_chain(rank, 1);
+        place = place_of(put);
+        victim = slot_key(bucket_data(rank, place.bucket_a), 0);
+        second = chain_second;
+        tag = push_request(OP_PUT, put, random_key());
+        while (!accept_edge.exists(tag)) begin
+            @(tick);
+        end
+        while (!(last_beat_edge[rank] > accept_edge[tag] && last_beat_bucket[rank] == second)) begin
+            @(tick);
+        end
+        beat_edge = cycle;
+
+        // Start the reset and find its first low edge
+        taken_at = 0;
+        low_edge = 0;
+        when = "with no reset";
+        if (reset_after >= 0) begin
+            wait_cycles(reset_after);
+            fork
+                core_reset(8, 1'b1);
+                begin
+                    while (core_low_edges != 1) begin
+                        @(tick);
+                    end
+                    low_edge = cycle;
+                end
+            join
+            wait_cycles(1);
+        end else begin
+            wait_answers(4000);
+        end
+
+        // Find when the host took the answer. Each read of answers sits in a statement of its own, for the reason
+        // given at bucket_data.
+        answered = answers.exists(tag);
+        answer_after = -1;
+        inserted = 1'b0;
+        if (answered) begin
+            answer_after = answer_edge[tag] - beat_edge;
+            inserted = answers[tag].status == ST_INSERTED;
+            if (reset_after >= 0 && answer_edge[tag] >= low_edge) begin
+                taken_at = int'(answer_edge[tag] - low_edge) + 1;
+            end
+        end
+        if (reset_after >= 0) begin
+            when = taken_at > 0 ? $sformatf("at edge %0d of a core reset", taken_at) : "before a core reset";
+        end
+
+        // Report where the answer fell
+        if (!answered) begin
+            note($sformatf("rank %0d: reset from edge %0d after the beat, chain answer not taken", rank,
+                           low_edge - beat_edge));
+        end else if (reset_after < 0) begin
+            note($sformatf("rank %0d: chain answered %s %0d edges after the last beat of its second read", rank,
+                           status_name(answers[tag].status), answer_after));
+        end else begin
+            note($sformatf("rank %0d: reset from edge %0d after the beat, chain answer %s taken %s", rank,
+                           low_edge - beat_edge, status_name(answers[tag].status), when));
+        end
+
+        // Expect HIT for both keys of a taken INSERTED answer
+        if (inserted) begin
+            get_tags.push_back(push_request(OP_GET, put, 0));
+            get_tags.push_back(push_request(OP_GET, victim, 0));
+            wait_answers(4000);
+            foreach (get_tags[i]) begin
+                string got;
+                got = "nothing";
+                if (answers.exists(get_tags[i])) begin
+                    got = status_name(answers[get_tags[i]].status);
+                end
+                if (got != "HIT") begin
+                    fail($sformatf("chain answer taken %s: GET of the %s key answered %s, expected HIT", when,
+                                   get_names[i], got));
+                end
+            end
+        end
+        quiesce("chain answer around a core reset");
+
+        // Expect the displaced pair in its other bucket once every write is done
+        if (inserted) begin
+            if (find_slot(bucket_data(rank, place.bucket_a), put) < 0) begin
+                fail($sformatf("chain answer taken %s: key %h of the INSERTED PUT is not in bucket %0d", when, put,
+                               place.bucket_a));
+            end
+            if (find_slot(bucket_data(rank, second), victim) < 0) begin
+                fail($sformatf("chain answer taken %s: displaced key %h is not in its other bucket %0d", when, victim,
+                               second));
+            end
+        end
+        resolve_lost();
+        audit("after a chain answer around a core reset");
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] value;
         configure(32'h3C6EF372, 32'hA54FF53A, 10);
@@ -3145,6 +3261,27 @@ module hpu_tb;
             quiesce("hand-off cut by a core reset");
             resolve_lost();
             audit("after a hand-off cut by a core reset");
+        end
+
+        // A chain record is freed three edges after its answer leaves the engine queue of the response arbiter, and
+        // the host takes the answer two edges after it leaves at the earliest. A core reset reaches the chain records
+        // at its fourth edge, so only the reset whose first edge is the leaving edge meets both a taken answer and an
+        // open record. The sweep measures the answer's edge without a reset, then puts it on edges 1 to 5 of a reset.
+        note("core reset in each cycle around the host's take of a chain answer");
+        begin
+            longint answer_after;
+            longint ignored;
+            int taken_at;
+            bit third_seen;
+            chain_answer_reset(1, -1, answer_after, taken_at);
+            third_seen = 1'b0;
+            for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+                chain_answer_reset(1, int'(answer_after) - edge_number - 1, ignored, taken_at);
+                third_seen |= taken_at == 3;
+            end
+            if (!third_seen) begin
+                fail("no chain answer was taken at the third edge of a core reset");
+            end
         end
 
         note("core reset with a done release queued in a release merge");
