@@ -72,9 +72,9 @@ otherwise, with the reason.
        Bench run test=highfill, reporting BUSY and FULL. At the depth of 42
        all 16 chain records can be open, and the run holds 16 open behind a
        held response port.
-     - done: the model and the run pass (BUSY 0.608 and FULL 0.003 of the
-       new keys' PUTs, at most 11 chains open in the random traffic, commit
-       8cfcfa0)
+     - done: the model and the run pass (BUSY 0.617 and FULL 0.002 of the
+       new keys' PUTs, at most 12 chains open in the random traffic, commit
+       4b6598d)
    * - R5
      - A PUT followed by a GET on one key held the single lock stage for about
        40 cycles and stalled all four lanes. At 2% key reuse the block fell to

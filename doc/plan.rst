@@ -1639,6 +1639,18 @@ survivors and why the bench does not see them:
   low in reset, and the grant entry that it writes is overwritten by the
   first request after the reset before any credit can return for it. Neither
   mutant changes anything that the top reads from the lane.
+* ``insert_engine``, with the undo mend (``signoff run
+  signoff/insert_engine.toml --only coverage,mutants`` on commit 52e31e1): 27 of
+  30 and 19 of 20 in control logic, with 99.5% of lines and 98.6% of branches
+  covered. Two new cases catch what survived before them. The highfill run
+  builds a twelve-kick chain in chain record 10 whose kick locks reach lock
+  entry 20, which a mutant dropping that entry from the record's mask leaks.
+  The core_reset run resets the core with its first edge at the one where a
+  chain's INSERTED answer leaves the response arbiter's engine queue, so that
+  the host takes the answer while the record is still ANSWERED, and checks that
+  the chain is closed, not undone. The outcome bit of a refused lock request
+  (record 10, and bit 0 of the BUSY code) is rewritten before anything reads
+  it, so those mutants change nothing at the ports.
 * ``insert_engine``: a seed tap of a CRC bit that nothing reads, and chain
   record state and outcome bits that are only reached with more chains open
   than the runs hold at once, or whose wrong value is cleared before it is
