@@ -1503,12 +1503,15 @@ prints ``FIGURE hit_latency_cycles``.
      - 3
      - PUTs of new keys on a nearly full table, chain bursts, twelve chains
        ending while ``host_rsp_ready`` is held low with GETs of their keys
-       behind them, chain cases, chain cases with ``host_rsp_ready`` low
+       behind them, chain cases, chain cases with ``host_rsp_ready`` low, a
+       twelve-kick chain in chain record 10 with 34 lock entries in use
      - passes
    * - reuse
      - 4
      - sequences on one key, frequent key reuse, polled keys, a chain against
-       a new key of its bucket at offsets of 20 to 140 cycles
+       a new key of its bucket at offsets of 20 to 140 cycles, a GET waiting in
+       each of the four wait-buffer slots with a later GET whose bucket B is
+       its bucket A (TABLE_BITS 24)
      - passes, 2.84 cycles a probe
    * - registers
      - 5
@@ -1529,7 +1532,9 @@ prints ``FIGURE hit_latency_cycles``.
        each of 12 cycles around a hand-off take, in each of 16 cycles after a
        release meeting, in each cycle of a register access, and a second
        core reset 6 to 16 cycles after the first one's release while one or
-       two chains of a full rank 0 are undone (TABLE_BITS 6, read latency 40)
+       two chains of a full rank 0 are undone (TABLE_BITS 6, read latency 40),
+       and a core reset at each of five edges around the host's take of a
+       chain's INSERTED answer
      - passes
    * - mgmt_reset
      - 8
