@@ -15,7 +15,7 @@ help:
 	@echo "make signoff    every level rebuilt to GDS, the signoff command at each, and the project's own checks"
 	@echo "make handoff    the hand-off views of each partition and of both revisions of the top, and their listing"
 	@echo "make LEVEL-STAGE  one flow stage, e.g. probe_lane-final (stages: synth floorplan macros pins taps pdn scan"
-	@echo "                place cts grt route eco final views)"
+	@echo "                place cts grt route_init route eco final views; route_init is the top's alone)"
 
 # Continuous integration
 test ci:

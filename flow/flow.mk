@@ -4,7 +4,7 @@ FLOW_MK     := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_DIR := $(abspath $(dir $(FLOW_MK))..)
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_LEVELS  = probe_lane insert_engine achillea_hpu
-FLOW_STAGES  = synth floorplan macros pins taps pdn scan place cts grt route eco final views
+FLOW_STAGES  = synth floorplan macros pins taps pdn scan place cts grt route_init route eco final views
 PARTITION_LEVELS = probe_lane insert_engine
 
 # Level targets such as probe_lane-place
@@ -99,7 +99,10 @@ scan_SCRIPT       ?= scan_swap.tcl
 place_SCRIPT      ?= global_place.tcl
 PREVIOUS_cts       = place
 PREVIOUS_grt       = cts
-PREVIOUS_route     = grt
+# A level may route in two stages, each with a database of its own (route_init_SCRIPT): the first passes, and the
+# rest from their wires
+PREVIOUS_route_init = grt
+PREVIOUS_route     = $(if $(route_init_SCRIPT),route_init,grt)
 PREVIOUS_eco       = route
 PREVIOUS_final     = $(if $(eco_SCRIPT),eco,route)
 cts_SCRIPT        ?= cts.tcl
@@ -160,6 +163,8 @@ cts_SETTINGS       = $(LATE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS MACRO_KEEPOUT 
 cts_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(cts_SCRIPT)
 grt_SETTINGS       = $(LATE_SETTINGS) ROUTING_ADJUSTMENT $(grt_OWN_SETTINGS)
 grt_FILES          = $(LATE_FILES) $(FLOW_SCRIPTS)/$(grt_SCRIPT) $(FLOW_SCRIPTS)/save_congestion.tcl $(grt_OWN_FILES)
+route_init_SETTINGS = $(LATE_SETTINGS) RCX_RULES $(route_init_OWN_SETTINGS)
+route_init_FILES   = $(if $(route_init_SCRIPT),$(LATE_FILES) $(FLOW_SCRIPTS)/$(route_init_SCRIPT) $(route_init_OWN_FILES))
 route_SETTINGS     = $(LATE_SETTINGS) RCX_RULES $(route_OWN_SETTINGS)
 route_FILES        = $(LATE_FILES) $(FLOW_SCRIPTS)/$(route_SCRIPT) $(route_OWN_FILES)
 eco_SETTINGS       = $(LATE_SETTINGS) $(eco_OWN_SETTINGS)
@@ -195,7 +200,7 @@ $(NETLIST_KEY_MK): | $(SYNTH_NETLIST)
 include $(NETLIST_KEY_MK)
 
 chain_key = $(if $(filter synth,$(PREVIOUS_$(1))),$(TOOL_VERSIONS) netlist $(KEY_netlist),$(KEY_$(PREVIOUS_$(1))))
-$(foreach stage,floorplan macros pins taps pdn scan place cts grt route eco final views,\
+$(foreach stage,floorplan macros pins taps pdn scan place cts grt $(if $(route_init_SCRIPT),route_init) route eco final views,\
   $(eval KEY_$(stage) := $(call stage_key,$(call chain_key,$(stage)) $(call setting_values,$($(stage)_SETTINGS)),$($(stage)_FILES))))
 
 .PHONY: $(FLOW_STAGES)
@@ -301,8 +306,15 @@ $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TE
 	convert $$(@D)/reports/layout.png -colors 128 $$(@D)/reports/layout.png
 	$(late_REPORT)
 endef
-$(foreach stage,floorplan macros pins taps pdn scan place cts grt route $(if $(eco_SCRIPT),eco) final,\
+$(foreach stage,floorplan macros pins taps pdn scan place cts grt $(if $(route_init_SCRIPT),route_init) route \
+  $(if $(eco_SCRIPT),eco) final,\
   $(eval $(call openroad_stage,$(stage))))
+
+# A level that routes in one stage has no route_init stage
+ifeq ($(route_init_SCRIPT),)
+route_init: grt
+	@echo "== $(LEVEL): no route_init stage"
+endif
 
 # A level without a repair on its routed database goes from the route to the final stage
 ifeq ($(eco_SCRIPT),)
@@ -346,7 +358,8 @@ VIEW_SDC_FILES = $(addprefix $(PROJECT_DIR)/constraints/,$(DESIGN_NAME).sdc $(DE
                      $(DESIGN_NAME)_shift.sdc $(if $(PARTITION_LIBS),,hpu_partition.sdc))
 # The database and each corner's SPEF are linked, not copied. The kit's extraction rules hold one RC corner, so
 # the three SPEF files are the same extraction. The run records are each stage's key, logs and reports.
-VIEW_RECORD_STAGES = $(filter-out $(if $(eco_SCRIPT),,eco),$(FLOW_STAGES))
+UNUSED_STAGES      = $(if $(route_init_SCRIPT),,route_init) $(if $(eco_SCRIPT),,eco)
+VIEW_RECORD_STAGES = $(filter-out $(UNUSED_STAGES),$(FLOW_STAGES))
 views: final $(VIEWS_LEF)
 	@for file in $(call stage_dir,final)/final.gds $(VIEW_SDC_FILES); do \
 	    target=$(call stage_dir,views)/$$(basename $$file | sed 's/^final\./$(DESIGN_NAME)./'); \
@@ -375,7 +388,7 @@ views: final $(VIEWS_LEF)
 # Print each stage's key, for example to name a run
 .PHONY: keys
 keys:
-	@$(foreach stage,$(filter-out $(if $(eco_SCRIPT),,eco),$(FLOW_STAGES)),echo "$(stage) $(KEY_$(stage))";)
+	@$(foreach stage,$(filter-out $(UNUSED_STAGES),$(FLOW_STAGES)),echo "$(stage) $(KEY_$(stage))";)
 
 # Copy the level's layout picture (final stage) and congestion picture (global route) into runs/, with a small
 # copy of the layout for the README; the stages that the keys name must be built

@@ -97,6 +97,7 @@ export NUM_CORES           = 6
 # Each stage's result repeats at the thread count that made it, so the top pins its own.
 cts_CORES   = 6
 grt_CORES   = 8
+route_init_CORES = 14
 route_CORES = 14
 final_CORES = 12
 
@@ -124,6 +125,14 @@ export CONGESTION_ITERATIONS    = 10
 # The router's passes are bounded so that the stage's time is. Over a global route with 10,747 congested cells the
 # first pass left some 180,000 markers and each repair pass took about 50 minutes, so the top stopped after one
 # repair pass. The merged top's global route leaves 55, and the router gets up to 20 passes.
+# The whole route takes about five hours at 14 threads, so it runs as two stages with a database each, and a stop in
+# the second keeps the first: route_init routes every net in the router's passes 0 to ROUTE_INIT_END_ITERATION, and
+# the route stage goes on from its wires, where its passes 0 to 2 route only nets without wires and passes 3 to
+# ROUTE_END_ITERATION follow the router's schedule.
+route_init_SCRIPT = top_route_init.tcl
+route_init_OWN_SETTINGS = ROUTE_INIT_END_ITERATION
+route_init_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
+export ROUTE_INIT_END_ITERATION = 4
 route_SCRIPT = top_route.tcl
 route_OWN_SETTINGS = ROUTE_END_ITERATION
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
