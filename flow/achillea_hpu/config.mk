@@ -134,9 +134,11 @@ route_init_OWN_SETTINGS = ROUTE_INIT_END_ITERATION
 route_init_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
 export ROUTE_INIT_END_ITERATION = 4
 route_SCRIPT = top_route.tcl
-route_OWN_SETTINGS = ROUTE_END_ITERATION
+route_OWN_SETTINGS = ROUTE_END_ITERATION ROUTE_RETRIES
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
 export ROUTE_END_ITERATION = 20
+# Restarts of the route stage after DRT-1231, each of which routes again from the first pass
+export ROUTE_RETRIES = 10
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired on the route's extracted wires, because placement estimates missed
