@@ -648,3 +648,15 @@ up to date. The runs keep their old names below.
      - not routed
      - 12,289.3
      - Back end, Top rebuilt with the repairs
+   * - achillea_hpu
+     - grt cc0ef169 (again), route_init a3a467e7; route 49fd5cdf started
+     - 0217d96 (empty build folder on a new machine; partitions' views f6859a3a and ee8886b7 rebuilt at the same keys)
+     - route_init, the router's passes 0 to 4 (14 threads): 69,987 / 25,498 / 20,754 / 5,776 / 3,552 markers, no
+       unrouted net; the route stage from its wires ran when the session ended
+     - -15.5 at grt (``scan_out[0]``)
+     - -16
+     - +6.7 ps at FF in both modes (grt)
+     - 3 cells (overflow 1)
+     - 3,552 router markers after pass 4
+     - 12,289.3
+     - Back end, Rebuilt on a new machine, and the route in two stages
