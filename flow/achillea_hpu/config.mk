@@ -128,11 +128,12 @@ export CONGESTION_ITERATIONS    = 10
 # The whole route takes about five hours at 14 threads, so it runs as two stages with a database each, and a stop in
 # the second keeps the first: route_init routes every net in the router's passes 0 to ROUTE_INIT_END_ITERATION, and
 # the route stage goes on from its wires, where its passes 0 to 2 route only nets without wires and passes 3 to
-# ROUTE_END_ITERATION follow the router's schedule.
+# ROUTE_END_ITERATION follow the router's schedule. route_init therefore ends at pass 2, so that no pass of the
+# schedule is made twice (passes 0 to 2 took 1 h 50 min of route_init a3a467e7's time in the router).
 route_init_SCRIPT = top_route_init.tcl
 route_init_OWN_SETTINGS = ROUTE_INIT_END_ITERATION
 route_init_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
-export ROUTE_INIT_END_ITERATION = 4
+export ROUTE_INIT_END_ITERATION = 2
 route_SCRIPT = top_route.tcl
 route_OWN_SETTINGS = ROUTE_END_ITERATION ROUTE_RETRIES
 route_OWN_FILES = $(FLOW_SCRIPTS)/route.tcl
