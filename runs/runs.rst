@@ -660,3 +660,14 @@ up to date. The runs keep their old names below.
      - 3,552 router markers after pass 4
      - 12,289.3
      - Back end, Rebuilt on a new machine, and the route in two stages
+   * - achillea_hpu
+     - grt cc0ef169 (again); route_init de9509e5 started
+     - cfb751a (empty build folder on a new machine; partitions rebuilt at the same keys, SIGNOFF PASS again under signoff 1.6d on commit e950732)
+     - route_init to the router's pass 2 (14 threads): pass 0 69,987 markers in 56 min; stopped in pass 1 for the session's end, no database
+     - -15.5 at grt (``scan_out[0]``)
+     - -16
+     - +6.7 ps at FF in both modes (grt)
+     - 3 cells (overflow 1)
+     - not routed
+     - 12,289.3
+     - Back end, Rebuilt a second time, and route_init to pass 2
