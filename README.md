@@ -11,9 +11,9 @@ the top, made as an ECO on the routed A0 database.
 ![Last routed A0 top (final 9708e0a4 over route 9cd887c6, RTL before the repairs below): front end at the west, the five partitions in one row under the top's M6 and M7 wiring](runs/achillea_hpu_layout_small.png)
 
 Figures in this README come from commit 476cf80 and the runs that they name, unless a row names another commit.
-On commits 0217d96 and e950732 both partitions and the top to global route were built again from an empty build
-folder on a new machine, each time with the same stage keys and the same figures (run records, Back end, Rebuilt on
-a new machine, and the route in two stages; Rebuilt a second time).
+On commits 0217d96, e950732 and 8e2e603 both partitions and the top to global route were built again from an empty
+build folder on a new machine, each time with the same stage keys and the same figures (run records, Back end,
+Rebuilt on a new machine, and the route in two stages; Rebuilt a second time; Rebuilt a third time).
 
 Signed off: the partitions `probe_lane` and `insert_engine`, SIGNOFF PASS with 27 checks each in full runs on commit
 3b7d315, built from an empty build folder with the present RTL and constraints (shift timing with `test_mode`
@@ -29,8 +29,8 @@ each, because a whole route (about five hours) does not fit in one session with 
 a3a467e7 routed every net in the router's passes 0 to 4 (14 threads, 2 h 22 min in the router) and ends with 3,552
 markers and no unrouted net, most of them in the south channel at x 190 to 220 um, y 0 to 20 um and in the front
 end's north-west corner; the route stage that goes on from its wires (route 49fd5cdf) was started on it and stopped
-before its end. route_init now ends at the router's pass 2 (route_init de9509e5), whose first build did not finish
-within its session. It has no routed database, sign-off, views or pending rows of its own yet. The rows of
+before its end. route_init now ends at the router's pass 2 (route_init de9509e5), whose builds on commits cfb751a
+and 8e2e603 did not finish within their sessions (pass 0 took 61 minutes on the second machine, 69,987 markers). It has no routed database, sign-off, views or pending rows of its own yet. The rows of
 `signoff/pending` for the top still describe the last routed top, final 9708e0a4 (stage keys of commit 19a878a,
 `LOCK_DEPTH` 36, RTL before the repairs): SIGNOFF OPEN there, 23 checks pass, with 218 router markers (47 shorts,
 LVS 39) and 31 DRC markers nearly all at x 53 to 70 um, y 229 to 245 um, three `scan_out` ports up to 7.8 ps late,
@@ -52,7 +52,7 @@ not rebuilt on any top after final 9708e0a4 and has no routed database.
 | Lock table depth | 30 to 48 | 42 in the RTL (`LOCK_DEPTH`), the smallest depth at which the rank ports saturate; grt cc0ef169 is built at 42; the routed and signed-off top figures (final 9708e0a4) come from a top built at 36 | same RTL as A0 | plan, Sustained rate; run records, Lock table depth |
 | SLVT share | at most 35% of cells | 0% at every level (grt cc0ef169: 22,699 LVT, 61,485 RVT, no SLVT; the flow loads no SLVT library) | no SLVT cell added | stage cell counts; `make reports` on final 9708e0a4 |
 | Top global route | no overflow | grt cc0ef169 (the top with the repairs, stage keys of commit 3b7d315): 3 congested cells in the first pass (overflow 1, at x 239 um, y 241 um), none along the nets routed again; func setup -15.5 ps on `scan_out[0]` from `u_lane0` (TNS -15.5 ps), hold +6.7 ps at FF in func and shift, 10 slew lines at SS. grt 9247db43 (commit 4e0260b, RTL before the repairs): 0 congested cells, -3.3 ps. grt 60035f9f (the top of final 9708e0a4): 57 congested cells at the north-west corner, -27.0 ps | not built | run records, Back end, Top rebuilt with the repairs |
-| Top detailed route | routed clean | route_init a3a467e7 routed every net in the router's passes 0 to 4 (14 threads, 2 h 22 min in the router) and ends with 3,552 markers and no unrouted net, most of them in the south channel at x 190 to 220 um, y 0 to 20 um and in the front end's north-west corner; the route stage that goes on from its wires (route 49fd5cdf) was started on it and stopped before its end. Route ff5eb019 (one stage) was lost with its machine. route_init now ends at pass 2 (route_init de9509e5, not finished: its first build, on commit cfb751a, stopped with its session). Last finished: route 9cd887c6 (RTL before the repairs, 5 h 01 min at 12 threads): 285 router markers, 215 in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reached its second stage, which the flow now keeps in the front end's north corner | not built | run records, Back end, Top rebuilt with the repairs, and Route 9cd887c6 and full sign-off of final 9708e0a4 |
+| Top detailed route | routed clean | route_init a3a467e7 routed every net in the router's passes 0 to 4 (14 threads, 2 h 22 min in the router) and ends with 3,552 markers and no unrouted net, most of them in the south channel at x 190 to 220 um, y 0 to 20 um and in the front end's north-west corner; the route stage that goes on from its wires (route 49fd5cdf) was started on it and stopped before its end. Route ff5eb019 (one stage) was lost with its machine. route_init now ends at pass 2 (route_init de9509e5, not finished: its builds on commits cfb751a and 8e2e603 stopped with their sessions, the second 30% into pass 1 after a 61-minute pass 0 with 69,987 markers). Last finished: route 9cd887c6 (RTL before the repairs, 5 h 01 min at 12 threads): 285 router markers, 215 in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reached its second stage, which the flow now keeps in the front end's north corner | not built | run records, Back end, Top rebuilt with the repairs, and Route 9cd887c6 and full sign-off of final 9708e0a4 |
 | Top timing after the route, SS setup and FF hold | met in both modes | not yet routed with the repairs. Final 9708e0a4 (RTL before them): register setup at SS and hold at SS, TT and FF met in both modes (worst hold +2.8 ps); output setup -7.8 ps on `scan_out[0]` (3 ports); 144 pins over the 320 ps slew limit at SS, 29 at TT, 26 at FF | not built | `signoff run` on final 9708e0a4 |
 | Top sign-off | SIGNOFF PASS | not run on the top with the repairs. Final 9708e0a4 (RTL before them, stage keys of commit 19a878a): SIGNOFF OPEN, 23 checks pass; open under pending rows keyed to each failing item: routing (218 markers, 47 shorts), DRC (M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1 on 286 of 1,430 windows), LVS (39 shorts), output setup, slew, and the rate over seeds | not run | `signoff run --record` on final 9708e0a4; excerpt in `runs/signoff_final_9708e0a4.txt` |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | not run on the top with the repairs. Final 9708e0a4: summed VDD 1.85%, VSS 1.73%; the top's own 1.43% / 1.34%; signoff's IR 1.97% / 1.20% | not run | `make reports` and `signoff run` on final 9708e0a4 |
@@ -116,9 +116,10 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
   most of them in the south channel at x 190 to 220 um, y 0 to 20 um and in the front end's north-west corner; the
   route stage that goes on from its wires (route 49fd5cdf) was started on it and stopped before its end. Both were
   lost with their machine. route_init now ends at the router's pass 2 (route_init de9509e5), since the route stage
-  makes passes 3 on of the schedule anyway; its first build was stopped in its pass 1 at the session's end. From an empty build folder
+  makes passes 3 on of the schedule anyway; its builds on commits cfb751a and 8e2e603 were both stopped in its pass 1
+  at the session's end (on the later machine pass 0 alone took 61 minutes, 2.4 times route ff5eb019's). From an empty build folder
   the chain to a signed-off top takes longer than a session: about 1 to 2 hours for the partitions side by side,
-  1 to 1 h 45 min for the top to global route, about two hours for route_init, about three hours for
+  1 h 25 min to 1 h 45 min for the top to global route, two to three hours for route_init as the machine goes, about three hours for
   the route stage, then the eco stage, final, views and a sign-off of about two hours; it finishes only where a
   session finds the build folder of the one before. That stage
   restarts the router after each DRT-1231 stop (a pin without an access point, met twice on a probe of the lane),
@@ -160,6 +161,11 @@ Open, each with its figure in `signoff/pending`, the run records or the review t
 - The top's clock tree: hold repair after the tree pads the input ports and the scan hops between branches, which
   the 5% derate on unshared clock path needs at about 800 ps of insertion (run records, Top clock tree and hold
   repair); grt cc0ef169 has 1,379 hold buffers from the repair at the global route.
+- Local cell fill of the top: on grt cc0ef169 the 25 busiest 10 um squares hold 51 to 89% cell fill against the
+  placement density target of 0.60, 20 of them in the front end and five in the south strip, since the placement
+  repair's 35,894 buffers are legalized without padding (`scripts/diag/pin_density.tcl`; run records, Back end,
+  Rebuilt a third time, and local cell fill). Neither this nor the buses that meet at the south channel's marker
+  cluster has been tried as a cause in a build, and the die is 8 um2 under its limit.
 - DRC is read by sign-off on a fifth of each die's 10 um windows. The partitions passed on theirs while 13,285 of
   their SRAM supply vias broke M4.W.3 (seen at the top); the same sampling may hide other markers at any level.
 - B0: its last ECO (eco 58299ce6, on final 9708e0a4) packs the 577 exit pins at x 2 to 62 um of the north edge's
