@@ -674,7 +674,7 @@ up to date. The runs keep their old names below.
    * - achillea_hpu
      - grt cc0ef169 (again); route_init de9509e5 started again
      - 8e2e603 (empty build folder on a new machine; partitions rebuilt at the same keys)
-     - route_init to the router's pass 2 (14 threads, nothing beside it): pass 0 69,987 markers in 61 min; stopped 30% into pass 1 for the session's end, no database
+     - route_init to the router's pass 2 (14 threads, nothing beside it): pass 0 69,987 markers in 61 min; stopped 80% into pass 1 for the session's end, no database
      - -15.5 at grt (``scan_out[0]``)
      - -16
      - +6.7 ps at FF in both modes (grt)

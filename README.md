@@ -52,7 +52,7 @@ not rebuilt on any top after final 9708e0a4 and has no routed database.
 | Lock table depth | 30 to 48 | 42 in the RTL (`LOCK_DEPTH`), the smallest depth at which the rank ports saturate; grt cc0ef169 is built at 42; the routed and signed-off top figures (final 9708e0a4) come from a top built at 36 | same RTL as A0 | plan, Sustained rate; run records, Lock table depth |
 | SLVT share | at most 35% of cells | 0% at every level (grt cc0ef169: 22,699 LVT, 61,485 RVT, no SLVT; the flow loads no SLVT library) | no SLVT cell added | stage cell counts; `make reports` on final 9708e0a4 |
 | Top global route | no overflow | grt cc0ef169 (the top with the repairs, stage keys of commit 3b7d315): 3 congested cells in the first pass (overflow 1, at x 239 um, y 241 um), none along the nets routed again; func setup -15.5 ps on `scan_out[0]` from `u_lane0` (TNS -15.5 ps), hold +6.7 ps at FF in func and shift, 10 slew lines at SS. grt 9247db43 (commit 4e0260b, RTL before the repairs): 0 congested cells, -3.3 ps. grt 60035f9f (the top of final 9708e0a4): 57 congested cells at the north-west corner, -27.0 ps | not built | run records, Back end, Top rebuilt with the repairs |
-| Top detailed route | routed clean | route_init a3a467e7 routed every net in the router's passes 0 to 4 (14 threads, 2 h 22 min in the router) and ends with 3,552 markers and no unrouted net, most of them in the south channel at x 190 to 220 um, y 0 to 20 um and in the front end's north-west corner; the route stage that goes on from its wires (route 49fd5cdf) was started on it and stopped before its end. Route ff5eb019 (one stage) was lost with its machine. route_init now ends at pass 2 (route_init de9509e5, not finished: its builds on commits cfb751a and 8e2e603 stopped with their sessions, the second 30% into pass 1 after a 61-minute pass 0 with 69,987 markers). Last finished: route 9cd887c6 (RTL before the repairs, 5 h 01 min at 12 threads): 285 router markers, 215 in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reached its second stage, which the flow now keeps in the front end's north corner | not built | run records, Back end, Top rebuilt with the repairs, and Route 9cd887c6 and full sign-off of final 9708e0a4 |
+| Top detailed route | routed clean | route_init a3a467e7 routed every net in the router's passes 0 to 4 (14 threads, 2 h 22 min in the router) and ends with 3,552 markers and no unrouted net, most of them in the south channel at x 190 to 220 um, y 0 to 20 um and in the front end's north-west corner; the route stage that goes on from its wires (route 49fd5cdf) was started on it and stopped before its end. Route ff5eb019 (one stage) was lost with its machine. route_init now ends at pass 2 (route_init de9509e5, not finished: its builds on commits cfb751a and 8e2e603 stopped with their sessions, the second 80% into pass 1 after a 61-minute pass 0 with 69,987 markers). Last finished: route 9cd887c6 (RTL before the repairs, 5 h 01 min at 12 threads): 285 router markers, 215 in the 10 um square at x 50 to 60 um, y 230 to 240 um, where the pass-through's `east_data` nets reached its second stage, which the flow now keeps in the front end's north corner | not built | run records, Back end, Top rebuilt with the repairs, and Route 9cd887c6 and full sign-off of final 9708e0a4 |
 | Top timing after the route, SS setup and FF hold | met in both modes | not yet routed with the repairs. Final 9708e0a4 (RTL before them): register setup at SS and hold at SS, TT and FF met in both modes (worst hold +2.8 ps); output setup -7.8 ps on `scan_out[0]` (3 ports); 144 pins over the 320 ps slew limit at SS, 29 at TT, 26 at FF | not built | `signoff run` on final 9708e0a4 |
 | Top sign-off | SIGNOFF PASS | not run on the top with the repairs. Final 9708e0a4 (RTL before them, stage keys of commit 19a878a): SIGNOFF OPEN, 23 checks pass; open under pending rows keyed to each failing item: routing (218 markers, 47 shorts), DRC (M4.S.2 20, M5.S.2 4, M6.S.2 2, V4.S.1-2-3 4, V5.S.1-2-3 1 on 286 of 1,430 windows), LVS (39 shorts), output setup, slew, and the rate over seeds | not run | `signoff run --record` on final 9708e0a4; excerpt in `runs/signoff_final_9708e0a4.txt` |
 | IR drop summed over the levels (own report) | within 3% per rail; the top's own within 2.0% | not run on the top with the repairs. Final 9708e0a4: summed VDD 1.85%, VSS 1.73%; the top's own 1.43% / 1.34%; signoff's IR 1.97% / 1.20% | not run | `make reports` and `signoff run` on final 9708e0a4 |
